@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+==========================
+Temuka-EMUX design review
+==========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show with a failing case
+(R1 to R12). The plan was then fixed. A second review of the fixed plan and its
+interface rules found four more cases (S1 to S4). A finding is serious when
+the failing case loses data, breaks the lane output or misses a sign-off
+target, and minor otherwise. Later changes to the architecture get the same
+review.
+
+The findings are listed in the following table. The covering runs are the
+testbench runs named in the last column, the floorplan and placement checks of
+the flow, and the sign-off checks.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+R1    A link moves one cell every two cycles and      serious   The fabric burst bound is stated as an          ``bursts`` (at the bound
+      the fabric cannot be held off. Six                        assumption on the neighbor, and each slice      and beyond it),
+      back-to-back cells for one slice lost the                 has a queue of four cells besides the cell on   ``workload``
+      sixth, and every second cell after it.                    its link.                                       (``cells_accepted_pct``)
+R2    A cell dropped for a bad payload CRC left the   serious   A cell with a bad payload CRC is forwarded as   ``errors``
+      client 56 bytes short, and the far end lost               a fill cell. The slice fills gaps of up to 8
+      frame for several ODU2 frames.                            cells with 56 zero bytes each and recentres
+                                                                the FIFO beyond that.
+R3    Ten equal-rate ODU2s with aligned regions       serious   The bank is the word address plus the           ``equal_rates``
+      needed all their refills from one bank in one             tributary number, modulo 4. Prefetch holds at
+      group. Ten reads took ten cycles, staging was             least two words per tributary, and every bank
+      written late and feed writes waited.                      leaves a write slot.
+R4    Staging freed a group at a time sustains        serious   Staging is freed in 8-byte chunks. The writer   ``workload`` at the chosen
+      5(D-1)/10 words per cycle, 50% at depth 2                 timing is worked at depths 2 to 4 in the        ``STAGE_GROUPS``
+      against the 81.9% that a lane needs.                      design specification, section 5.
+R5    The table macros keep stale entries through a   serious   The 512 valid bits are flip-flops with reset.   ``core_reset``, four-state
+      core reset and random ones at power-up. A                                                                 simulation
+      cell of a flow never configured reached a
+      live tributary, and a feed valid went unknown
+      in four-state simulation.
+R6    A configuration write landed between a cell's   serious   Write-back and configuration write disjoint     ``flow_config``
+      table read and its write-back, and the                    fields under the write mask. The configuration
+      write-back restored the old fields. Under                 write takes the port at once and a displaced
+      sustained traffic a configuration write could             write-back waits in a holding register that
+      also wait for the whole burst.                            the bypass covers.
+R7    With the word cadence taken from the measured   serious   A flywheel with a programmable ratio, pulses    ``frame_pulse``, latency on
+      pulse period, one missing pulse left the                  accepted in a window, misses and strays         all four lanes
+      lanes at 41% for good, a double pulse                     counted, resynchronization after three strays,
+      measured one cycle, and the first frame had               frame 0 started by the first pulse.
+      no period.
+R8    At 105 x 170 um and 53% the slice had           serious   The slice is planned at about 112 x 180 um      cell and area count of the
+      3,843 um\ :sup:`2` for cells after its banks,             and the die at about 500 x 265 um. The first    first synthesis, floorplan
+      and its 9,300 scan flip-flops alone took                  synthesis sets the real sizes.                  check of utilization
+      3,390 um\ :sup:`2`.
+R9    The top's M8 and the partitions' M6 pins run    serious   M7 strap pairs over every partition, partition  power grid check of the
+      in the same direction, so M8 meets an M6                  origins snapped to the M6 strap pitch, and the  top, flat IR drop
+      strap only by chance, and no M8 pitch fits                V6 and V7 stacks counted in the top's 1.7%.
+      both partition rows.
+R10   About 18 APB writes for a new ODU2 take         minor     An explicit apply command with a pending bit,   ``reconfig``
+      0.9 us. A copy at every multiframe boundary               and a configuration order (slice, apply, wait,
+      split about 1% of them, and the flow entry                flow entry). Cells for an inactive tributary
+      went live before its tributary.                           are dropped and counted.
+R11   Clock gates with their test enable on           minor     The test enable is driven by ``scan_en``.       scan shift simulation,
+      ``test_mode`` are all open in capture, so                                                                 gate-level runs
+      their enable logic is never tested.
+R12   With feed pins on a side edge the two           minor     Feed, timing and configuration pins are on the  floorplan check of pin
+      mirrored middle slices face each other, and               north edge toward the ingest, so these feeds    sides, congestion map of
+      518 feed wires drop through one 12 um                     cross the channel below the ingest.             the top's global route
+      channel.
+S1    A slice filling a sequence gap holds            serious   The bound counts every cell sent, including     ``bursts`` (gaps at the
+      ``feed_ready`` low. If the bound counted only             those lost in the fabric. Gap fill writes two   bound), ``errors``
+      delivered cells, a burst within it right                  or more words per cycle, so it takes no longer
+      after a gap overflowed the queue and lost                 than the lost cells' link time. Normal cells
+      cells.                                                    never lower ``feed_ready``, because writes are
+                                                                buffered per bank and reads leave a write
+                                                                slot.
+S2    A flywheel that only freewheels drifts from     serious   Every accepted pulse re-anchors the flywheel,   ``frame_pulse``
+      the framer's pulses. The pulses then fall                 and the words of a frame are spread over
+      outside the window, three strays resynchronize            ``CADENCE`` cycles, fewer than the period less
+      and cut a frame, and a frame spread over the              the window, so a frame is cut only by a
+      whole period can overlap an early next pulse.             resynchronization.
+S3    An APB reset asserted asynchronously reaches    serious   Assertion and release are both synchronized.    ``apb_reset``,
+      synchronous-reset registers of the transfer               The raw reset pins reach only the               ``core_reset``, sign-off
+      logic mid-cycle. The request to the core can              synchronizers, and a reset pulse lasts at       crossings check
+      glitch and the running core can take a                    least 3 cycles.
+      spurious or partly written access.
+S4    A write-back held by a configuration write      serious   A newer write-back of the same flow cancels     ``flow_config``
+      drains after a newer write-back of the same               the held one. A configuration write waits
+      flow and restores the older sequence. A                   while the holding register is occupied.
+      second configuration write displacing
+      another write-back loses one of them.
+====  ==============================================  ========  ==============================================  ===========================

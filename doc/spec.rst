@@ -1,0 +1,654 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : design specification with floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+===================================
+Temuka-EMUX design specification
+===================================
+
+Temuka-EMUX rebuilds four ODU4 streams from low-order ODU cells that cross the
+switch fabric as separate flows. The ingest partition checks each 64-byte cell,
+looks up its flow and steers the payload to one of four slices. A slice stores
+up to ten tributaries (ODU2, ODU2e or ODUflex of eight slots or more) in FIFO
+regions, computes fresh GMP justification for each and emits one OPU4 payload
+stream at 16 bytes per cycle. The top holds the common frame timing, the APB
+slave, the configuration transfer, the pipeline stations and the output
+retiming at the north pins. The design runs at 1.0 GHz in ASAP7.
+
+What is seen at the ports and registers is specified in the Temuka-EMUX
+interface specification, which this document does not repeat.
+
+
+1. Levels
+=========
+
+The design has three levels. The slice and the ingest are hardened partitions,
+and the slice is one design placed four times. The planned sizes are given in
+the following table. The cell counts are estimates that the first synthesis
+replaces.
+
+===========  ===============  =========================  ======================  ============================
+Level        Module           Instances                  Cells (estimate)        Macros
+===========  ===============  =========================  ======================  ============================
+top          ``emux``         1                          10,000 of its own       none of its own
+slice        ``emux_slice``   ``u_slice0`` to            24,000 each             4 ``fakeram_256x128``
+                              ``u_slice3``                                       (``u_bank0`` to ``u_bank3``)
+ingest       ``emux_ingest``  ``u_ingest``               20,000                  4 ``fakeregfile_128x64``
+                                                                                 (``u_table0`` to ``u_table3``)
+===========  ===============  =========================  ======================  ============================
+
+The planned total is about 126,000 cells and 20 macros. The first synthesis
+(slow corner, registers kept) gave the counts in the following table, which
+set the floorplan of section 9. ``STAGE_GROUPS``, the staging depth of the
+slice in groups of 80 bytes, is planned at 3 and may be set from 2 to 4.
+
+===========  ======  ==========  ===================  ==================
+Level        Cells   Registers   Cell and scan area   Macro area
+===========  ======  ==========  ===================  ==================
+slice        56,400  12,786      9,445 um\ :sup:`2`   5,618 um\ :sup:`2`
+ingest       32,736  13,061      6,984 um\ :sup:`2`   1,124 um\ :sup:`2`
+top (own)    5,088   2,120       971 um\ :sup:`2`     none
+===========  ======  ==========  ===================  ==================
+
+The total is about 264,000 cells, about twice the plan, mainly because the
+slice and the ingest hold more registers than estimated.
+
+
+2. Units
+========
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are
+reached only through the wrappers ``sram_sp_256x128``, ``sram_2p_128x64``,
+``clock_gate`` and ``sync_bit``. The units are listed in the following table.
+
+======  ====================  =====================================================================
+Level   Unit                  Function
+======  ====================  =====================================================================
+ingest  ``ingest_rx``         fabric input register, header field extraction
+ingest  ``ingest_crc``        header CRC-8 and payload CRC-16 over two cycles
+ingest  ``ingest_lookup``     flow table read, sequence check, masked write-back, bypass,
+                              holding register, valid and primed flip-flops
+ingest  ``ingest_steer``      steering of checked cells to the slice queues
+ingest  ``ingest_queue``      cell queue and feed link of one slice
+ingest  ``ingest_regs``       flow table access and counters on the configuration bus
+slice   ``slice_feed``        feed receiver, sequence and gap fill, write residue, FIFO writes
+slice   ``slice_fifo``        bank wrappers, bank arbitration, pointers, base and limit, fill
+slice   ``slice_gmp``         Cm per tributary and multiframe, sigma-delta decision per group
+slice   ``slice_fetch``       per-tributary prefetch buffers and FIFO read requests
+slice   ``slice_scatter``     scatter of tributary bytes into their slots in staging
+slice   ``slice_stage``       staging buffer of ``STAGE_GROUPS`` groups, freed in 8-byte chunks
+slice   ``slice_out``         word assembly with JC, CRC, PSI, MSI and fixed stuff, output register
+slice   ``slice_regs``        shadow and active configuration, apply, counters
+top     ``emux_timing``       pulse capture, flywheel, row, column, MFAS and OMFI, word cadence
+top     ``emux_apb``          APB slave and the APB-domain registers
+top     ``emux_cfgx``         transfer between the APB and core domains, configuration bus
+top     ``emux_station``      stations for the timing broadcast and the outputs of one slice
+top     ``emux_cfg_station``  configuration bus station for one partition
+top     ``emux_retime``       output retiming registers at the north pins
+top     ``emux_rstgen``       reset synchronizers of both domains, partition reset fan-out
+======  ====================  =====================================================================
+
+
+3. Data flow
+============
+
+3.1 Ingest pipeline
+-------------------
+
+A cell is accepted in any cycle in which ``fab_valid`` is high, without
+backpressure. The stages are given in the following table, in cycles after the
+input register captures the cell.
+
+=====  ===================  ===============================================================
+Cycle  Unit                 Work
+=====  ===================  ===============================================================
+0      ``ingest_rx``        capture, header fields
+0      ``ingest_lookup``    table read of ``u_table{flow[8:7]}``, valid and primed bits
+0, 1   ``ingest_crc``       header CRC-8 and payload CRC-16, compared in cycle 1
+1      ``ingest_lookup``    read data, bypass from older cells of the flow still in flight
+2      ``ingest_lookup``    checks and counter events, push to ``ingest_steer``
+3      ``ingest_lookup``    masked write-back, or the holding register
+3      ``ingest_queue``     cell in the slice's queue
+=====  ===================  ===============================================================
+
+The write-back writes only the sequence and rate fields (mask [31:0]) and a
+configuration write only the fixed fields (mask [63:32]), so neither can undo
+the other. A configuration write takes the write port at once and a write-back
+that meets it moves to a holding register, which the bypass covers. The holding
+register drains in the next cycle whose write port is free. A newer write-back
+of the same flow cancels the held one, and a configuration write waits while
+the register is occupied. Cells are never stalled for configuration.
+
+3.2 Queues and the burst bound
+------------------------------
+
+A feed link moves one cell every two cycles (two beats of 256 bits) and the
+fabric can deliver one cell per cycle. The neighbor therefore guarantees the
+burst bound of the interface specification (section 4.4): at most
+ceil(W/2) + 4 cells for one slice in any W cycles, counting cells lost in the
+fabric. After a window of W cycles at that bound the queue and the link hold at
+most ceil(W/2) + 4 - floor(W/2) <= 5 cells, which the four-cell queue and the
+cell on the link take.
+
+Gap fill must not use link time that the bound does not grant. A gap of g cells
+needs 56 g zero bytes, 3.5 g words. At two words per cycle this holds
+``feed_ready`` low for ceil(1.75 g) cycles plus at most 2 cycles of start-up,
+16 cycles for the largest fill (g = 8). The g missing cells would have taken
+2 g cycles of link time, and the bound counts the gap as g + 1 cells, 2 g + 2
+cycles, so the fill never takes longer than the link time it replaces. Normal
+cells never hold ``feed_ready`` low, because bank writes are buffered per bank
+and the reads leave each bank a write slot (section 3.4).
+
+3.3 Slice data flow
+-------------------
+
+The OPU4 payload is handled as a continuous stream of tributary slot bytes.
+Slots TS1 to TS80 repeat in order over the payload columns of each row, across
+rows and frames, and restart with each multiframe. A group is one byte of each
+of the 80 slots, which is five lane words, and carries one GMP word of each
+tributary, one byte in each of its slots.
+
+``slice_feed`` appends the 56 bytes of each cell (or its fill) to the
+tributary's byte stream and writes complete 16-byte words into the banks. The
+writer runs ahead of the lanes, independent of ``tim_word``, whenever staging
+has room. For each group ``slice_gmp`` decides data or stuff for each
+tributary, ``slice_fetch`` takes the bytes of data words from per-tributary
+prefetch buffers and refills them from the banks, and ``slice_scatter`` writes
+16 slot bytes per cycle into ``slice_stage`` at their slot positions.
+``slice_out`` reads staging in slot order, one word per ``tim_word``, inserts
+the overhead and registers the word.
+
+3.4 FIFO banks
+--------------
+
+The four banks of a slice are single-port 256 x 128 macros, 1024 words in all.
+A word address a of tributary t is in bank (a + t) mod 4. Consecutive words of
+a tributary therefore rotate over the banks, the words of one cell land in
+distinct banks, and tributaries at equal rates with aligned regions read
+different banks in the same cycle. The bank load is derived in the following
+table.
+
+============================================  ======================  ===========
+Access                                        Rate                    Words/cycle
+============================================  ======================  ===========
+bank capacity (4 single-port banks)           one access per bank     4.00
+writes, one cell per two cycles               56 bytes / 2 cycles     1.75
+gap fill (only while ``feed_ready`` is low)   at least 2 words        2.00
+reads, writer at full speed                   16 slot bytes / cycle   1.00
+reads, average at the ODU4 rate               13.0 bytes / cycle      0.81
+worst sum (writes and peak reads)                                     2.75
+============================================  ======================  ===========
+
+Each bank has one write slot. Reads take a bank first, but a write that has
+waited one cycle takes the bank in the next cycle whatever the reads want, so a
+write slot is free again at most two cycles after it was filled. A cell writes
+at most one word into each bank and the link brings at most one cell every two
+cycles, and gap fill writes two words per cycle into alternating pairs of
+banks, so writes never find a slot busy. A read waits at most one cycle for a
+write.
+
+
+4. Justification
+================
+
+The multiplexing follows ITU-T G.709 "Interfaces for the optical transport
+network": the OPU4 tributary slots and the ODTU4.ts of clause 19, the generic
+mapping procedure of Annex D, the justification control and the multiplex
+overhead (MSI, OMFI) of clause 19, and the frame alignment (MFAS) and payload
+structure identifier overhead of clause 15. The exact byte positions are in the
+interface specification, section 5.4.
+
+4.1 Tributary slot stream
+-------------------------
+
+A row carries 3,808 payload bytes, 3,800 of them in tributary slots and 8 of
+fixed stuff, so a frame carries 15,200 slot bytes, 190 groups of 80 bytes.
+Because 3,800 is 47.5 groups, the second and fourth rows start at TS41. Over a
+multiframe of 80 frames a tributary slot carries 15,200 bytes, so the ODTU4.ts
+of a tributary with M slots has 15,200 GMP words of M bytes per multiframe, and
+Cm counts how many of them carry data.
+
+4.2 Cm
+------
+
+The nominal Cm comes from the rate word that the ingress measured and sends in
+each cell (Cm x 1024). The FIFO fill corrects it. The deviation of the fill
+from half the region, divided by 4 and limited to -64 to +63, is added, and the
+sum is limited to 0 to 15,200. The ranges are derived in the following table.
+
+=================================================  ====================
+Quantity                                           Value
+=================================================  ====================
+multiframe period (80 frames)                      93.42 us
+Cm of an ODU2 in an ODTU4.8                        14,650.6
+Cm of an ODU2e in an ODTU4.8                       15,179.3
+largest rate word (15,200 x 1024)                  15,564,800 < 2^24
+largest correction of an ODU2 (64 words of 8 B)    4,400 ppm
+=================================================  ====================
+
+The correction range is far above the clock tolerance of the clients, so the
+loop can hold each FIFO near half full. The Cm computed at the start of a
+multiframe is sent in the JC bytes of that multiframe and used in the next, so
+the far end knows each Cm before it applies. A tributary activated at a
+boundary uses Cm = 0 (all stuff) in its first multiframe, while its JC bytes
+announce the Cm of the second.
+
+4.3 Sigma-delta decision
+------------------------
+
+Each tributary has an accumulator that is cleared at group 0 of a multiframe.
+For group g the group is data when acc + Cm >= 15,200 (then acc takes
+acc + Cm - 15,200), otherwise stuff (acc takes acc + Cm). This spreads the Cm
+data words evenly over the 15,200 groups and equals the distribution rule of
+G.709 Annex D, (j x Cm) mod 15,200 < Cm with j = g + 1. One comparison and one
+addition per tributary and group are needed, ten per five cycles.
+
+4.4 Overhead
+------------
+
+The JC bytes of a tributary are sent in the tributary slot overhead of its
+highest slot n, which appears in the frames with OMFI = n - 1. JC1 and JC2
+carry the 14-bit Cm with the increment and decrement indicators at 0, JC3 a
+CRC-8 (x^8+x^3+x^2+1) over them. JC4 to JC6 carry ΣCnD and its CRC-5. No ΣCnD
+is sent, so they are all zero. The PSI is sent one byte per frame indexed by
+MFAS, with payload type 0x21 and one MSI byte per slot that carries the
+tributary port number. The OMFI (0 to 79) is in the fourth overhead row of each
+frame.
+
+
+5. Writer timing
+================
+
+5.1 Pipeline
+------------
+
+The writer handles a group as five windows of 16 slots and writes one window
+into staging per cycle. A window is planned one cycle ahead (``slice_scatter``
+looks up the owner of each slot in the active TS map and the byte offset of the
+slot within its tributary's share). When the planned window is the first of a
+group, ``slice_gmp`` makes the group's data or stuff decision for all ten
+tributaries in the same cycle. A planned window is written into staging in a
+cycle in which staging has room for 16 bytes and the prefetch ring of every
+tributary that takes bytes from the window holds them. In that cycle each
+slot's byte is selected from its tributary's ring (or 0x00 for stuff and
+unassigned slots), the 16 bytes are written into staging and the ring heads
+advance. The bytes are readable by ``slice_out`` in the next cycle. The window
+that ends a multiframe is followed by one idle cycle, in which an apply and the
+Cm update take effect.
+
+Each tributary has a ring of four prefetch words. It requests a bank read
+whenever it holds or awaits fewer than four words, at most one read is in
+flight per tributary, each bank grants one requester per cycle in round-robin
+order, and the word lands in the ring in the cycle after the grant.
+
+The following table shows group g, decided in cycle 0, and the start of group
+g+1 without stalls. The refills are those of ten equal-rate ODU2 tributaries
+whose ring heads all free a word in the same window. The bank skew spreads
+their ten reads over the banks as 3, 3, 2 and 2. Window k of group g is
+labelled g.k.
+
+=====  =======================  =======  ========  ===============================
+Cycle  Plan and decision        Write    Readable  Refills
+=====  =======================  =======  ========  ===============================
+0      g.0, decision of g
+1      g.1                      g.0
+2      g.2                      g.1      g.0       10 requests, 4 granted
+3      g.3                      g.2      g.1       4 granted, 4 words in the rings
+4      g.4                      g.3      g.2       2 granted, 4 words in the rings
+5      g+1.0, decision of g+1   g.4      g.3       2 words in the rings
+6      g+1.1                    g+1.0    g.4
+7      g+1.2                    g+1.1    g+1.0
+=====  =======================  =======  ========  ===============================
+
+Decision, FIFO reads, prefetch and scatter of group g are complete in cycle 6,
+within two five-cycle groups. A ring that has freed a word still holds three,
+which is six data groups (30 cycles) of an ODU2 and three groups (15 cycles)
+of a tributary with 16 slots. In the worst case all ten refills fall on one
+bank, and with a forced write in every other cycle they take 20 cycles. That is
+within the 30 cycles of reserve of ten ODU2s, and at most five tributaries of 16
+slots fit into 80 slots, which take 10 cycles against 15. If a ring is ever
+short when its window is due, the writer waits instead of sending zeros. An
+underrun is counted only when the FIFO and the ring together cannot supply a
+data word, and is decided with the group.
+
+5.2 Staging depth
+-----------------
+
+The writer needs room only for its next window, and the output frees staging
+in 8-byte chunks as it reads. In the second and fourth rows the lane words
+start 40 bytes into a group, 8 bytes off the writer's 16-byte windows, so every
+third word holds the last 8 bytes of one group and the first 8 of the next.
+Freeing 8-byte chunks releases both halves as soon as the word is read.
+Freeing whole groups would hold a group's space until its last byte is read, up
+to five words later.
+
+The following table gives, for each depth, the longest path from the room
+check to readable staging bytes that still delivers all lane words in time. It
+was counted cycle by cycle over six frames of the lane word pattern at the
+default ``CADENCE``, with the writer at one window per cycle. The path of the
+design takes 1 cycle (room seen and window written in one cycle, readable in
+the next). The last column gives the fewest bytes staged beyond the word
+being read with that path and 8-byte freeing.
+
+================  =======  ==============  =============  ========  ============
+``STAGE_GROUPS``  Staging  Longest path,   Longest path,  Margin    Least bytes
+                  bytes    8-byte freeing  whole groups   (cycles)  staged ahead
+================  =======  ==============  =============  ========  ============
+2                 160      8               4              7         104
+3                 240      14              10             13        184
+4                 320      21              16             20        264
+================  =======  ==============  =============  ========  ============
+
+Every depth from 2 to 4 keeps up. Depth 2 relies on 8-byte freeing only once
+the path grows beyond 4 cycles. The writer produces 16 slot bytes per cycle
+against 13.0 bytes per cycle needed by the lane on average, so it idles about
+19% of the time.
+
+
+6. Frame timing
+===============
+
+6.1 Flywheel
+------------
+
+``emux_timing`` runs a flywheel that expects a frame every ``FRAME_PERIOD`` /
+256 cycles and spreads the 956 words of a frame over ``CADENCE`` cycles. The
+reset values follow from the ODU4 rate of 104.794 Gb/s. The sizes are derived
+in the following table.
+
+=============================================  =====================================
+Quantity                                       Value
+=============================================  =====================================
+ODU4 frame (4 x 3,824 bytes)                   15,296 bytes, 956 words of 16 bytes
+frame period at 1.0 GHz                        1167.695 cycles
+``FRAME_PERIOD`` reset value                   298,929 (1167.691 cycles)
+lane valid share                               956 / 1167.69 = 81.87%
+``CADENCE`` + ``WINDOW`` (reset values)        1159 + 8 = 1167 <= 1167.69
+=============================================  =====================================
+
+The reset value of ``FRAME_PERIOD`` is 3.5 ppm short of the nominal period,
+which matters only while freewheeling (one cycle in about 250 frames).
+
+Every accepted pulse re-anchors the flywheel, so the lanes follow the framer
+without drift. Because the words of a frame are spread over ``CADENCE`` cycles,
+fewer than the period less the window, a frame is complete before the earliest
+pulse that can be accepted for the next one. A frame is therefore cut only by a
+resynchronization, which the slices see as a multiframe start that staging is
+not aligned to, and they restart at group 0 with a counted slip.
+
+6.2 Latency
+-----------
+
+The latency from the frame pulse at its pin to word 0 of the frame at the lane
+pins is limited to 9 cycles and must be equal for all four slices, so the far
+slices set it. All paths carry the same registers, listed in the following
+table, and near slices get the same stations as far ones.
+
+===================  ===================================================  ======
+Stage                Register                                             Cycles
+===================  ===================================================  ======
+pulse capture        top input register at the pin                        1
+frame start          ``emux_timing``                                      1
+timing broadcast     ``emux_station``                                     1
+slice timing input   slice input register                                 1
+word assembly        ``slice_out`` staging read and overhead insertion    1
+slice output         slice output register                                1
+output station       ``emux_station``                                     1
+retiming             ``emux_retime`` at the pin                           1
+total                                                                     8
+===================  ===================================================  ======
+
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to each
+other, and only the top holds ``apb_clk`` registers.
+
+===========  ===========  ===================  ================  ========================
+Clock        Port         ``func`` period      ``shift`` period  Uncertainty (hold, setup)
+===========  ===========  ===================  ================  ========================
+``clk``      ``clk``      1.0 ns               10 ns             8 ps, 30 ps
+``apb_clk``  ``apb_clk``  10 ns                10 ns             8 ps, 30 ps
+===========  ===========  ===================  ================  ========================
+
+The timing corner is SS, 0.63 V, 100 C. Control signals cross between the
+domains only through ``sync_bit``. Configuration accesses cross by a four-phase
+request and acknowledge, and their address and data cross without
+synchronizers because they are held stable while the request is up.
+
+7.2 Resets
+----------
+
+Each domain has its own reset pin (``rst_n``, ``apb_rst_n``). The pin reaches
+only a ``sync_bit`` in ``emux_rstgen``, followed by one register, so both
+assertion and release are synchronous. An asynchronous assertion that reached
+synchronous-reset registers directly could corrupt state that a running domain
+depends on. Control registers use a synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous one, and data path registers have none. The
+partitions receive the core reset through one more register. A pulse at a pin
+must last at least 3 cycles of its clock, so that at least two clean low
+samples reach the synchronizer even when both edges of the pulse are sampled
+metastable.
+
+A core reset alone clears the core's configuration, counters, flow valid bits
+and state, and the APB domain keeps running and answers core accesses with an
+error. An APB reset alone clears the APB-domain registers, and the core keeps
+its configuration and traffic. Slice configuration takes effect only on an
+apply command at a multiframe boundary, and software enables a flow only after
+its tributary is active.
+
+7.3 Modes, scan and clock gating
+--------------------------------
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(both 1, both clocks at 100 MHz). Scan is inserted after synthesis in each
+partition and in the top. Chains stay inside their partition and clock domain,
+as the following table shows.
+
+===========  ======================  ==============
+Level        Chains                  Clock
+===========  ======================  ==============
+ingest       4                       ``clk``
+each slice   4                       ``clk``
+top          2                       ``clk``
+top          1                       ``apb_clk``
+total        23 at the top pins
+===========  ======================  ==============
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``. Their test
+enable is driven by ``scan_en``, so capture cycles exercise the functional
+enables. LVT is the base threshold flavour and SLVT is limited to 28% of the
+cells at each level.
+
+
+8. Memories
+===========
+
+The two macro kinds are given in the following table. Both have a typical
+timing view only, so timing figures through them are estimates and
+carry a 10% derate.
+
+===========================  ========================  ============  ====================================
+Instances                    Macro                     Size (um)     Use
+===========================  ========================  ============  ====================================
+slice ``u_bank0`` to 3       ``fakeram_256x128``       16.72 x 84.0  FIFO banks, single port, read data
+                                                                     registered
+ingest ``u_table0`` to 3     ``fakeregfile_128x64``    8.36 x 33.6   flow table, one read and one write
+                                                                     port on ``clk``
+===========================  ========================  ============  ====================================
+
+The project has its own behavioural model of each macro, because the model
+shipped with the PDK for the register file is wrong. A read and a write of the
+same register file address in one cycle give undefined read data, and the
+design never depends on it.
+
+
+9. Floorplan
+============
+
+9.1 Arrangement
+---------------
+
+The die is a rectangle of about 2:1 with the long side north. The partitions
+follow the lane order of the north edge. Slice 0 and slice 3 stand against the
+north edge under the pins of lanes 0 and 1 and of lanes 2 and 3. The ingest
+stands against the north edge under the fabric bus, and slices 1 and 2 stand
+below it, so their outputs run north through the channels between the ingest
+and the near slices. Slices 2 and 3 are mirrored (MY). Each slice has its feed,
+timing and configuration pins on the part of its north edge toward the
+ingest, and its output pins on the part toward its lane. The feeds of slices 1
+and 2 therefore cross the channel below the ingest and never share the channel
+between them. The APB and configuration logic sits south-west below slice 0,
+and the output retiming registers and timing stations lie in a strip along the
+north edge.
+
+The sizes are given in the following table, first as planned and then as
+derived from the first synthesis at the specified utilization (which counts
+cells and macros together).
+
+=================================  ====================  ====================
+Item                               Plan                  First synthesis
+=================================  ====================  ====================
+slice                              112 x 180 um          138.24 x 213.84 um
+ingest                             236 x 52 um           281.66 x 58.32 um
+channels beside the ingest         12 um at most         10.37 um
+channel below the ingest           12 um at most         10.80 um
+channel between slices 1 and 2     12 um at most         5.18 um
+north strip of the top             about 12 um           12.96 um
+die                                about 500 x 265 um    596.16 x 304.56 um
+=================================  ====================  ====================
+
+The slice has its banks along its south edge in two mirrored pairs, the ingest
+its tables in the middle. The sizes add up as follows. Across, two slices, the
+ingest, two channels and two margins of 8.64 um take 8.64 + 138.24 + 10.37 +
+281.66 + 10.37 + 138.24 + 8.64 = 596.16 um, and slices 1 and 2 with their
+channel take 138.24 + 5.18 + 138.24 = 281.66 um under the ingest. Down, the
+margin, a slice, the channel, the ingest and the strip take 8.64 + 213.84 +
+10.80 + 58.32 + 12.96 = 304.56 um, which leaves 77.76 um under slices 0 and 3
+for the APB and configuration logic and the stations. Partition origins lie on
+the 8.64 um M6 strap pitch.
+
+9.2 Pins
+--------
+
+The north edge carries the neighbor's frozen order, from west to east, given in
+the following table. Within each group the data bus comes first with bit 0
+westmost, followed by its control pins.
+
+=====  ===================================================================
+Order  Group
+=====  ===================================================================
+1      lane 0: ``odu0_data[0]`` to ``[127]``, ``odu0_valid``, ``odu0_fs``,
+       ``odu0_mfs``
+2      lane 1, as lane 0
+3      ``frame_pulse``
+4      fabric bus: ``fab_data[0]`` to ``[511]``, ``fab_valid``
+5      lane 2, as lane 0
+6      lane 3, as lane 0
+=====  ===================================================================
+
+The APB pins are on the west edge. Clock, reset and scan pins are on the south
+edge.
+
+9.3 Power grid and IR drop
+--------------------------
+
+Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
+routes signals on M1 to M7, and M8 and M9 carry its power mesh, fed at points on
+M9. M8 runs in the same direction as M6 and cannot land on the partition pins,
+so the top adds M7 strap pairs over each partition and snaps the partition
+origins to the M6 strap pitch.
+
+The static IR drop is limited to 2.5% per rail. The drops of the two levels
+add, so the limit is split as in the following table, at 0.63 V.
+
+=============  ==========  ========  ==================================================
+Level          Share       Drop      Covers
+=============  ==========  ========  ==================================================
+partition      0.8%        5.0 mV    partition grid from its M6 pins down
+top            1.7%        10.7 mV   top mesh and the V6 and V7 stacks to the partition
+                                     pins
+total          2.5%        15.8 mV
+=============  ==========  ========  ==================================================
+
+The macro power assumed is 3 mW for each 256 x 128 and 2 mW for each 128 x 64
+macro, 56 mW for the 20 macros.
+
+
+10. Budgets
+===========
+
+10.1 Top ports
+--------------
+
+The top's port budgets in ``func`` are given in the following table. Delays are
+counted from the mean clock arrival at the registers.
+
+===================  ===========  ============
+Ports                Input delay  Output delay
+===================  ===========  ============
+``fab_*``            0.40 ns
+``frame_pulse``      0.50 ns
+``odu*``                          0.45 ns
+``apb_p*``           4.0 ns       4.5 ns
+===================  ===========  ============
+
+10.2 Partition ports
+--------------------
+
+The partition budgets are derived from the top floorplan and are given in the
+partition constraints. A path across a partition edge has 970 ps (the period
+less the setup uncertainty), split between the launch inside the launching
+side, the wire at the top (pin to pin, with repeaters and pin buffers) and the
+receive inside the receiving side, setup included. An input delay is launch
+plus wire and an output delay is wire plus receive. The parts are sized as
+follows.
+
+* Wire, 300 ps. The longest partition link, the feed of a far slice, is about
+  250 um. A repeated M4 or M5 wire with pin buffers takes about 200 ps for that
+  at SS, and the rest covers detours through the channels and the 5% derate.
+* Top station, 150 ps each way. A bare register with an output or input buffer.
+* Partition register, 250 ps launch and 420 ps receive. Up to about 120 um of
+  route inside the partition, and at most a little decoding before the input
+  register.
+* Fabric bus, 100 ps at the top after the neighbor's 400 ps, because the pins
+  lie straight above the ingest.
+
+The budgets are given in ps in the following table. All minimum delays are 0,
+and the same figures hold in ``shift``.
+
+======  ================================================  =========  =========  ======  ====  =======  ==========
+Level   Ports                                             From       To         Launch  Wire  Receive  Port delay
+======  ================================================  =========  =========  ======  ====  =======  ==========
+slice   ``feed_valid``, ``feed_last``, ``feed_data``      ingest     slice      250     300   420      input 550
+slice   ``feed_ready``                                    slice      ingest     250     300   420      output 720
+slice   ``tim_*``, ``cfg_req``, ``cfg_we``,               station    slice      150     300   520      input 450
+        ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+slice   ``cfg_ack``, ``cfg_rdata``, ``out_*``             slice      station    520     300   150      output 450
+ingest  ``fab_valid``, ``fab_data``                       pins       ingest     400     100   470      input 500
+ingest  ``feed``\ n\ ``_valid``, ``_last``, ``_data``     ingest     slice      250     300   420      output 720
+ingest  ``feed``\ n\ ``_ready``                           slice      ingest     250     300   420      input 550
+ingest  ``cfg_req``, ``cfg_we``, ``cfg_addr``,            station    ingest     150     300   520      input 450
+        ``cfg_wdata``, ``rst_n``
+ingest  ``cfg_ack``, ``cfg_rdata``                        ingest     station    520     300   150      output 450
+both    ``scan_in``, ``scan_en``, ``test_mode``           top pin    partition  250     300   420      input 550
+both    ``scan_out``                                      partition  top pin    420     300   250      output 550
+======  ================================================  =========  =========  ======  ====  =======  ==========
+
+The budgets hold only if the partitions keep three rules: no combinational
+path from a partition input to a partition output, the feed link signals of
+the ingest leave from registers, and ``feed_ready`` leaves the slice from state
+registers with at most one gate after them. The ``tim_*``, ``cfg_*`` and reset
+ports are driven by top registers, and the partition outputs are captured by
+top station registers.
+
+
+11. Status
+==========
+
+The RTL freeze has not yet been declared. All sizes and cell counts in this
+document are plan figures, not results.
