@@ -1,0 +1,2452 @@
+// ----------------------------------------------------------------------------
+// emux_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module emux_tb;
+
+  import emux_tb_pkg::*;
+
+  // ----------------------------------------------------------------------------
+  // Clocks, resets and the design
+  // ----------------------------------------------------------------------------
+
+  real   period_ns     = 1.0;
+  real   apb_period_ns = 10.01;
+  string test_name     = "workload";
+
+  logic clk       = 1'b0;
+  logic apb_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  longint cyc = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd phase and is 0.1% off 10 ns, so its edges
+  // sweep across the core cycle.
+  initial begin
+    #(3.7);
+    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge clk)
+    cyc = cyc + 1;
+
+  logic         fab_valid   = 1'b0;
+  logic [511:0] fab_data    = '0;
+  logic         frame_pulse = 1'b0;
+
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [127:0] odu_data  [4];
+  logic         odu_valid [4];
+  logic         odu_fs    [4];
+  logic         odu_mfs   [4];
+  logic [22:0]  scan_out;
+
+  emux dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .fab_valid   (fab_valid),
+    .fab_data    (fab_data),
+    .frame_pulse (frame_pulse),
+    .odu0_data   (odu_data[0]),
+    .odu1_data   (odu_data[1]),
+    .odu2_data   (odu_data[2]),
+    .odu3_data   (odu_data[3]),
+    .odu0_valid  (odu_valid[0]),
+    .odu1_valid  (odu_valid[1]),
+    .odu2_valid  (odu_valid[2]),
+    .odu3_valid  (odu_valid[3]),
+    .odu0_fs     (odu_fs[0]),
+    .odu1_fs     (odu_fs[1]),
+    .odu2_fs     (odu_fs[2]),
+    .odu3_fs     (odu_fs[3]),
+    .odu0_mfs    (odu_mfs[0]),
+    .odu1_mfs    (odu_mfs[1]),
+    .odu2_mfs    (odu_mfs[2]),
+    .odu3_mfs    (odu_mfs[3]),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (23'd0),
+    .scan_out    (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Failures and watchdog
+  // ----------------------------------------------------------------------------
+
+  longint watchdog_cycles = 400000;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s (test %s, cycle %0d)", message, test_name, cyc);
+    $fatal(1, "BENCH FAIL");
+  endfunction
+
+  function automatic void expect_equal(input string what, input longint got, input longint want);
+    if (got != want)
+      fail($sformatf("%s is %0d, expected %0d", what, got, want));
+  endfunction
+
+  always @(negedge clk)
+    if (cyc > watchdog_cycles)
+      fail("watchdog expired");
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cyc < target)
+      @(negedge clk);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // APB master
+  // ----------------------------------------------------------------------------
+
+  // One process drives the bus; callers post a request and wait for it.
+  // Signals change at the falling edge and the slave samples at the rising
+  // edge. A request with a cut ends, bus still driven, after that many access
+  // cycles, so that a reset can hit the transfer.
+  bit          apb_request;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  int          apb_request_cut;
+  logic [31:0] apb_answer_data;
+  bit          apb_answer_error;
+  int          apb_answer_cycles;
+  int          apb_state;
+  bit          apb_release;
+
+  always @(negedge apb_clk) begin
+    if (apb_release) begin
+      apb_rst_n   = 1'b1;
+      apb_release = 1'b0;
+    end
+    case (apb_state)
+      0: if (apb_request) begin
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_paddr   = apb_request_address;
+        apb_pwrite  = apb_request_write;
+        apb_pwdata  = apb_request_wdata;
+        apb_state   = 1;
+      end
+      1: begin
+        apb_penable       = 1'b1;
+        apb_answer_cycles = 0;
+        apb_state         = 2;
+      end
+      default: apb_answer_cycles++;
+    endcase
+    if (apb_state == 2) begin
+      if (apb_request_cut > 0 && apb_answer_cycles == apb_request_cut) begin
+        if (apb_pready)
+          fail("write answered before the planned APB reset");
+        apb_state   = 0;
+        apb_request = 1'b0;
+      end else if (apb_pready === 1'b1) begin
+        apb_answer_data  = apb_prdata;
+        apb_answer_error = apb_pslverr;
+        apb_state        = 3;
+      end else if (apb_answer_cycles > 1000) begin
+        fail($sformatf("APB access to 0x%03h not answered", apb_paddr));
+      end
+    end else if (apb_state == 3) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_state   = 0;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_post(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input int cut);
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_wdata   = wdata;
+    apb_request_cut     = cut;
+    apb_request         = 1'b1;
+    wait (!apb_request);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error);
+    apb_post(write, address, wdata, 0);
+    rdata = apb_answer_data;
+    error = apb_answer_error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    apb_access(1'b1, address, data, rdata, error);
+    if (error)
+      fail($sformatf("APB write to 0x%03h got pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    if (error)
+      fail($sformatf("APB read of 0x%03h got pslverr", address));
+    if ($isunknown(data))
+      fail($sformatf("APB read of 0x%03h returned unknown bits", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== want)
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, want));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    apb_access(write, address, 32'h0000_0000, data, error);
+    if (!error)
+      fail($sformatf("access to 0x%03h completed without pslverr", address));
+    if (!write && data !== 32'd0)
+      fail($sformatf("failed read of 0x%03h returned 0x%08h", address, data));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Tributary configuration (bench view of the shadow registers)
+  // ----------------------------------------------------------------------------
+
+  localparam int NONE = -1;
+
+  int     sh_owner  [4][80];
+  bit     sh_enable [4][10];
+  int     sh_port   [4][10];
+  int     sh_cm     [4][10];
+  int     sh_rate   [4][10];
+  int     sh_base   [4][10];
+  int     sh_size   [4][10];
+  int     sh_slots  [4][10];
+  int     sh_sid    [4][10];
+  int     sh_flow   [4][10];
+  int     sh_seq0   [4][10];
+  bit     sh_dirty  [4][10];
+  int     next_base [4];
+  int     next_sid;
+
+  // Cm of the usual clients on eight slots, times 1024 (14.10 fixed point)
+  localparam int RATE_ODU2  = 15002214;
+  localparam int RATE_ODU2E = 15543653;
+
+  function automatic logic [79:0] slot_range(input int first, input int count, input int stride);
+    logic [79:0] slots;
+    slots = '0;
+    for (int index = 0; index < count; index++)
+      slots[first - 1 + index * stride] = 1'b1;
+    return slots;
+  endfunction
+
+  task automatic add_trib(input int slice, input int trib, input logic [79:0] slots,
+                          input int rate, input int size);
+    if (sh_enable[slice][trib])
+      fail("bench adds a tributary that is already enabled");
+    sh_enable[slice][trib] = 1'b1;
+    sh_port[slice][trib]   = (slice * 29 + trib * 11 + next_sid) & 8'h7F;
+    sh_rate[slice][trib]   = rate;
+    sh_cm[slice][trib]     = (rate + 512) >> 10;
+    sh_base[slice][trib]   = next_base[slice];
+    sh_size[slice][trib]   = size;
+    sh_sid[slice][trib]    = next_sid;
+    sh_flow[slice][trib]   = (next_sid * 7 + 5) % 512;
+    sh_seq0[slice][trib]   = (next_sid * 37 + 90) % 128;
+    sh_dirty[slice][trib]  = 1'b1;
+    sh_slots[slice][trib]  = 0;
+    next_base[slice]       = next_base[slice] + size;
+    next_sid               = next_sid + 1;
+    if (next_base[slice] > 256 || next_sid > 62)
+      fail("bench configuration exceeds the FIFO or the stream table");
+    for (int slot = 0; slot < 80; slot++)
+      if (slots[slot]) begin
+        if (sh_owner[slice][slot] != NONE)
+          fail("bench assigns a slot twice");
+        sh_owner[slice][slot] = trib;
+        sh_slots[slice][trib]++;
+      end
+  endtask
+
+  task automatic remove_trib(input int slice, input int trib);
+    sh_enable[slice][trib] = 1'b0;
+    sh_dirty[slice][trib]  = 1'b1;
+    for (int slot = 0; slot < 80; slot++)
+      if (sh_owner[slice][slot] == trib)
+        sh_owner[slice][slot] = NONE;
+  endtask
+
+  function automatic logic [31:0] ts_map_word(input int slice, input int word);
+    logic [31:0] value;
+    for (int index = 0; index < 8; index++) begin
+      int owner;
+      owner = sh_owner[slice][8 * word + index];
+      value[4 * index +: 4] = (owner == NONE) ? 4'hF : owner[3:0];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] trib_cfg_word(input int slice, input int trib);
+    if (!sh_enable[slice][trib])
+      return 32'd0;
+    return {1'b1, 8'd0, sh_port[slice][trib][6:0],
+            sh_size[slice][trib][7:0], sh_base[slice][trib][7:0]};
+  endfunction
+
+  logic [31:0] written_ts_map [4][10];
+
+  task automatic program_slice(input int slice);
+    for (int word = 0; word < 10; word++) begin
+      logic [31:0] value;
+      value = ts_map_word(slice, word);
+      if (value != written_ts_map[slice][word]) begin
+        apb_write(slice_reg(slice, SLICE_TS_MAP + 4 * word), value);
+        written_ts_map[slice][word] = value;
+      end
+    end
+    for (int trib = 0; trib < 10; trib++)
+      if (sh_dirty[slice][trib]) begin
+        apb_write(slice_reg(slice, SLICE_TRIB_CFG + 4 * trib), trib_cfg_word(slice, trib));
+        if (sh_enable[slice][trib])
+          apb_write(slice_reg(slice, SLICE_TRIB_CM + 4 * trib), sh_cm[slice][trib]);
+        sh_dirty[slice][trib] = 1'b0;
+      end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Frame pulse line and flywheel model
+  // ----------------------------------------------------------------------------
+
+  // Line times are kept in 1/65536 cycle so that a slow line can drift.
+  localparam longint LINE_NOMINAL = 64'd298929 * 64'd256;
+
+  bit     line_on;
+  longint line_next;
+  longint line_period = LINE_NOMINAL;
+  longint line_skip   = -1;
+  longint line_extra [8];
+
+  // Flywheel model, times in 1/256 cycle, in cycles of the bench's pulse drive
+  bit     fw_started;
+  longint fw_expected;
+  bit     fw_frame_started;
+  int     fw_stray_run;
+  int     fw_mfas;
+  int     fw_omfi;
+  longint fw_frames;
+  int     fw_period  = FRAME_PERIOD_RESET;
+  int     fw_window  = WINDOW_RESET;
+  int     fw_cadence = CADENCE_RESET;
+  bit     fw_hold;
+  longint exp_missing;
+  longint exp_stray;
+  longint exp_resyncs;
+
+  // Predicted frame starts, looked up LATENCY cycles later at the lanes
+  bit     ring_fs      [32];
+  bit     ring_restart [32];
+  int     ring_mfas    [32];
+  int     ring_omfi    [32];
+
+  function automatic longint line_cycle(input longint time_q);
+    return (time_q + 65535) / 65536;
+  endfunction
+
+  task automatic line_start(input longint first_cycle, input longint period);
+    line_next   = first_cycle * 65536;
+    line_period = period;
+    line_on     = 1'b1;
+  endtask
+
+  function automatic longint line_pulse_at(input int pulses_ahead);
+    return line_cycle(line_next + pulses_ahead * line_period);
+  endfunction
+
+  task automatic line_add_pulse(input longint at_cycle);
+    for (int index = 0; index < 8; index++)
+      if (line_extra[index] < cyc) begin
+        line_extra[index] = at_cycle;
+        return;
+      end
+    fail("bench pulse table full");
+  endtask
+
+  task automatic flywheel_anchor(input longint now);
+    fw_expected      = now + fw_period;
+    fw_frame_started = 1'b0;
+    fw_stray_run     = 0;
+  endtask
+
+  task automatic flywheel_step(input longint drive_cycle, input bit pulse);
+    longint now;
+    longint early;
+    longint late;
+    int     event_code;
+    now        = drive_cycle * 256;
+    event_code = 0;
+    if (fw_hold) begin
+      event_code = 0;
+    end else if (!fw_started) begin
+      if (pulse) begin
+        fw_started = 1'b1;
+        flywheel_anchor(now);
+        event_code = 2;
+      end
+    end else begin
+      early = fw_expected - 256 * fw_window;
+      late  = fw_expected + 256 * fw_window;
+      if (pulse && now >= early && now <= late) begin
+        event_code = fw_frame_started ? 0 : 1;
+        flywheel_anchor(now);
+      end else begin
+        if (pulse) begin
+          exp_stray++;
+          fw_stray_run++;
+          if (fw_stray_run == 3) begin
+            exp_resyncs++;
+            flywheel_anchor(now);
+            event_code = 2;
+          end
+        end
+        if (event_code == 0) begin
+          if (!fw_frame_started && now >= fw_expected) begin
+            fw_frame_started = 1'b1;
+            event_code = 1;
+          end
+          if (now > late) begin
+            exp_missing++;
+            fw_expected      = fw_expected + fw_period;
+            fw_frame_started = 1'b0;
+          end
+        end
+      end
+    end
+
+    ring_fs[drive_cycle % 32]      = (event_code != 0);
+    ring_restart[drive_cycle % 32] = (event_code == 2);
+    if (event_code != 0) begin
+      if (event_code == 2) begin
+        fw_mfas = 0;
+        fw_omfi = 0;
+      end else begin
+        fw_mfas = (fw_mfas + 1) % 256;
+        fw_omfi = (fw_omfi + 1) % FRAMES_PER_MF;
+      end
+      fw_frames++;
+
+      // Reads of a new region may start within the last frame, so fills are
+      // no longer known exactly from here on.
+      if (fw_omfi == FRAMES_PER_MF - 1)
+        for (int s = 0; s < 4; s++)
+          for (int t = 0; t < 10; t++)
+            mr_known[s][t] = 1'b0;
+    end
+    ring_mfas[drive_cycle % 32] = fw_mfas;
+    ring_omfi[drive_cycle % 32] = fw_omfi;
+  endtask
+
+  task automatic flywheel_reset();
+    fw_started       = 1'b0;
+    fw_frame_started = 1'b0;
+    fw_stray_run     = 0;
+    fw_mfas          = 0;
+    fw_omfi          = 0;
+    fw_frames        = 0;
+    fw_period        = FRAME_PERIOD_RESET;
+    fw_window        = WINDOW_RESET;
+    fw_cadence       = CADENCE_RESET;
+    fw_hold          = 1'b0;
+    exp_missing      = 0;
+    exp_stray        = 0;
+    exp_resyncs      = 0;
+  endtask
+
+  task automatic drive_pulse();
+    bit pulse;
+    bit line_pulse;
+    line_pulse = line_on && (cyc * 65536 >= line_next);
+    if (line_pulse)
+      line_next = line_next + line_period;
+    pulse = line_pulse && (cyc != line_skip);
+    for (int index = 0; index < 8; index++)
+      if (line_extra[index] == cyc)
+        pulse = 1'b1;
+    frame_pulse = pulse;
+    flywheel_step(cyc, pulse);
+  endtask
+
+  task automatic wait_frame(input longint frame);
+    wait (fw_frames >= frame);
+    @(negedge clk);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Expected state: ingest flow table, slice feeds and counters
+  // ----------------------------------------------------------------------------
+
+  localparam logic [1:0] MARK_DATA    = 2'd0;
+  localparam logic [1:0] MARK_ZERO    = 2'd1;
+  localparam logic [1:0] MARK_ABSENT  = 2'd2;
+  localparam int         MAX_CELLS    = 16384;
+
+  logic [1:0] mark [64][MAX_CELLS];
+  bit         sid_unchecked [64];
+
+  bit     fl_valid    [512];
+  bit     fl_primed   [512];
+  int     fl_expected [512];
+  int     fl_slice    [512];
+  int     fl_trib     [512];
+
+  bit     mr_active   [4][10];
+  bit     mr_primed   [4][10];
+  int     mr_expected [4][10];
+  longint mr_written  [4][10];
+  int     mr_region   [4][10];
+  bit     mr_known    [4][10];
+
+  int     prefetch_words = -1;
+  bit     mirror_off;
+  longint offered;
+  longint exp_cells_in;
+  longint exp_hdr_errs;
+  longint exp_no_flow;
+  longint exp_pay_errs;
+  longint exp_seq_gaps;
+  longint exp_queue_drops   [4];
+  longint exp_drop_inactive [4];
+  longint exp_drop_full     [4];
+  longint exp_gap_cells     [4];
+  longint exp_recentres     [4];
+  longint exp_slips         [4];
+  longint exp_cells         [4];
+  longint sent_to_slice     [4];
+  bit     queue_unknown     [4];
+
+  task automatic mirror_flow_write(input int flow, input int slice, input int trib, input bit valid);
+    fl_valid[flow]  = valid;
+    fl_slice[flow]  = slice;
+    fl_trib[flow]   = trib;
+    fl_primed[flow] = 1'b0;
+  endtask
+
+  task automatic mirror_slice(input int slice, input int trib, input int seq, input bit fill,
+                              input int sid, input int n);
+    int     gap;
+    longint need;
+    longint fill_words;
+    if (trib > 9 || !mr_active[slice][trib]) begin
+      exp_drop_inactive[slice]++;
+      return;
+    end
+    gap = mr_primed[slice][trib] ? ((seq - mr_expected[slice][trib]) & 127) : 0;
+    mr_expected[slice][trib] = (seq + 1) & 127;
+    if (gap > GAP_FILL_LIMIT) begin
+      exp_recentres[slice]++;
+      mr_written[slice][trib] = mr_region[slice][trib] / 2 * 16;
+      mr_known[slice][trib]   = 1'b0;
+      if (sid >= 0)
+        sid_unchecked[sid] = 1'b1;
+      gap = 0;
+    end
+    need = (mr_written[slice][trib] % 16 + PAYLOAD_BYTES * (gap + 1)) / 16;
+    fill_words = mr_written[slice][trib] / 16;
+    if (mr_known[slice][trib] && need > mr_region[slice][trib] - fill_words) begin
+      if (prefetch_words < 0)
+        fail("bench fills a region before it knows the prefetch depth");
+      fill_words = fill_words - ((fill_words < prefetch_words) ? fill_words : prefetch_words);
+    end
+    if (mr_known[slice][trib] && need > mr_region[slice][trib] - fill_words) begin
+      exp_drop_full[slice]++;
+      if (sid >= 0)
+        mark[sid][n] = MARK_ABSENT;
+      return;
+    end
+    mr_primed[slice][trib] = 1'b1;
+    exp_gap_cells[slice]  += gap;
+    exp_cells[slice]++;
+    mr_written[slice][trib] += PAYLOAD_BYTES * (gap + 1);
+    if (sid >= 0) begin
+      for (int back = 1; back <= gap; back++)
+        mark[sid][n - back] = MARK_ZERO;
+      if (fill)
+        mark[sid][n] = MARK_ZERO;
+    end
+  endtask
+
+  task automatic mirror_cell(input int flow, input int seq, input int rate, input bit bad_header,
+                             input bit bad_payload, input int sid, input int n);
+    if (mirror_off)
+      return;
+    offered++;
+    exp_cells_in++;
+    if (bad_header) begin
+      exp_hdr_errs++;
+      return;
+    end
+    if (!fl_valid[flow]) begin
+      exp_no_flow++;
+      return;
+    end
+    if (fl_primed[flow] && seq != fl_expected[flow])
+      exp_seq_gaps++;
+    fl_primed[flow]   = 1'b1;
+    fl_expected[flow] = (seq + 1) & 127;
+    if (bad_payload)
+      exp_pay_errs++;
+    sent_to_slice[fl_slice[flow]]++;
+    if (!queue_unknown[fl_slice[flow]])
+      mirror_slice(fl_slice[flow], fl_trib[flow], seq, bad_payload, sid, n);
+  endtask
+
+  // Activation as the slice sees it once APPLY has cleared
+  task automatic mirror_apply(input int slice);
+    for (int trib = 0; trib < 10; trib++) begin
+      if (sh_enable[slice][trib] && !mr_active[slice][trib]) begin
+        mr_active[slice][trib]   = 1'b1;
+        mr_primed[slice][trib]   = 1'b0;
+        mr_written[slice][trib]  = 0;
+        mr_known[slice][trib]    = 1'b1;
+        mr_region[slice][trib]   = 4 * ((sh_size[slice][trib] == 0) ? 256 : sh_size[slice][trib]);
+      end else if (!sh_enable[slice][trib]) begin
+        mr_active[slice][trib] = 1'b0;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Cell scheduler
+  // ----------------------------------------------------------------------------
+
+  localparam logic [1:0] CELL_TRIB = 2'd0;
+  localparam logic [1:0] CELL_RAW  = 2'd1;
+  localparam logic [1:0] CELL_LOST = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        bad_header;
+    logic        bad_payload;
+    logic        no_bound;
+    logic [3:0]  trib;
+    logic [15:0] n;
+    logic [8:0]  flow;
+    logic [6:0]  seq;
+    logic [23:0] rate;
+  } cell_request_t;
+
+  localparam int QUEUE_SIZE = 1024;
+
+  cell_request_t cell_queue [5][QUEUE_SIZE];
+  int            queue_head [5];
+  int            queue_tail [5];
+  bit            queue_release [5];
+  int            burst_hold = 1;
+  int            cell_spacing = 1;
+  longint        last_sent [4];
+  bit            fixed_priority;
+  int            round_robin;
+  int            excess [4];
+  int            excess_peak [4];
+
+  longint pace_until = -1;
+  bit     pace_on       [4][10];
+  real    pace_due      [4][10];
+  real    pace_interval [4][10];
+  int     pace_n        [4][10];
+
+  localparam int INJECT_LOST        = 1;
+  localparam int INJECT_BAD_HEADER  = 2;
+  localparam int INJECT_BAD_PAYLOAD = 3;
+  localparam int INJECT_BAD_BOTH    = 4;
+
+  int inject_sid  [64];
+  int inject_n    [64];
+  int inject_kind [64];
+  int inject_count;
+
+  function automatic real frame_cycles();
+    return real'(fw_period) / 256.0;
+  endfunction
+
+  function automatic real trib_bytes_per_cycle(input int slice, input int trib);
+    return real'(sh_rate[slice][trib]) / 1024.0 * sh_slots[slice][trib] /
+           (FRAMES_PER_MF * frame_cycles());
+  endfunction
+
+  function automatic int queue_count(input int index);
+    return queue_tail[index] - queue_head[index];
+  endfunction
+
+  task automatic queue_push(input int index, input cell_request_t request);
+    if (queue_count(index) >= QUEUE_SIZE)
+      fail("bench cell queue overflow");
+    cell_queue[index][queue_tail[index] % QUEUE_SIZE] = request;
+    queue_tail[index]++;
+  endtask
+
+  task automatic inject(input int slice, input int trib, input int n, input int kind);
+    if (inject_count >= 64)
+      fail("bench error table full");
+    inject_sid[inject_count]  = sh_sid[slice][trib];
+    inject_n[inject_count]    = n;
+    inject_kind[inject_count] = kind;
+    inject_count++;
+  endtask
+
+  function automatic cell_request_t trib_request(input int slice, input int trib, input int n);
+    cell_request_t request;
+    request      = '0;
+    request.kind = CELL_TRIB;
+    request.trib = trib[3:0];
+    request.n    = n[15:0];
+    request.flow = sh_flow[slice][trib][8:0];
+    request.seq  = 7'((sh_seq0[slice][trib] + n) & 127);
+    request.rate = sh_rate[slice][trib][23:0];
+    for (int index = 0; index < inject_count; index++)
+      if (inject_sid[index] == sh_sid[slice][trib] && inject_n[index] == n)
+        case (inject_kind[index])
+          INJECT_LOST:        request.kind = CELL_LOST;
+          INJECT_BAD_HEADER:  request.bad_header = 1'b1;
+          INJECT_BAD_PAYLOAD: request.bad_payload = 1'b1;
+          default: begin
+            request.bad_header  = 1'b1;
+            request.bad_payload = 1'b1;
+          end
+        endcase
+    return request;
+  endfunction
+
+  task automatic push_trib_cell(input int slice, input int trib, input bit no_bound);
+    cell_request_t request;
+    if (pace_n[slice][trib] >= MAX_CELLS)
+      fail("bench stream table too short");
+    request          = trib_request(slice, trib, pace_n[slice][trib]);
+    request.no_bound = no_bound;
+    queue_push(slice, request);
+    pace_n[slice][trib]++;
+  endtask
+
+  task automatic push_raw_cell(input int index, input int flow, input int seq, input int rate,
+                               input bit no_bound, input bit bad_header);
+    cell_request_t request;
+    request            = '0;
+    request.kind       = CELL_RAW;
+    request.bad_header = bad_header;
+    request.flow     = flow[8:0];
+    request.seq      = seq[6:0];
+    request.rate     = rate[23:0];
+    request.no_bound = no_bound;
+    queue_push(index, request);
+  endtask
+
+  task automatic pace(input int slice, input int trib, input real first_due);
+    pace_on[slice][trib]       = 1'b1;
+    pace_interval[slice][trib] = PAYLOAD_BYTES / trib_bytes_per_cycle(slice, trib);
+    pace_due[slice][trib]      = first_due + pace_n[slice][trib] * pace_interval[slice][trib];
+  endtask
+
+  function automatic bit queues_empty();
+    for (int index = 0; index < 5; index++)
+      if (queue_count(index) != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  longint mirror_on_at = -1;
+  longint core_release_at;
+  int     release_cell_flow;
+
+  task automatic drive_cells();
+    int            chosen;
+    cell_request_t request;
+    int            slice;
+    int            sid;
+
+    if (pace_until >= 0 && cyc >= pace_until) begin
+      for (int s = 0; s < 4; s++)
+        for (int t = 0; t < 10; t++)
+          pace_on[s][t] = 1'b0;
+      pace_until = -1;
+    end
+
+    if (core_release_at >= 0 && cyc >= core_release_at) begin
+      rst_n           = 1'b1;
+      core_release_at = -1;
+      push_raw_cell(0, release_cell_flow, 3, 0, 1'b0, 1'b0);
+    end
+
+    if (mirror_on_at >= 0 && cyc >= mirror_on_at) begin
+      mirror_off   = 1'b0;
+      mirror_on_at = -1;
+    end
+
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        while (pace_on[s][t] && real'(cyc) >= pace_due[s][t]) begin
+          push_trib_cell(s, t, 1'b0);
+          pace_due[s][t] = pace_due[s][t] + pace_interval[s][t];
+        end
+
+    for (int index = 0; index < 5; index++) begin
+      if (queue_count(index) >= burst_hold)
+        queue_release[index] = 1'b1;
+      if (queue_count(index) == 0)
+        queue_release[index] = 1'b0;
+    end
+
+    chosen = NONE;
+    for (int index = 0; index < 4; index++)
+      if (chosen == NONE && queue_count(index) != 0 &&
+          cell_queue[index][queue_head[index] % QUEUE_SIZE].no_bound)
+        chosen = index;
+    for (int step = 0; step < 4; step++) begin
+      int index;
+      index = fixed_priority ? step : (round_robin + step) % 4;
+      if (chosen == NONE && queue_release[index] && queue_count(index) != 0 &&
+          ((excess[index] > 0 ? excess[index] : 0) + 1 <= BURST_EXCESS) &&
+          cyc - last_sent[index] >= cell_spacing)
+        chosen = index;
+    end
+    if (chosen == NONE && queue_count(4) != 0)
+      chosen = 4;
+
+    fab_valid = 1'b0;
+    if (chosen != NONE) begin
+      request = cell_queue[chosen][queue_head[chosen] % QUEUE_SIZE];
+      queue_head[chosen]++;
+      round_robin = (chosen + 1) % 4;
+      if (chosen < 4)
+        last_sent[chosen] = cyc;
+      slice       = chosen;
+      if (request.kind == CELL_TRIB) begin
+        sid        = sh_sid[slice][request.trib];
+        fab_data   = build_cell(request.flow, request.seq, request.rate,
+                                stream_payload(sid, request.n),
+                                request.bad_header, request.bad_payload);
+        fab_valid  = 1'b1;
+        mirror_cell(request.flow, request.seq, request.rate, request.bad_header,
+                    request.bad_payload, sid, request.n);
+      end else if (request.kind == CELL_RAW) begin
+        fab_data   = build_cell(request.flow, request.seq, request.rate,
+                                stream_payload(63, int'(cyc & 16'hFFFF)),
+                                request.bad_header, request.bad_payload);
+        fab_valid  = 1'b1;
+        mirror_cell(request.flow, request.seq, request.rate, request.bad_header,
+                    request.bad_payload, NONE, 0);
+      end
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      excess[index] = ((excess[index] > 0) ? excess[index] : 0) + ((chosen == index) ? 1 : -1);
+      if (excess[index] > excess_peak[index])
+        excess_peak[index] = excess[index];
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        pace_on[s][t] = 1'b0;
+    burst_hold = 1;
+    while (!queues_empty())
+      @(negedge clk);
+    wait_cycles(64);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Lane checker
+  // ----------------------------------------------------------------------------
+
+  // Configuration as the lane carries it, switched at the multiframe start
+  // after an APPLY.
+  bit     apply_armed [4];
+  int     ck_owner    [4][80];
+  int     ck_jc_owner [4][81];
+  bit     ck_enable   [4][10];
+  int     ck_port     [4][10];
+  int     ck_cm       [4][10];
+  int     ck_rate     [4][10];
+  int     ck_sid      [4][10];
+  bit     ck_idle     [4];
+
+  // Demapper state per tributary
+  int     tk_cm        [4][10];
+  int     tk_announced [4][10];
+  bit     tk_new       [4][10];
+  int     tk_acc       [4][10];
+  bit     tk_data      [4][10];
+  int     tk_n         [4][10];
+  int     tk_j         [4][10];
+  longint tk_bytes     [4][10];
+
+  // Frame state per lane
+  bit     ln_live       [4];
+  bit     ln_data_check [4];
+  int     ln_word       [4];
+  int     ln_row        [4];
+  int     ln_col        [4];
+  int     ln_slot       [4];
+  int     ln_omfi       [4];
+  int     ln_mfas       [4];
+  longint ln_fs_cycle   [4];
+  int     ln_jc         [4][3];
+  longint ln_first_fs   [4];
+  longint ln_last_fs    [4];
+  longint ln_valid      [4];
+  longint ln_valid_first[4];
+  longint ln_valid_last [4];
+  longint lane_ignore_until;
+  longint bytes_checked;
+
+  task automatic lane_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      ln_live[lane]        = 1'b0;
+      ln_data_check[lane]  = 1'b1;
+      ck_idle[lane]        = 1'b1;
+      ln_first_fs[lane]    = -1;
+      ln_valid[lane]       = 0;
+      apply_armed[lane]    = 1'b0;
+      for (int trib = 0; trib < 10; trib++)
+        ck_enable[lane][trib] = 1'b0;
+      for (int slot = 0; slot < 80; slot++)
+        ck_owner[lane][slot] = NONE;
+      for (int slot = 0; slot <= 80; slot++)
+        ck_jc_owner[lane][slot] = NONE;
+    end
+  endtask
+
+  task automatic lane_apply(input int lane);
+    for (int slot = 0; slot <= 80; slot++)
+      ck_jc_owner[lane][slot] = NONE;
+    ck_idle[lane] = 1'b1;
+    for (int trib = 0; trib < 10; trib++) begin
+      bit fresh;
+      if (sh_enable[lane][trib])
+        ck_idle[lane] = 1'b0;
+      fresh = sh_enable[lane][trib] &&
+              (!ck_enable[lane][trib] || ck_sid[lane][trib] != sh_sid[lane][trib]);
+      ck_enable[lane][trib] = sh_enable[lane][trib];
+      ck_port[lane][trib]   = sh_port[lane][trib];
+      ck_cm[lane][trib]     = sh_cm[lane][trib];
+      ck_rate[lane][trib]   = sh_rate[lane][trib];
+      ck_sid[lane][trib]    = sh_sid[lane][trib];
+      if (fresh) begin
+        tk_new[lane][trib]       = 1'b1;
+        tk_announced[lane][trib] = 0;
+        tk_n[lane][trib]         = 0;
+        tk_j[lane][trib]         = 0;
+        tk_bytes[lane][trib]     = 0;
+      end
+    end
+    // JC bytes go with the highest slot of each tributary
+    for (int slot = 0; slot < 80; slot++) begin
+      ck_owner[lane][slot] = sh_owner[lane][slot];
+      if (sh_owner[lane][slot] != NONE) begin
+        for (int below = 1; below <= 80; below++)
+          if (ck_jc_owner[lane][below] == sh_owner[lane][slot])
+            ck_jc_owner[lane][below] = NONE;
+        ck_jc_owner[lane][slot + 1] = sh_owner[lane][slot];
+      end
+    end
+  endtask
+
+  task automatic lane_multiframe(input int lane);
+    bit armed;
+    armed = apply_armed[lane];
+    if (armed) begin
+      for (int trib = 0; trib < 10; trib++)
+        if (ck_enable[lane][trib])
+          tk_new[lane][trib] = 1'b0;
+      lane_apply(lane);
+      apply_armed[lane] = 1'b0;
+    end
+    for (int trib = 0; trib < 10; trib++) begin
+      if (!ck_enable[lane][trib])
+        continue;
+      if (armed && tk_new[lane][trib]) begin
+        tk_cm[lane][trib] = 0;
+      end else begin
+        if (tk_announced[lane][trib] < 0 && ln_data_check[lane])
+          fail($sformatf("lane %0d tributary %0d sent no JC in the last multiframe", lane, trib));
+        tk_cm[lane][trib]  = tk_announced[lane][trib];
+        tk_new[lane][trib] = 1'b0;
+      end
+      tk_announced[lane][trib] = -1;
+      tk_acc[lane][trib]       = 0;
+    end
+  endtask
+
+  function automatic logic [7:0] psi_byte(input int lane, input int mfas);
+    int owner;
+    if (mfas == 0)
+      return 8'h21;
+    if (mfas < 2 || mfas > 81)
+      return 8'h00;
+    owner = ck_owner[lane][mfas - 2];
+    if (owner == NONE)
+      return 8'h00;
+    return {1'b1, ck_port[lane][owner][6:0]};
+  endfunction
+
+  task automatic lane_jc(input int lane);
+    int         owner;
+    int         cm;
+    int         nominal;
+    int         low;
+    int         high;
+    logic [7:0] jc1;
+    logic [7:0] jc2;
+    logic [7:0] jc3;
+    jc1   = 8'(ln_jc[lane][0]);
+    jc2   = 8'(ln_jc[lane][1]);
+    jc3   = 8'(ln_jc[lane][2]);
+    owner = ck_jc_owner[lane][ln_omfi[lane] + 1];
+    if (owner == NONE) begin
+      if ({jc1, jc2, jc3} != 24'd0)
+        fail($sformatf("lane %0d JC bytes 0x%02h%02h%02h in frame %0d without a tributary",
+                       lane, jc1, jc2, jc3, ln_omfi[lane]));
+      return;
+    end
+    if (jc3 != jc_crc(jc1, jc2))
+      fail($sformatf("lane %0d tributary %0d JC CRC 0x%02h, expected 0x%02h",
+                     lane, owner, jc3, jc_crc(jc1, jc2)));
+    if (jc2[1:0] != 2'b00)
+      fail($sformatf("lane %0d tributary %0d sets II or DI", lane, owner));
+    cm = {jc1, jc2[7:2]};
+    if (tk_new[lane][owner]) begin
+      expect_equal($sformatf("lane %0d tributary %0d first Cm", lane, owner), cm, ck_cm[lane][owner]);
+    end else begin
+      nominal = (ck_rate[lane][owner] + 512) >> 10;
+      low     = ((nominal < ck_cm[lane][owner]) ? nominal : ck_cm[lane][owner]) - 64;
+      high    = ((nominal > ck_cm[lane][owner]) ? nominal : ck_cm[lane][owner]) + 63;
+      low     = (low < 0) ? 0 : low;
+      high    = (high > GROUPS) ? GROUPS : high;
+      if (cm < low || cm > high)
+        fail($sformatf("lane %0d tributary %0d announces Cm %0d outside %0d..%0d",
+                       lane, owner, cm, low, high));
+    end
+    tk_announced[lane][owner] = cm;
+  endtask
+
+  task automatic lane_overhead(input int lane, input logic [127:0] word);
+    logic [127:0] want;
+    int           row;
+    row  = ln_row[lane];
+    want = '0;
+    if (row == 0)
+      want[55:48] = 8'(ln_mfas[lane]);
+    if (row < 3) begin
+      ln_jc[lane][row] = word[127:120];
+      want[127:120]    = word[127:120];
+    end else begin
+      want[119:112] = psi_byte(lane, ln_mfas[lane]);
+      want[127:120] = 8'(ln_omfi[lane]);
+    end
+    if (word !== want)
+      fail($sformatf("lane %0d overhead of row %0d in frame MFAS %0d is %032h, expected %032h",
+                     lane, row, ln_mfas[lane], word, want));
+    if (row == 2)
+      lane_jc(lane);
+  endtask
+
+  task automatic lane_groups(input int lane);
+    for (int trib = 0; trib < 10; trib++)
+      if (ck_enable[lane][trib]) begin
+        if (tk_acc[lane][trib] + tk_cm[lane][trib] >= GROUPS) begin
+          tk_data[lane][trib] = 1'b1;
+          tk_acc[lane][trib]  = tk_acc[lane][trib] + tk_cm[lane][trib] - GROUPS;
+        end else begin
+          tk_data[lane][trib] = 1'b0;
+          tk_acc[lane][trib]  = tk_acc[lane][trib] + tk_cm[lane][trib];
+        end
+      end
+  endtask
+
+  task automatic lane_payload_byte(input int lane, input logic [7:0] got);
+    int         owner;
+    int         sid;
+    int         n;
+    logic [7:0] want;
+    bit         check;
+    if (ln_slot[lane] == 0)
+      lane_groups(lane);
+    owner = ck_owner[lane][ln_slot[lane]];
+    want  = 8'h00;
+    check = 1'b1;
+    if (owner != NONE && tk_data[lane][owner]) begin
+      sid = ck_sid[lane][owner];
+      n   = tk_n[lane][owner];
+      if (tk_j[lane][owner] == 0)
+        while (n < MAX_CELLS - 1 && mark[sid][n] == MARK_ABSENT)
+          n++;
+      if (mark[sid][n] == MARK_DATA)
+        want = client_byte(sid, n, tk_j[lane][owner]);
+      check = !sid_unchecked[sid] && ln_data_check[lane];
+      if (check)
+        bytes_checked++;
+      tk_bytes[lane][owner]++;
+      if (tk_j[lane][owner] == PAYLOAD_BYTES - 1) begin
+        tk_j[lane][owner] = 0;
+        n++;
+      end else begin
+        tk_j[lane][owner]++;
+      end
+      tk_n[lane][owner] = n;
+    end else if (owner != NONE) begin
+      check = ln_data_check[lane];
+    end
+    if (check && got !== want)
+      fail($sformatf("lane %0d MFAS %0d row %0d column %0d slot %0d: byte 0x%02h, expected 0x%02h%s",
+                     lane, ln_mfas[lane], ln_row[lane], ln_col[lane], ln_slot[lane] + 1, got, want,
+                     (owner == NONE) ? " (unused slot)" :
+                     tk_data[lane][owner] ? $sformatf(" (tributary %0d byte %0d)", owner,
+                                                      tk_bytes[lane][owner] - 1) :
+                     $sformatf(" (tributary %0d stuff)", owner)));
+    ln_slot[lane] = (ln_slot[lane] == SLOTS - 1) ? 0 : ln_slot[lane] + 1;
+  endtask
+
+  task automatic lane_frame_start(input int lane, input bit mfs, input int ring_index);
+    bit restart;
+    restart = ring_restart[ring_index];
+    if (ln_live[lane] && ln_word[lane] != FRAME_WORDS && !restart)
+      fail($sformatf("lane %0d frame ended after %0d words", lane, ln_word[lane]));
+    if (!ln_live[lane] && !mfs)
+      fail($sformatf("lane %0d first frame has no multiframe start", lane));
+    ln_mfas[lane] = ring_mfas[ring_index];
+    ln_omfi[lane] = ring_omfi[ring_index];
+    if (mfs != (ln_omfi[lane] == 0))
+      fail($sformatf("lane %0d multiframe start is %0d in the frame with OMFI %0d",
+                     lane, mfs, ln_omfi[lane]));
+    if (restart && ln_live[lane])
+      ln_data_check[lane] = ln_data_check[lane] && (ln_word[lane] == FRAME_WORDS);
+    ln_live[lane]     = 1'b1;
+    ln_word[lane]     = 0;
+    ln_row[lane]      = 0;
+    ln_col[lane]      = 0;
+    ln_slot[lane]     = 0;
+    ln_fs_cycle[lane] = cyc;
+    if (ln_first_fs[lane] < 0) begin
+      ln_first_fs[lane]    = cyc;
+      ln_valid_first[lane] = ln_valid[lane];
+    end
+    ln_last_fs[lane]    = cyc;
+    ln_valid_last[lane] = ln_valid[lane];
+    if (mfs)
+      lane_multiframe(lane);
+  endtask
+
+  task automatic lane_sample(input int lane, input int ring_index);
+    logic [127:0] word;
+    word = odu_data[lane];
+    if (!odu_valid[lane])
+      return;
+    ln_valid[lane]++;
+    if (odu_fs[lane])
+      lane_frame_start(lane, odu_mfs[lane], ring_index);
+    if (!ln_live[lane])
+      fail($sformatf("lane %0d valid before the first frame", lane));
+    if (ln_word[lane] >= FRAME_WORDS)
+      fail($sformatf("lane %0d sends more than %0d words in a frame", lane, FRAME_WORDS));
+    if (cyc - ln_fs_cycle[lane] >= fw_cadence)
+      fail($sformatf("lane %0d word %0d comes %0d cycles after the frame start",
+                     lane, ln_word[lane], cyc - ln_fs_cycle[lane]));
+    if (ln_col[lane] == 0) begin
+      lane_overhead(lane, word);
+    end else if (ck_idle[lane]) begin
+      if (word !== 128'd0)
+        fail($sformatf("lane %0d without tributaries sends %032h", lane, word));
+    end else begin
+      if (ln_col[lane] == ROW_WORDS - 1 && word[127:64] !== 64'd0)
+        fail($sformatf("lane %0d fixed stuff is %016h", lane, word[127:64]));
+      for (int index = 0; index < ((ln_col[lane] == ROW_WORDS - 1) ? 8 : 16); index++)
+        lane_payload_byte(lane, word[8 * index +: 8]);
+    end
+    ln_word[lane]++;
+    if (ln_col[lane] == ROW_WORDS - 1) begin
+      ln_col[lane] = 0;
+      ln_row[lane]++;
+    end else begin
+      ln_col[lane]++;
+    end
+  endtask
+
+  task automatic check_lanes();
+    int ring_index;
+    if (cyc < LATENCY || cyc < lane_ignore_until)
+      return;
+    ring_index = int'((cyc - LATENCY) % 32);
+    for (int lane = 0; lane < 4; lane++) begin
+      if ($isunknown({odu_valid[lane], odu_fs[lane], odu_mfs[lane]}))
+        fail($sformatf("lane %0d control outputs unknown", lane));
+      if (odu_valid[lane] !== odu_valid[0] || odu_fs[lane] !== odu_fs[0] ||
+          odu_mfs[lane] !== odu_mfs[0])
+        fail($sformatf("lane %0d timing differs from lane 0", lane));
+      if ((odu_fs[lane] || odu_mfs[lane]) && !odu_valid[lane])
+        fail($sformatf("lane %0d frame mark without valid", lane));
+    end
+    if (odu_fs[0] !== ring_fs[ring_index]) begin
+      int lag;
+      lag = -1;
+      for (int back = 15; back >= 0; back--)
+        if (ring_fs[(cyc - back) % 32])
+          lag = back;
+      if (odu_fs[0] && lag >= 0)
+        fail($sformatf("frame start at the lanes %0d cycles after its start at the pin, expected %0d",
+                       lag, LATENCY));
+      fail(odu_fs[0] ? "frame start at the lanes that the flywheel does not give"
+                     : $sformatf("no frame start at the lanes %0d cycles after its pulse", LATENCY));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      lane_sample(lane, ring_index);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Per-cycle bench work
+  // ----------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    check_lanes();
+    drive_pulse();
+    drive_cells();
+  end
+
+  // ----------------------------------------------------------------------------
+  // Run set-up and common steps
+  // ----------------------------------------------------------------------------
+
+  task automatic reset_bench_state();
+    for (int s = 0; s < 4; s++) begin
+      next_base[s]         = 0;
+      exp_queue_drops[s]   = 0;
+      exp_drop_inactive[s] = 0;
+      exp_drop_full[s]     = 0;
+      exp_gap_cells[s]     = 0;
+      exp_recentres[s]     = 0;
+      exp_slips[s]         = 0;
+      exp_cells[s]         = 0;
+      sent_to_slice[s]     = 0;
+      queue_unknown[s]     = 1'b0;
+      for (int slot = 0; slot < 80; slot++)
+        sh_owner[s][slot] = NONE;
+      for (int word = 0; word < 10; word++)
+        written_ts_map[s][word] = 32'hFFFF_FFFF;
+      for (int t = 0; t < 10; t++) begin
+        sh_enable[s][t] = 1'b0;
+        sh_dirty[s][t]  = 1'b0;
+        mr_active[s][t] = 1'b0;
+        pace_on[s][t]   = 1'b0;
+        pace_n[s][t]    = 0;
+      end
+    end
+    for (int flow = 0; flow < 512; flow++) begin
+      fl_valid[flow]  = 1'b0;
+      fl_primed[flow] = 1'b0;
+    end
+    for (int index = 0; index < 5; index++) begin
+      queue_head[index] = 0;
+      queue_tail[index] = 0;
+    end
+    offered      = 0;
+    exp_cells_in = 0;
+    exp_hdr_errs = 0;
+    exp_no_flow  = 0;
+    exp_pay_errs = 0;
+    exp_seq_gaps = 0;
+    line_on      = 1'b0;
+    flywheel_reset();
+    lane_reset();
+  endtask
+
+  // Every variable starts known, also where the simulator fills the bench
+  // with random values.
+  task automatic bench_init();
+    apb_request       = 1'b0;
+    apb_request_cut   = 0;
+    apb_state         = 0;
+    apb_release       = 1'b0;
+    core_release_at   = -1;
+    release_cell_flow = 0;
+    mirror_off        = 1'b0;
+    fixed_priority    = 1'b0;
+    round_robin       = 0;
+    lane_ignore_until = 30;
+    bytes_checked     = 0;
+    for (int index = 0; index < 32; index++) begin
+      ring_fs[index]      = 1'b0;
+      ring_restart[index] = 1'b0;
+      ring_mfas[index]    = 0;
+      ring_omfi[index]    = 0;
+    end
+    for (int sid = 0; sid < 64; sid++) begin
+      sid_unchecked[sid] = 1'b0;
+      for (int n = 0; n < MAX_CELLS; n++)
+        mark[sid][n] = MARK_DATA;
+    end
+    for (int flow = 0; flow < 512; flow++) begin
+      fl_expected[flow] = 0;
+      fl_slice[flow]    = 0;
+      fl_trib[flow]     = 0;
+      raw_seq[flow]     = 0;
+    end
+    for (int index = 0; index < 5; index++)
+      queue_release[index] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      last_sent[s]   = 0;
+      excess[s]      = 0;
+      excess_peak[s] = 0;
+      for (int t = 0; t < 10; t++) begin
+        sh_port[s][t]      = 0;
+        sh_cm[s][t]        = 0;
+        sh_rate[s][t]      = 0;
+        sh_base[s][t]      = 0;
+        sh_size[s][t]      = 0;
+        sh_slots[s][t]     = 0;
+        sh_sid[s][t]       = 0;
+        sh_flow[s][t]      = 0;
+        sh_seq0[s][t]      = 0;
+        mr_primed[s][t]    = 1'b0;
+        mr_expected[s][t]  = 0;
+        mr_written[s][t]   = 0;
+        mr_region[s][t]    = 0;
+        mr_known[s][t]     = 1'b0;
+        pace_due[s][t]     = 0.0;
+        pace_interval[s][t] = 0.0;
+        ck_port[s][t]      = 0;
+        ck_cm[s][t]        = 0;
+        ck_rate[s][t]      = 0;
+        ck_sid[s][t]       = 0;
+        tk_cm[s][t]        = 0;
+        tk_announced[s][t] = 0;
+        tk_new[s][t]       = 1'b0;
+        tk_acc[s][t]       = 0;
+        tk_data[s][t]      = 1'b0;
+        tk_n[s][t]         = 0;
+        tk_j[s][t]         = 0;
+        tk_bytes[s][t]     = 0;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ln_word[lane]     = 0;
+      ln_row[lane]      = 0;
+      ln_col[lane]      = 0;
+      ln_slot[lane]     = 0;
+      ln_omfi[lane]     = 0;
+      ln_mfas[lane]     = 0;
+      ln_fs_cycle[lane] = 0;
+      ln_last_fs[lane]  = 0;
+      for (int row = 0; row < 3; row++)
+        ln_jc[lane][row] = 0;
+    end
+  endtask
+
+  task automatic power_on();
+    next_sid     = 0;
+    inject_count = 0;
+    for (int index = 0; index < 8; index++)
+      line_extra[index] = -1;
+    reset_bench_state();
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(40);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    wait_core_ready();
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 20)
+        fail("STATUS still shows the core in reset");
+    end while (status[0]);
+  endtask
+
+  // Slice registers, APPLY and its completion, then the flows
+  task automatic configure_slice(input int slice, input bit write_flows);
+    program_slice(slice);
+    apb_write(slice_reg(slice, SLICE_APPLY), 32'd1);
+    apply_armed[slice] = 1'b1;
+    wait_apply(slice);
+    if (write_flows)
+      for (int trib = 0; trib < 10; trib++)
+        if (sh_enable[slice][trib] && !fl_valid[sh_flow[slice][trib]])
+          write_flow(slice, trib, 1'b1);
+  endtask
+
+  task automatic wait_apply(input int slice);
+    logic [31:0] value;
+    do begin
+      apb_read(slice_reg(slice, SLICE_APPLY), value);
+      if (value[31:1] != 0)
+        fail("APPLY reserved bits set");
+    end while (value[0]);
+    mirror_apply(slice);
+  endtask
+
+  task automatic write_all_flows();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        if (sh_enable[s][t] && !fl_valid[sh_flow[s][t]])
+          write_flow(s, t, 1'b1);
+  endtask
+
+  task automatic write_flow(input int slice, input int trib, input bit valid);
+    int flow;
+    flow = sh_flow[slice][trib];
+    apb_write(REG_FLOW_WRITE, {valid, 16'd0, 4'(trib), 2'(slice), 9'(flow)});
+    mirror_flow_write(flow, slice, trib, valid);
+  endtask
+
+  task automatic write_raw_flow(input int flow, input int slice, input int trib, input bit valid);
+    apb_write(REG_FLOW_WRITE, {valid, 16'd0, 4'(trib), 2'(slice), 9'(flow)});
+    mirror_flow_write(flow, slice, trib, valid);
+  endtask
+
+  // Cells start so that the FIFO region is about half full when its data
+  // starts in the second multiframe after activation.
+  function automatic real half_fill_start(input int slice, input int trib, input longint data_cycle);
+    real half_bytes;
+    half_bytes = 2.0 * 16.0 * sh_size[slice][trib];
+    return real'(data_cycle) - half_bytes / trib_bytes_per_cycle(slice, trib);
+  endfunction
+
+  task automatic pace_all(input longint data_cycle);
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        if (sh_enable[s][t] && !pace_on[s][t])
+          pace(s, t, half_fill_start(s, t, data_cycle));
+  endtask
+
+  // Fill the FIFO now with the cells that would be due before data_cycle
+  task automatic preload(input int slice, input int trib, input longint data_cycle);
+    real start;
+    int  count;
+    start = half_fill_start(slice, trib, data_cycle);
+    count = int'($floor((real'(data_cycle) - start) / (PAYLOAD_BYTES / trib_bytes_per_cycle(slice, trib)))) + 1;
+    for (int index = 0; index < count; index++)
+      push_trib_cell(slice, trib, 1'b0);
+    pace(slice, trib, start);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Counter checks and figures
+  // ----------------------------------------------------------------------------
+
+  task automatic expect_counter(input string name, input logic [11:0] address, input longint want);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != 32'(want))
+      fail($sformatf("%s (0x%03h) is %0d, expected %0d", name, address, data, want));
+  endtask
+
+  task automatic check_ingest_counters();
+    expect_counter("CELLS_IN", REG_CELLS_IN, exp_cells_in);
+    expect_counter("HDR_CRC_ERRS", REG_HDR_CRC_ERRS, exp_hdr_errs);
+    expect_counter("NO_FLOW_DROPS", REG_NO_FLOW_DROPS, exp_no_flow);
+    expect_counter("PAYLOAD_CRC_ERRS", REG_PAYLOAD_CRC_ERRS, exp_pay_errs);
+    expect_counter("SEQ_GAPS", REG_SEQ_GAPS, exp_seq_gaps);
+    for (int s = 0; s < 4; s++)
+      if (!queue_unknown[s])
+        expect_counter($sformatf("QUEUE_DROPS%0d", s), REG_QUEUE_DROPS0 + 4 * s, exp_queue_drops[s]);
+  endtask
+
+  task automatic check_slice_counters(input int slice);
+    expect_counter($sformatf("slice %0d DROP_INACTIVE", slice), slice_reg(slice, SLICE_DROP_INACTIVE),
+                   exp_drop_inactive[slice]);
+    expect_counter($sformatf("slice %0d DROP_FULL", slice), slice_reg(slice, SLICE_DROP_FULL),
+                   exp_drop_full[slice]);
+    expect_counter($sformatf("slice %0d GAP_CELLS", slice), slice_reg(slice, SLICE_GAP_CELLS),
+                   exp_gap_cells[slice]);
+    expect_counter($sformatf("slice %0d RECENTRES", slice), slice_reg(slice, SLICE_RECENTRES),
+                   exp_recentres[slice]);
+    expect_counter($sformatf("slice %0d CELLS", slice), slice_reg(slice, SLICE_CELLS),
+                   exp_cells[slice]);
+  endtask
+
+  task automatic check_lane_counters(input int slice);
+    expect_counter($sformatf("slice %0d UNDERRUNS", slice), slice_reg(slice, SLICE_UNDERRUNS), 0);
+    expect_counter($sformatf("slice %0d SLIPS", slice), slice_reg(slice, SLICE_SLIPS), exp_slips[slice]);
+  endtask
+
+  task automatic check_timing_counters();
+    expect_counter("PULSES_MISSING", REG_PULSES_MISSING, exp_missing);
+    expect_counter("PULSES_STRAY", REG_PULSES_STRAY, exp_stray);
+    expect_counter("RESYNCS", REG_RESYNCS, exp_resyncs);
+    apb_expect(REG_TIMING_STATUS, {31'd0, fw_started});
+  endtask
+
+  // Fill words while the lane has not taken data from the region yet. The
+  // prefetch buffers hold words already read from the banks, so the fill is
+  // short of the words written by the prefetch depth, which must be the same
+  // for every tributary.
+  task automatic check_fill(input int slice, input int trib);
+    logic [31:0] value;
+    longint      written;
+    longint      missing;
+    apb_read(slice_reg(slice, SLICE_TRIB_STAT + 4 * trib), value);
+    if (!value[31])
+      fail($sformatf("slice %0d tributary %0d not active in TRIB_STAT", slice, trib));
+    written = mr_written[slice][trib] / 16;
+    missing = written - value[26:16];
+    if (prefetch_words < 0) begin
+      if (missing < 2 || missing > 8)
+        fail($sformatf("slice %0d tributary %0d fill %0d words for %0d written",
+                       slice, trib, value[26:16], written));
+      prefetch_words = int'(missing);
+      $display("NOTE prefetch holds %0d words", prefetch_words);
+    end
+    expect_equal($sformatf("slice %0d tributary %0d fill words", slice, trib),
+                 value[26:16], written - prefetch_words);
+  endtask
+
+  task automatic check_trib_stat(input int slice, input int trib);
+    logic [31:0] value;
+    apb_read(slice_reg(slice, SLICE_TRIB_STAT + 4 * trib), value);
+    if (value[31] !== sh_enable[slice][trib])
+      fail($sformatf("slice %0d tributary %0d active bit %0d", slice, trib, value[31]));
+    if (value[30:27] != 0 || value[15:14] != 0)
+      fail($sformatf("TRIB_STAT reserved bits set (0x%08h)", value));
+    if (sh_enable[slice][trib])
+      expect_equal($sformatf("slice %0d tributary %0d cm_cur", slice, trib),
+                   value[13:0], tk_cm[slice][trib]);
+  endtask
+
+  task automatic expect_bound_reached(input int slice);
+    if (excess_peak[slice] < BURST_EXCESS)
+      fail($sformatf("the cells to slice %0d never reached the burst bound", slice));
+  endtask
+
+  task automatic print_figures();
+    real lane_pct;
+    real least;
+    longint accepted;
+    least = 100.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ln_last_fs[lane] <= ln_first_fs[lane])
+        fail("no whole frame to measure");
+      lane_pct = 100.0 * real'(ln_valid_last[lane] - ln_valid_first[lane]) /
+                 real'(ln_last_fs[lane] - ln_first_fs[lane]);
+      if (lane_pct < least)
+        least = lane_pct;
+    end
+    accepted = 0;
+    for (int s = 0; s < 4; s++)
+      accepted += exp_cells[s];
+    for (int s = 0; s < 4; s++)
+      expect_bound_reached(s);
+    $display("FIGURE lane_valid_pct %0.2f", least);
+    $display("FIGURE cells_accepted_pct %0.2f", 100.0 * real'(accepted) / real'(offered));
+  endtask
+
+  task automatic finish_pass();
+    $display("NOTE %0d client bytes compared at the lanes", bytes_checked);
+    $display("FIGURE cycles %0d", cyc);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------------
+
+  longint first_pulse;
+
+  task automatic start_frames(input longint period);
+    first_pulse = cyc + 50;
+    line_start(first_pulse, period);
+  endtask
+
+  // Lane cycle of the start of multiframe index on the line as started
+  function automatic longint multiframe_cycle(input int index);
+    return line_cycle(first_pulse * 65536 + longint'(index) * FRAMES_PER_MF * line_period) + LATENCY;
+  endfunction
+
+  task automatic end_data_checks();
+    for (int lane = 0; lane < 4; lane++)
+      ln_data_check[lane] = 1'b0;
+  endtask
+
+  // Counters read while the lanes still carry data, then the rest once the
+  // cells have landed.
+  task automatic finish_traffic_run();
+    for (int s = 0; s < 4; s++)
+      check_lane_counters(s);
+    stop_traffic();
+    end_data_checks();
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++)
+      check_slice_counters(s);
+    check_timing_counters();
+  endtask
+
+  int raw_seq [512];
+
+  task automatic raw_cells(input int index, input int flow, input int count, input bit no_bound);
+    for (int k = 0; k < count; k++) begin
+      push_raw_cell(index, flow, raw_seq[flow], 32'h0A_0000 + raw_seq[flow], no_bound, 1'b0);
+      raw_seq[flow] = (raw_seq[flow] + 1) & 127;
+    end
+  endtask
+
+  task automatic wait_queues();
+    while (!queues_empty())
+      @(negedge clk);
+    wait_cycles(100);
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] data;
+    apb_read(address, data);
+    value = data;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // workload: all four slices full, bursts at the bound
+  // ----------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint data_cycle;
+    watchdog_cycles = 140000;
+
+    for (int t = 0; t < 6; t++)
+      add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
+    add_trib(0, 6, slot_range(49, 8, 1), RATE_ODU2E, 24);
+    add_trib(0, 7, slot_range(57, 8, 1), RATE_ODU2E, 24);
+    add_trib(0, 8, slot_range(65, 16, 1), 14500 * 1024 + 300, 48);
+
+    for (int t = 0; t < 8; t++)
+      add_trib(1, t, slot_range(t + 1, 8, 10), RATE_ODU2, 24);
+    add_trib(1, 8, slot_range(9, 8, 10) | slot_range(10, 8, 10), 14000 * 1024 + 700, 48);
+
+    add_trib(2, 0, slot_range(1, 24, 1), 15000 * 1024 + 100, 72);
+    add_trib(2, 1, slot_range(25, 32, 1), 13500 * 1024 + 900, 96);
+    for (int t = 2; t < 5; t++)
+      add_trib(2, t, slot_range(57 + 8 * (t - 2), 8, 1), RATE_ODU2E, 24);
+
+    for (int t = 9; t > 4; t--)
+      add_trib(3, t, slot_range(1 + 8 * (9 - t), 8, 1), RATE_ODU2, 24);
+    for (int t = 0; t < 3; t++)
+      add_trib(3, t, slot_range(41 + 8 * t, 8, 1), RATE_ODU2E, 24);
+    add_trib(3, 3, slot_range(65, 9, 1), 15100 * 1024 + 512, 27);
+
+    for (int s = 0; s < 4; s++)
+      configure_slice(s, 1'b0);
+    start_frames(LINE_NOMINAL);
+    write_all_flows();
+    data_cycle = multiframe_cycle(1);
+    burst_hold = 12;
+    pace_all(data_cycle);
+
+    wait_frame(FRAMES_PER_MF + 4);
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        check_trib_stat(s, t);
+    finish_traffic_run();
+    $display("NOTE frame pulse to word 0 took %0d cycles on all four lanes in every frame", LATENCY);
+    print_figures();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // bursts: at the burst bound no loss, beyond it drops counted exactly
+  // ----------------------------------------------------------------------------
+
+  // Fewest cells to remove from n back-to-back cells to meet the bound
+  function automatic int burst_overflow(input int count);
+    return (count <= BURST_EXCESS) ? 0 : (count - BURST_EXCESS + 1) / 2;
+  endfunction
+
+  task automatic overflow_burst(input int slice, input int flow, input int count);
+    longint drops_before;
+    longint drops;
+    longint inactive;
+    queue_unknown[slice] = 1'b1;
+    raw_cells(slice, flow, count, 1'b1);
+    wait_queues();
+    read_counter(REG_QUEUE_DROPS0 + 4 * slice, drops);
+    read_counter(slice_reg(slice, SLICE_DROP_INACTIVE), inactive);
+    drops_before = exp_queue_drops[slice];
+    if (drops + inactive != sent_to_slice[slice])
+      fail($sformatf("slice %0d: %0d queue drops and %0d inactive drops for %0d cells sent",
+                     slice, drops, inactive, sent_to_slice[slice]));
+    if (drops - drops_before < 1 || drops - drops_before > burst_overflow(count))
+      fail($sformatf("slice %0d dropped %0d of %0d back-to-back cells, expected 1 to %0d",
+                     slice, drops - drops_before, count, burst_overflow(count)));
+    $display("NOTE bursts: slice %0d dropped %0d of %0d back-to-back cells (bound allows %0d)",
+             slice, drops - drops_before, count, count - burst_overflow(count));
+    exp_queue_drops[slice]   = drops;
+    exp_drop_inactive[slice] = inactive;
+    queue_unknown[slice]     = 1'b0;
+  endtask
+
+  task automatic run_bursts();
+    int     idle_flow [4];
+    longint drops;
+    longint gaps;
+    longint cells;
+    longint cells_before;
+    longint gaps_before;
+    longint drops_before;
+    int     last_seq;
+    watchdog_cycles = 40000;
+
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 128);
+    configure_slice(0, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      idle_flow[s] = 400 + 37 * s;
+      write_raw_flow(idle_flow[s], s, 9, 1'b1);
+    end
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+
+    // Nine back to back, then one every other cycle, into a live tributary
+    for (int k = 0; k < 40; k++)
+      push_trib_cell(0, 0, 1'b0);
+    wait_queues();
+    check_ingest_counters();
+    check_slice_counters(0);
+    check_fill(0, 0);
+
+    // Three slices at once, the first one at the bound
+    fixed_priority = 1'b1;
+    for (int s = 1; s < 4; s++)
+      raw_cells(s, idle_flow[s], 30, 1'b0);
+    wait_queues();
+    fixed_priority = 1'b0;
+    check_ingest_counters();
+    for (int s = 1; s < 4; s++)
+      check_slice_counters(s);
+
+    // Beyond the bound: one cell over, then far over
+    overflow_burst(2, idle_flow[2], 10);
+    if (exp_queue_drops[2] != 1)
+      fail("a burst one cell over the bound must lose exactly one cell");
+    overflow_burst(3, idle_flow[3], 20);
+
+    // Far over into a live tributary; every lost cell becomes gap fill
+    read_counter(slice_reg(0, SLICE_CELLS), cells_before);
+    read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps_before);
+    drops_before = exp_queue_drops[0];
+    queue_unknown[0] = 1'b1;
+    for (int k = 0; k < 14; k++)
+      push_trib_cell(0, 0, 1'b1);
+    wait_queues();
+    push_trib_cell(0, 0, 1'b0);
+    wait_queues();
+    read_counter(REG_QUEUE_DROPS0, drops);
+    read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps);
+    read_counter(slice_reg(0, SLICE_CELLS), cells);
+    if (drops - drops_before < 1)
+      fail("14 back-to-back cells to one slice lost none");
+    expect_equal("gap cells for cells lost at the queue", gaps - gaps_before, drops - drops_before);
+    expect_equal("cells written plus cells lost", cells - cells_before + drops - drops_before, 15);
+    last_seq                = (sh_seq0[0][0] + pace_n[0][0] - 1) & 127;
+    mr_expected[0][0]       = (last_seq + 1) & 127;
+    mr_written[0][0]       += PAYLOAD_BYTES * (cells - cells_before + gaps - gaps_before);
+    exp_cells[0]            = cells;
+    exp_gap_cells[0]        = gaps;
+    exp_queue_drops[0]      = drops;
+    queue_unknown[0]        = 1'b0;
+    check_fill(0, 0);
+
+    // At the bound with cells lost in the fabric, which count against it
+    for (int k = 0; k < 30; k++)
+      if (k % 7 == 3)
+        inject(0, 0, pace_n[0][0] + k, INJECT_LOST);
+    for (int k = 0; k < 30; k++)
+      push_trib_cell(0, 0, 1'b0);
+    wait_queues();
+    check_fill(0, 0);
+
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // errors: payload and header CRC, lost cells, gaps, full region
+  // ----------------------------------------------------------------------------
+
+  task automatic run_errors();
+    real interval;
+    watchdog_cycles = 30000;
+
+    for (int t = 0; t < 9; t++)
+      add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, (t == 7) ? 4 : 24);
+    add_trib(1, 0, slot_range(41, 8, 1), RATE_ODU2E, 24);
+    sh_seq0[1][0] = 120;
+    configure_slice(0, 1'b1);
+    configure_slice(1, 1'b1);
+    write_raw_flow(300, 0, 9, 1'b1);
+
+    inject(0, 0, 3, INJECT_BAD_PAYLOAD);
+    inject(0, 1, 4, INJECT_BAD_HEADER);
+    inject(0, 2, 5, INJECT_LOST);
+    for (int n = 6; n <= 8; n++)
+      inject(0, 3, n, INJECT_LOST);
+    inject(0, 4, 2, INJECT_BAD_BOTH);
+    for (int n = 3; n <= 10; n++)
+      inject(0, 5, n, INJECT_LOST);
+    for (int n = 2; n <= 10; n++)
+      inject(0, 6, n, INJECT_LOST);
+    inject(0, 8, 9, INJECT_BAD_PAYLOAD);
+    inject(0, 8, 10, INJECT_BAD_HEADER);
+    inject(0, 8, 11, INJECT_LOST);
+    inject(1, 0, 7, INJECT_LOST);
+    inject(1, 0, 8, INJECT_LOST);
+
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+
+    // Cells are spaced, because gap fill holds the feed and the burst bound
+    // is tested elsewhere.
+    cell_spacing = 4;
+    for (int k = 0; k < 14; k++) begin
+      for (int t = 0; t < 9; t++)
+        if (t != 7)
+          push_trib_cell(0, t, 1'b0);
+      push_trib_cell(1, 0, 1'b0);
+    end
+    wait_queues();
+    check_fill(0, 0);
+
+    // Eight cells into a region of 16 words: five fit, three are dropped
+    for (int k = 0; k < 8; k++) begin
+      push_trib_cell(0, 7, 1'b0);
+      wait_cycles(50);
+    end
+
+    push_raw_cell(4, 500, 0, 0, 1'b0, 1'b0);
+    push_raw_cell(4, 500, 1, 0, 1'b0, 1'b1);
+    push_raw_cell(4, 501, 0, 0, 1'b0, 1'b0);
+    raw_cells(0, 300, 2, 1'b0);
+    wait_queues();
+
+    for (int t = 0; t < 9; t++)
+      if (t != 6)
+        check_fill(0, t);
+    check_fill(1, 0);
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // equal_rates: ten ODU2 in lockstep on one slice with a full feed
+  // ----------------------------------------------------------------------------
+
+  task automatic run_equal_rates();
+    longint data_cycle;
+    watchdog_cycles = 130000;
+    for (int t = 0; t < 10; t++)
+      add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
+    configure_slice(0, 1'b0);
+    start_frames(LINE_NOMINAL);
+    write_all_flows();
+    data_cycle = multiframe_cycle(1);
+    burst_hold     = 40;
+    fixed_priority = 1'b1;
+    pace_all(data_cycle);
+    wait_frame(FRAMES_PER_MF + 3);
+    expect_bound_reached(0);
+    finish_traffic_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // core_reset: core reset alone in traffic, a cell and an access right after
+  // ----------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit          error;
+    longint      release_cycle;
+    int          old_flow;
+    watchdog_cycles = 60000;
+
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 64);
+    add_trib(0, 1, slot_range(9, 8, 1), RATE_ODU2E, 64);
+    add_trib(2, 0, slot_range(33, 16, 1), 14200 * 1024, 96);
+    configure_slice(0, 1'b1);
+    configure_slice(2, 1'b1);
+    old_flow = sh_flow[0][0];
+    start_frames(LINE_NOMINAL);
+    wait_frame(2);
+    pace(0, 0, real'(cyc + 10));
+    pace(0, 1, real'(cyc + 20));
+    pace(2, 0, real'(cyc + 30));
+    wait_frame(3);
+    wait_cycles(300);
+
+    // Reset in mid-frame with cells arriving
+    rst_n             = 1'b0;
+    mirror_off        = 1'b1;
+    fw_hold           = 1'b1;
+    line_on           = 1'b0;
+    lane_ignore_until = cyc + 12;
+    wait_cycles(12);
+    lane_reset();
+    wait_cycles(50);
+    apb_expect(REG_STATUS, 32'd1);
+    apb_expect_error(1'b0, REG_CELLS_IN);
+    apb_expect_error(1'b1, slice_reg(0, SLICE_TS_MAP));
+    apb_expect_error(1'b0, slice_reg(2, SLICE_TRIB_STAT));
+    apb_expect_error(1'b1, REG_FLOW_WRITE);
+    wait_cycles(20);
+
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        pace_on[s][t] = 1'b0;
+    for (int index = 0; index < 5; index++)
+      queue_head[index] = queue_tail[index];
+    wait_cycles(4);
+
+    // Release, with a cell and an APB access in the first cycle after it. The
+    // cell driver releases the reset in the cycle it sends the cell.
+    reset_bench_state();
+    mirror_off      = 1'b1;
+    release_cycle   = cyc + 2;
+    core_release_at   = release_cycle;
+    release_cell_flow = old_flow;
+    mirror_on_at      = release_cycle + 6;
+    wait_until(release_cycle);
+    apb_access(1'b0, slice_reg(0, SLICE_TS_MAP), 32'd0, value, error);
+    if (error ? (value !== 32'd0) : (value !== 32'hFFFF_FFFF))
+      fail($sformatf("first access after the core reset: pslverr %0d, TS_MAP0 0x%08h", error, value));
+    if (error)
+      $display("NOTE core_reset: the first access after the release got pslverr");
+    else
+      $display("NOTE core_reset: the first access after the release read the reset value");
+    wait_until(release_cycle + 8);
+    raw_cells(0, old_flow, 3, 1'b0);
+    wait_queues();
+    wait_core_ready();
+
+    // Everything is back at its reset value
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_FRAME_PERIOD, FRAME_PERIOD_RESET);
+    apb_expect(REG_CADENCE, CADENCE_RESET);
+    apb_expect(REG_WINDOW, WINDOW_RESET);
+    check_timing_counters();
+    apb_write(REG_FLOW_SELECT, old_flow);
+    apb_read(REG_FLOW_READ_CFG, value);
+    if (value[31:30] !== 2'b00 || value[8:0] !== 9'(old_flow))
+      fail($sformatf("flow %0d after the core reset reads 0x%08h", old_flow, value));
+    apb_expect(slice_reg(0, SLICE_TS_MAP), 32'hFFFF_FFFF);
+    apb_expect(slice_reg(0, SLICE_TRIB_CFG), 32'd0);
+    apb_expect(slice_reg(0, SLICE_TRIB_CM + 4), 32'd0);
+    apb_expect(slice_reg(0, SLICE_TRIB_STAT), 32'd0);
+    apb_expect(slice_reg(2, SLICE_TRIB_STAT), 32'd0);
+    apb_expect(slice_reg(0, SLICE_APPLY), 32'd0);
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+
+    // Configure again and carry traffic
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 64);
+    add_trib(2, 3, slot_range(33, 16, 1), 14200 * 1024, 96);
+    configure_slice(0, 1'b1);
+    configure_slice(2, 1'b1);
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+    pace(0, 0, real'(cyc + 10));
+    pace(2, 3, real'(cyc + 10));
+    wait_frame(3);
+    stop_traffic();
+    check_fill(0, 0);
+    check_fill(2, 3);
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // flow_config: configuration writes against cells of the same flow
+  // ----------------------------------------------------------------------------
+
+  task automatic run_flow_config();
+    int          flow;
+    int          idle_flow [4];
+    longint      cells0;
+    longint      cells1;
+    longint      started;
+    longint      took;
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 128);
+    add_trib(1, 0, slot_range(1, 8, 1), RATE_ODU2, 128);
+    configure_slice(0, 1'b0);
+    configure_slice(1, 1'b0);
+    flow = 77;
+    write_raw_flow(flow, 0, 0, 1'b1);
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+
+    // Back-to-back cells of one flow while its entry is moved to slice 1
+    queue_unknown[0] = 1'b1;
+    queue_unknown[1] = 1'b1;
+    raw_cells(0, flow, 70, 1'b0);
+    wait_cycles(20);
+    write_raw_flow(flow, 1, 0, 1'b1);
+    if (queues_empty())
+      fail("cells of the flow ended before its configuration write completed");
+    wait_queues();
+    read_counter(slice_reg(0, SLICE_CELLS), cells0);
+    read_counter(slice_reg(1, SLICE_CELLS), cells1);
+    $display("NOTE flow_config: %0d cells before the move, %0d after", cells0, cells1);
+    if (cells0 < 9 || cells1 < 1 || cells0 + cells1 != 70)
+      fail($sformatf("cells split %0d and %0d across the move of the flow", cells0, cells1));
+    mr_written[0][0] = PAYLOAD_BYTES * cells0;
+    mr_written[1][0] = PAYLOAD_BYTES * cells1;
+    exp_cells[0]     = cells0;
+    exp_cells[1]     = cells1;
+    check_fill(0, 0);
+    check_fill(1, 0);
+
+    // Later cells all follow the new entry
+    raw_cells(1, flow, 5, 1'b0);
+    wait_queues();
+    exp_cells[1]     += 5;
+    mr_written[1][0] += 5 * PAYLOAD_BYTES;
+    queue_unknown[0]  = 1'b0;
+    queue_unknown[1]  = 1'b0;
+    check_fill(1, 0);
+    apb_write(REG_FLOW_SELECT, flow);
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd0, 2'd1, 9'(flow)});
+    apb_expect(REG_FLOW_READ_STATE, raw_seq[flow]);
+    apb_expect(REG_FLOW_READ_RATE, 32'h0A_0000 + ((raw_seq[flow] - 1) & 127));
+    check_ingest_counters();
+    check_slice_counters(0);
+    check_slice_counters(1);
+
+    // Sustained cells on every slice while entries are written
+    for (int s = 0; s < 4; s++) begin
+      idle_flow[s] = 130 + 100 * s;
+      write_raw_flow(idle_flow[s], s, 9, 1'b1);
+    end
+    for (int k = 0; k < 750; k++)
+      for (int s = 0; s < 4; s++)
+        raw_cells(s, idle_flow[s], 1, 1'b0);
+    wait_cycles(200);
+    started = cyc;
+    write_raw_flow(200, 2, 3, 1'b1);
+    write_raw_flow(idle_flow[2], 2, 8, 1'b1);
+    took = cyc - started;
+    if (queues_empty())
+      fail("configuration writes waited for the end of the sustained cells");
+    $display("NOTE flow_config: two flow writes under sustained cells took %0d cycles", took);
+    if (took > 600)
+      fail($sformatf("two flow writes under sustained cells took %0d cycles", took));
+    wait_queues();
+    apb_write(REG_FLOW_SELECT, 200);
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b0, 15'd0, 4'd3, 2'd2, 9'd200});
+    apb_write(REG_FLOW_SELECT, idle_flow[2]);
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd8, 2'd2, 9'(idle_flow[2])});
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // frame_pulse: missing, early, late, doubled and stray pulses, resync, drift
+  // ----------------------------------------------------------------------------
+
+  // A line 20 ppm slow
+  localparam longint LINE_SLOW = 64'd76527355;
+
+  task automatic move_next_pulse(input int offset);
+    longint pulse;
+    pulse     = line_pulse_at(0);
+    line_skip = pulse;
+    line_add_pulse(pulse + offset);
+  endtask
+
+  task automatic run_frame_pulse();
+    longint anchor;
+    watchdog_cycles = 70000;
+
+    add_trib(3, 0, slot_range(1, 8, 1), 0, 24);
+    add_trib(3, 9, slot_range(73, 8, 1), 0, 24);
+    configure_slice(3, 1'b0);
+    apb_expect(REG_TIMING_STATUS, 32'd0);
+    start_frames(LINE_SLOW);
+
+    wait_frame(3);
+    line_skip = line_pulse_at(0);
+    wait_frame(5);
+    move_next_pulse(-5);
+    wait_frame(7);
+    move_next_pulse(4);
+    wait_frame(9);
+    line_add_pulse(line_pulse_at(0) + 1);
+    wait_frame(11);
+    line_add_pulse(line_pulse_at(0) + 300);
+
+    // Narrow window: six early is stray and the frame freewheels
+    wait_frame(13);
+    apb_write(REG_WINDOW, 32'd4);
+    fw_window = 4;
+    move_next_pulse(-6);
+    wait_frame(15);
+    move_next_pulse(3);
+    wait_frame(17);
+    apb_write(REG_WINDOW, 32'hFFFF_FFE8);
+    fw_window = 8;
+
+    // The slow line runs alone, then three strays in one frame resynchronize
+    // and the line follows the new phase.
+    wait_frame(41);
+    anchor = cyc;
+    line_add_pulse(anchor + 200);
+    line_add_pulse(anchor + 400);
+    line_add_pulse(anchor + 600);
+    line_start(anchor + 600 + 1168, LINE_SLOW);
+    for (int s = 0; s < 4; s++)
+      exp_slips[s] = 1;
+    wait_frame(45);
+
+    if (exp_missing < 2 || exp_stray < 6 || exp_resyncs != 1)
+      fail("bench pulse events not as planned");
+    check_timing_counters();
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // apb_reset: APB reset alone in traffic, an access right after it
+  // ----------------------------------------------------------------------------
+
+  // The release is left to the bus process, so that an access posted right
+  // after this returns starts in the first cycle out of reset.
+  task automatic apb_reset_pulse();
+    apb_rst_n   = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (3)
+      @(negedge apb_clk);
+    @(posedge apb_clk);
+    apb_release = 1'b1;
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    logic [11:0] target;
+    logic [11:0] other;
+    int          access_cycles;
+    watchdog_cycles = 40000;
+
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 64);
+    add_trib(0, 1, slot_range(9, 16, 1), 14000 * 1024, 96);
+    add_trib(1, 0, slot_range(1, 8, 1), RATE_ODU2E, 64);
+    configure_slice(0, 1'b1);
+    configure_slice(1, 1'b1);
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+    pace(0, 0, real'(cyc + 10));
+    pace(0, 1, real'(cyc + 10));
+    pace(1, 0, real'(cyc + 10));
+    pace_until = cyc + 2000;
+
+    // Length of an ordinary access to a core register
+    target = slice_reg(3, SLICE_TRIB_CM + 4 * 9);
+    other  = slice_reg(3, SLICE_TRIB_CM + 4 * 8);
+    apb_write(target, 32'h0000_0111);
+    access_cycles = apb_answer_cycles;
+    if (access_cycles < 3)
+      fail("core register access too short to cut");
+
+    // Reset shortly before the answer: the core has done the write
+    apb_post(1'b1, target, 32'h0000_1234, access_cycles - 2);
+    apb_reset_pulse();
+    apb_expect(target, 32'h0000_1234);
+
+    // Reset early in a write: either value, and the next accesses work
+    apb_post(1'b1, target, 32'h0000_2345, 1);
+    apb_reset_pulse();
+    apb_write(other, 32'h0000_0555);
+    apb_read(target, value);
+    if (value != 32'h0000_1234 && value != 32'h0000_2345)
+      fail($sformatf("write cut by the APB reset left 0x%08h", value));
+    apb_expect(other, 32'h0000_0555);
+
+    // Reset while idle, then an APB-domain read
+    wait_cycles(100);
+    apb_reset_pulse();
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_STATUS, 32'd0);
+
+    // Configuration and flows are intact
+    for (int word = 0; word < 3; word++)
+      apb_expect(slice_reg(0, SLICE_TS_MAP + 4 * word), ts_map_word(0, word));
+    apb_expect(slice_reg(0, SLICE_TRIB_CFG), trib_cfg_word(0, 0));
+    apb_expect(slice_reg(0, SLICE_TRIB_CFG + 4), trib_cfg_word(0, 1));
+    apb_expect(slice_reg(0, SLICE_TRIB_CM + 4), sh_cm[0][1]);
+    apb_expect(slice_reg(1, SLICE_TRIB_CM), sh_cm[1][0]);
+    apb_write(REG_FLOW_SELECT, 32'hFFFF_FE00 | sh_flow[0][1]);
+    apb_expect(REG_FLOW_SELECT, sh_flow[0][1]);
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd1, 2'd0, 9'(sh_flow[0][1])});
+
+    // Reserved bits and unmapped addresses
+    apb_write(slice_reg(3, SLICE_TRIB_CFG + 4 * 9), 32'hFFFF_FFFF);
+    apb_expect(slice_reg(3, SLICE_TRIB_CFG + 4 * 9), 32'h807F_FFFF);
+    apb_write(slice_reg(3, SLICE_TRIB_CFG + 4 * 9), 32'd0);
+    apb_write(target, 32'hFFFF_FFFF);
+    apb_expect(target, 32'h0000_3FFF);
+    apb_write(slice_reg(3, SLICE_TS_MAP + 4 * 9), 32'h1234_5678);
+    apb_expect(slice_reg(3, SLICE_TS_MAP + 4 * 9), 32'h1234_5678);
+    apb_write(slice_reg(3, SLICE_TS_MAP + 4 * 9), 32'hFFFF_FFFF);
+    apb_write(REG_CADENCE, 32'hFFFF_F487);
+    apb_expect(REG_CADENCE, CADENCE_RESET);
+    apb_write(REG_FRAME_PERIOD, 32'hFFF4_8FB1);
+    apb_expect(REG_FRAME_PERIOD, FRAME_PERIOD_RESET);
+    apb_expect(slice_reg(3, SLICE_APPLY), 32'd0);
+    apb_expect_error(1'b1, 12'h008);
+    apb_expect_error(1'b0, 12'h00C);
+    apb_expect_error(1'b0, 12'h02C);
+    apb_expect_error(1'b1, 12'h0FC);
+    apb_expect_error(1'b0, 12'h114);
+    apb_expect_error(1'b0, 12'h11C);
+    apb_expect_error(1'b1, 12'h144);
+    apb_expect_error(1'b0, 12'h300);
+    apb_expect_error(1'b0, slice_reg(0, 'h028));
+    apb_expect_error(1'b1, slice_reg(1, 'h03C));
+    apb_expect_error(1'b0, slice_reg(2, 'h068));
+    apb_expect_error(1'b0, slice_reg(3, 'h0E8));
+    apb_expect_error(1'b1, slice_reg(3, 'h120));
+    apb_expect_error(1'b0, 12'hC00);
+    apb_expect_error(1'b0, 12'hFFC);
+
+    stop_traffic();
+    check_fill(0, 0);
+    check_fill(0, 1);
+    check_fill(1, 0);
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // reconfig: APPLY in traffic, at two multiframe boundaries
+  // ----------------------------------------------------------------------------
+
+  task automatic expect_pending(input int slice);
+    logic [31:0] value;
+    apb_read(slice_reg(slice, SLICE_APPLY), value);
+    if (value != 32'd1)
+      fail($sformatf("APPLY of slice %0d reads %0d before the boundary", slice, value));
+  endtask
+
+  task automatic run_reconfig();
+    longint mf1;
+    longint mf2;
+    watchdog_cycles = 230000;
+
+    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 24);
+    add_trib(0, 1, slot_range(9, 8, 1), RATE_ODU2E, 24);
+    add_trib(0, 4, slot_range(73, 8, 1), RATE_ODU2, 24);
+    add_trib(2, 0, slot_range(33, 8, 1), RATE_ODU2, 24);
+    configure_slice(0, 1'b1);
+    configure_slice(2, 1'b1);
+
+    // Fill bytes for errors, seen at the lane early in the first data
+    inject(2, 0, 3, INJECT_BAD_PAYLOAD);
+    inject(2, 0, 6, INJECT_LOST);
+    inject(2, 0, 9, INJECT_BAD_HEADER);
+    inject(2, 0, 12, INJECT_LOST);
+    inject(2, 0, 13, INJECT_LOST);
+
+    start_frames(LINE_NOMINAL);
+    mf1 = multiframe_cycle(1);
+    mf2 = multiframe_cycle(2);
+    pace_all(mf1);
+
+    // Tributary 4 leaves, tributary 5 takes its slots with another port
+    wait_frame(40);
+    remove_trib(0, 4);
+    add_trib(0, 5, slot_range(73, 8, 1), RATE_ODU2, 24);
+    program_slice(0);
+    apb_write(slice_reg(0, SLICE_APPLY), 32'd1);
+    apply_armed[0] = 1'b1;
+    expect_pending(0);
+    wait_frame(78);
+    pace_on[0][4] = 1'b0;
+    wait_frame(FRAMES_PER_MF + 2);
+    wait_apply(0);
+    write_flow(0, 5, 1'b1);
+    pace(0, 5, half_fill_start(0, 5, mf2));
+    for (int k = 0; k < 3; k++)
+      push_trib_cell(0, 4, 1'b0);
+
+    // Tributary 1 leaves in traffic, tributary 6 takes its slots
+    wait_frame(FRAMES_PER_MF + 40);
+    check_trib_stat(0, 0);
+    check_trib_stat(0, 4);
+    remove_trib(0, 1);
+    add_trib(0, 6, slot_range(9, 8, 1), RATE_ODU2, 24);
+    program_slice(0);
+    apb_write(slice_reg(0, SLICE_APPLY), 32'd1);
+    apply_armed[0] = 1'b1;
+    expect_pending(0);
+    wait_until(mf2 - LATENCY - 150);
+    pace_on[0][1] = 1'b0;
+    wait_frame(2 * FRAMES_PER_MF + 2);
+    wait_apply(0);
+    write_flow(0, 6, 1'b1);
+    for (int k = 0; k < 2; k++)
+      push_trib_cell(0, 1, 1'b0);
+    check_trib_stat(0, 1);
+    check_trib_stat(0, 5);
+
+    wait_frame(2 * FRAMES_PER_MF + 3);
+    finish_traffic_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------------
+
+  // Each run is its own process, which keeps the simulator's code for each
+  // one small.
+  event run_start;
+
+  initial begin
+    bench_init();
+    power_on();
+    case (test_name)
+      "workload", "bursts", "errors", "equal_rates", "core_reset", "flow_config",
+      "frame_pulse", "apb_reset", "reconfig": ;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    -> run_start;
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bursts") begin
+      run_bursts();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "equal_rates") begin
+      run_equal_rates();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "flow_config") begin
+      run_flow_config();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "frame_pulse") begin
+      run_frame_pulse();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "reconfig") begin
+      run_reconfig();
+      finish_pass();
+    end
+  end
+
+endmodule
