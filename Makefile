@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, placement and checks of every level
+# ----------------------------------------------------------------------------
+
+LEVEL            ?= emux_slice
+THREADS          ?= 8
+PYTHON           ?= python3
+BUILD_DIR        ?= $(CURDIR)/build
+FLOORPLAN_MK     ?= $(CURDIR)/flow/floorplan.mk
+IMAGE_DIR        ?= $(CURDIR)/doc/images
+IMAGE_RESOLUTION ?= $(if $(filter emux,$(LEVEL)),0.6,0.25)
+export FLOORPLAN_MK
+
+WORK    := $(BUILD_DIR)/$(LEVEL)
+RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+       WORK_HOME=$(WORK) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(THREADS)
+
+# Sources and constraints of the level's design description, read once.
+ifeq ($(origin SOURCES),undefined)
+SOURCES := $(shell $(PYTHON) flow/design_files.py files $(LEVEL))
+endif
+ifeq ($(origin SDC),undefined)
+SDC := $(shell $(PYTHON) flow/design_files.py sdc $(LEVEL))
+endif
+FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl pdn_partition.tcl pdn_top.tcl)
+
+.PHONY: synth floorplan gplace place abstract image plan gplace-check equiv check clean
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage restarts from the database of the one before it, so a change to a
+# floorplan script reruns the floorplan and placement but not synthesis.
+
+# The hand-off names that sign-off reads: synth.v before scan, placed.def
+# from the last placement that was run.
+synth: $(RESULTS)/1_2_yosys.v
+	cp $< $(WORK)/synth.v
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+gplace: $(RESULTS)/3_3_place_gp.def
+	cp $< $(WORK)/placed.def
+
+place: $(RESULTS)/3_place.def image
+	cp $< $(WORK)/placed.def
+
+# The top reads the partitions' views where 'make place abstract' has made
+# them; without them its synthesis takes the partitions as bare black boxes.
+PARTITION_VIEWS = $(if $(filter emux,$(LEVEL)),$(wildcard $(foreach p,emux_slice emux_ingest,\
+                    $(BUILD_DIR)/$(p)/views/$(p).lef $(BUILD_DIR)/$(p)/views/$(p)_slow.lib)))
+
+$(RESULTS)/1_2_yosys.v: $(SOURCES) $(SDC) tools/synth.tcl flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+	$(FLOW) emux-synth
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+	$(FLOW) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_MK) $(FLOORPLAN_TCL) flow/common.mk
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/scripts/place_report.tcl
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# DEFs for sign-off and for the viewer, written next to each database.
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(FLOW) $*.odb.def
+	mv $(RESULTS)/$*.odb.def $@
+
+# LEF and timing views of a placed partition, one corner a session.
+VIEWS := $(WORK)/views
+abstract: $(foreach corner,slow typical fast,$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+$(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/3_place.odb flow/scripts/abstract.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place CORNERS=$*
+
+# The picture is drawn by the open viewer from the DEF. Cells under about a
+# pixel are not drawn, hence a resolution rather than a width; 16 colours
+# keep the file small.
+image: $(RESULTS)/3_place.def
+	mkdir -p $(IMAGE_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl OPENROAD_EXE=$(VIEWER_EXE) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  IMAGE_FILE=$(IMAGE_DIR)/$(LEVEL)_placed.png
+	if command -v convert > /dev/null; then \
+	  convert $(IMAGE_DIR)/$(LEVEL)_placed.png -colors 16 $(IMAGE_DIR)/$(LEVEL)_placed.png; fi
+
+# ----------------------------------------------------------------------------
+# Floorplan plan
+# ----------------------------------------------------------------------------
+# Sizes the partitions and the die from the three synthesized netlists.
+
+plan:
+	$(PYTHON) flow/floorplan.py --build $(BUILD_DIR) --out $(FLOORPLAN_MK)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Constraints, macros and supplies on the global placement.
+gplace-check: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_checks.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl CHECK_STAGE=3_3_place_gp
+
+# The stitched netlist of the global placement against the RTL, from a reset
+# held long enough to pass the top's synchronizers.
+EQUIV_RESET = $(if $(filter emux,$(LEVEL)),--reset rst_n=0 apb_rst_n=0 --reset-cycles 16,\
+                                           --reset rst_n=0 --reset-cycles 4)
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb
+	$(FLOW) $*.odb.v
+	mv $(RESULTS)/$*.odb.v $@
+
+equiv: $(RESULTS)/3_3_place_gp.v
+	$(EQUIV_CMD) --level $(LEVEL) --netlist $< --stages $(RESULTS)/synth_stages \
+	  --work $(WORK)/equiv --threads $(THREADS) --sources $(SOURCES) \
+	  --lib $(shell $(FLOW) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //') \
+	  $(EQUIV_RESET) $(if $(filter emux,$(LEVEL)),--blackbox emux_slice emux_ingest)
+
+# Floorplan, scan, Vt and pin order of the last placement.
+check:
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(WORK)/placed.def --floorplan $(FLOORPLAN_MK)
+	$(PYTHON) scripts/check_vt.py $(WORK)/placed.def
+	$(if $(filter emux,$(LEVEL)),$(PYTHON) scripts/check_pin_order.py $(WORK)/placed.def)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Every step runs, pass or fail, and writes a line to build/ci/steps.tsv.
+# Independent steps run side by side with four threads each.
+
+CI_DIR  := $(BUILD_DIR)/ci
+CI_STEP  = $(PYTHON) scripts/ci_step.py --table $(CI_DIR)/steps.tsv
+PARTIAL  = --last 'SIGNOFF PARTIAL'
+CI_MAKE  = $(MAKE) --no-print-directory THREADS=4
+
+.PHONY: ci ci-signoff-% ci-slice ci-synth-% ci-pytest
+
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j 4 ci-signoff-emux ci-signoff-emux_slice ci-signoff-emux_ingest \
+	  ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
+
+ci-signoff-%:
+	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \
+	  signoff run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/signoff-$*
+
+# The slice through global placement, then its checks.
+ci-slice:
+	$(CI_STEP) --name flow-emux_slice -- $(CI_MAKE) LEVEL=emux_slice gplace gplace-check
+	$(CI_STEP) --name equiv-emux_slice -- $(CI_MAKE) LEVEL=emux_slice equiv
+	$(CI_STEP) --name early-emux_slice $(PARTIAL) -- \
+	  signoff run signoff/emux_slice.toml --early $(BUILD_DIR)/emux_slice/placed.def --out $(CI_DIR)/early-emux_slice
+	$(CI_STEP) --name floorplan-emux_slice -- $(CI_MAKE) LEVEL=emux_slice check
+
+# The other levels are held to their constraints on the synthesized netlist.
+ci-synth-%:
+	$(CI_STEP) --name synth-$* -- $(CI_MAKE) LEVEL=$* synth
+	$(CI_STEP) --name early-$* $(PARTIAL) -- \
+	  signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/synth.v --out $(CI_DIR)/early-$*
+
+ci-pytest:
+	$(CI_STEP) --name pytest -- $(PYTHON) -m pytest -q
+
+clean:
+	rm -rf $(WORK)

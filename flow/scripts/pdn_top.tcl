@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# pdn_top.tcl : power grid of the top, M1 to M9
+# ----------------------------------------------------------------------------
+# M8 and M9 form the mesh that the supply points feed, and the M9 straps are
+# the top's supply pins. M7 strap pairs run over the whole die: over the
+# partitions they land on the partitions' M6 supply pins, and between them on
+# the top's own M6 straps, which share the partitions' pitch and rows
+# (origins on the 8.64 um grid).
+
+# ----------------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid and mesh
+# ----------------------------------------------------------------------------
+# The cut pitches of V6 (0.078 um) and V8 (0.114 um) keep pdngen's via arrays
+# within the kit's spacing rules, which its default arrays break.
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184  -offset 1.296
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32   -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.368 -offset 2.592
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 17.28  -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 20.736 -offset 5.184
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Each partition gets its own M7 strap pairs, joined to its M6 pins below and
+# to the M8 mesh above.
+
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $partitions [$master getName]] < 0} {
+    lappend partitions [$master getName]
+  }
+}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
+  -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.368 -offset 2.592
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
