@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# emux_slice.toml : slice partition sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/emux_slice.limits.toml"
+design  = "designs/emux_slice.json"
+
+[files]
+synth = "build/emux_slice/synth.v"
+def   = "build/emux_slice/final.def"
+gds   = "build/emux_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/emux_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/emux_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets from the top floorplan, the same in both modes. The constraints
+# file derives them.
+
+# drivers and loads as at the top pins
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# feed link from the ingest
+[[timing.port]]
+name      = "feed_*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.72]
+
+# frame timing from a top station
+[[timing.port]]
+name     = "tim_*"
+input_ns = [0.0, 0.45]
+
+# configuration bus to and from a top station
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# registered core reset
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.45]
+
+# lane output to a top station
+[[timing.port]]
+name      = "out_*"
+output_ns = [0.0, 0.45]
+
+# scan, from and to the top pins
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the ingest's tables, reached through the bench at the top
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
