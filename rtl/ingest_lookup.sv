@@ -268,14 +268,14 @@ module ingest_lookup (
   end
 
   // Bypass matches against the records as they will stand after this edge
-  logic s2_cell;
-  logic s2_read;
+  logic       s2_cell;
+  logic       s2_read;
   logic [8:0] s2_flow;
-  logic match_cell_ahead;
-  logic match_result;
-  logic match_held;
-  logic match_written;
-  logic held_stays;
+  logic       match_cell_ahead;
+  logic       match_result;
+  logic       match_held;
+  logic       match_written;
+  logic       held_stays;
 
   assign match_cell_ahead = s2_cell & (s1_flow == s2_flow);
   assign match_result     = s1_flow == result.flow;
@@ -332,15 +332,17 @@ module ingest_lookup (
 
   entry_t entry;
 
+  // Held and written never hold the same flow at one time, so only the age
+  // order against result and written_old matters here.
   assign entry = ({48{s2_use_result}}      & result)
                | ({48{s2_use_held}}        & held)
                | ({48{s2_use_written}}     & written)
                | ({48{s2_use_written_old}} & written_old)
                | ({48{s2_use_base}}        & s2_base);
 
+  // Check
   logic   seq_gap;
   entry_t result_next;
-
 
   assign kept    = s2_cell & hdr_ok & entry.valid;
   assign seq_gap = kept & entry.primed & (s2_seq != entry.expseq);
@@ -367,13 +369,13 @@ module ingest_lookup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_live      <= 1'b0;
-      held_live        <= 1'b0;
-      written_live     <= 1'b0;
+      result_live  <= 1'b0;
+      held_live    <= 1'b0;
+      written_live <= 1'b0;
     end else begin
-      result_live      <= kept;
-      held_live        <= displace | held_stays;
-      written_live     <= result_write | held_drain;
+      result_live  <= kept;
+      held_live    <= displace | held_stays;
+      written_live <= result_write | held_drain;
     end
   end
 
