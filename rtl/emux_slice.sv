@@ -112,6 +112,8 @@ module emux_slice #(
   logic [3:0][127:0] wr_word;
   logic             wr_recentre;
   logic             wr_accept;
+  logic             cell_check;
+  logic [3:0]       cell_lookup;
   logic [9:0][23:0] rate;
   logic [9:0]       written;
 
@@ -135,6 +137,8 @@ module emux_slice #(
     .wr_word             (wr_word),
     .wr_recentre         (wr_recentre),
     .wr_accept           (wr_accept),
+    .cell_check          (cell_check),
+    .cell_lookup         (cell_lookup),
     .rate                (rate),
     .written             (written),
     .count_drop_inactive (count_drop_inactive),
@@ -167,6 +171,8 @@ module emux_slice #(
     .wr_word      (wr_word),
     .wr_recentre  (wr_recentre),
     .wr_accept    (wr_accept),
+    .cell_check   (cell_check),
+    .cell_lookup  (cell_lookup),
     .read_request (read_request),
     .read_return  (read_return),
     .fill_words   (fill_words),
@@ -217,6 +223,7 @@ module emux_slice #(
   // ---------------------------------------------------------------------------
 
   logic              issue;
+  logic              window_valid;
   logic [9:0][4:0]   consume;
   logic [9:0]        consume_ready;
   logic [9:0][127:0] head_bytes;
@@ -263,7 +270,7 @@ module emux_slice #(
     .load_group      (load_group),
     .group_bytes     (group_bytes),
     .window_bytes    (consume),
-    .issue           (issue),
+    .window_valid    (window_valid),
     .fill_words      (fill_words),
     .held_words      (held_words),
     .read_return     (read_return),
@@ -279,6 +286,7 @@ module emux_slice #(
   slice_scatter u_scatter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .ts_map          (ts_map),
     .trib_enable     (trib_enable),
     .head_bytes      (head_bytes),
@@ -288,6 +296,7 @@ module emux_slice #(
     .stage_room      (stage_room),
     .restart         (restart),
     .issue           (issue),
+    .window_valid    (window_valid),
     .window_data     (window_data),
     .load_group      (load_group),
     .mf_start        (mf_start),

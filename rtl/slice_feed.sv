@@ -25,6 +25,8 @@ module slice_feed (
   output logic [3:0][127:0]    wr_word,
   output logic                 wr_recentre,
   input  logic                 wr_accept,
+  output logic                 cell_check,
+  output logic [3:0]           cell_lookup,
 
   output logic [9:0][23:0]     rate,
   output logic [9:0]           written,
@@ -110,6 +112,7 @@ module slice_feed (
   // Cell check
   // ---------------------------------------------------------------------------
 
+  logic [3:0] lookup;
   logic       active;
   logic [6:0] gap;
   logic       in_order;
@@ -127,13 +130,14 @@ module slice_feed (
     logic [10:0] region;
     logic [5:0]  eighths;
 
-    active      = (cell_trib < 4'd10) && trib_enable[cell_trib];
-    gap         = cell_seq - expected[cell_trib];
-    in_order    = ~primed[cell_trib] | (gap == 7'd0);
+    lookup      = (cell_trib < 4'd10) ? cell_trib : 4'd0;
+    active      = (cell_trib < 4'd10) && trib_enable[lookup];
+    gap         = cell_seq - expected[lookup];
+    in_order    = ~primed[lookup] | (gap == 7'd0);
     fill_gap    = ~in_order & (gap <= 7'd8);
     recentre    = ~in_order & (gap > 7'd8);
     gap_cells   = fill_gap ? gap[3:0] : 4'd0;
-    has_residue = residue_valid[cell_trib];
+    has_residue = residue_valid[lookup];
 
     // Counted in 8-byte units: the residue, then 7 per cell.
     eighths            = {5'd0, has_residue} + 6'd7 * {2'd0, gap_cells};
@@ -141,8 +145,8 @@ module slice_feed (
     gap_leaves_residue = eighths[0];
     cell_words         = 6'((7'(eighths) + 7'd7) >> 1);
 
-    region     = {trib_size[cell_trib], 2'b00};
-    free_words = region - (recentre ? {1'b0, trib_size[cell_trib], 1'b0} : fill_words[cell_trib]);
+    region     = {trib_size[lookup], 2'b00};
+    free_words = region - (recentre ? {1'b0, trib_size[lookup], 1'b0} : fill_words[lookup]);
     fits       = {5'd0, cell_words} <= free_words;
   end
 
@@ -151,6 +155,9 @@ module slice_feed (
 
   assign check = cell_valid & active;
   assign keep  = check & fits;
+
+  assign cell_check  = cell_valid;
+  assign cell_lookup = lookup;
 
   assign count_drop_inactive = cell_valid & ~active;
   assign count_drop_full     = check & ~fits;
@@ -170,6 +177,7 @@ module slice_feed (
 
   write_state_t state;
   logic [3:0]   write_trib;
+  logic [3:0]   write_index;
   logic [4:0]   gap_left;
   logic         gap_first;
   logic         gap_residue;
@@ -177,52 +185,44 @@ module slice_feed (
   logic         write_recentre;
   logic         write_cell;
   logic         write_zero;
+  logic         write_four;
 
-  logic [127:0] gap_word;
-  logic [447:0] cell_bytes;
-  logic [63:0]  write_residue;
-  logic         write_has_residue;
+  // Request controls come straight from registers, so the FIFO can accept
+  // within the cycle.
+  assign wr_valid    = state != IDLE;
+  assign wr_trib     = write_trib;
+  assign wr_recentre = (state == WRITE) & write_recentre;
 
   always_comb begin
-    write_has_residue = residue_valid[write_trib];
-    write_residue     = residue[write_trib];
-    cell_bytes        = write_zero ? 448'd0 : payload;
-    gap_word          = {64'd0, (gap_first & write_has_residue) ? write_residue : 64'd0};
-
-    wr_trib     = write_trib;
-    wr_recentre = 1'b0;
-    wr_word     = '0;
-    wr_count    = '0;
-    wr_valid    = 1'b0;
-
     case (state)
-      GAP: begin
-        wr_valid   = 1'b1;
-        wr_count   = (gap_left >= 5'd2) ? 3'd2 : 3'd1;
-        wr_word[0] = gap_word;
-      end
-      WRITE: begin
-        wr_valid    = 1'b1;
-        wr_recentre = write_recentre;
-        if (!write_cell)
-          wr_count = 3'd0;
-        else if (write_has_residue)
-          wr_count = 3'd4;
-        else
-          wr_count = 3'd3;
-        if (write_has_residue) begin
-          wr_word[0] = {cell_bytes[63:0], write_residue};
-          wr_word[1] = cell_bytes[191:64];
-          wr_word[2] = cell_bytes[319:192];
-          wr_word[3] = cell_bytes[447:320];
-        end else begin
-          wr_word[0] = cell_bytes[127:0];
-          wr_word[1] = cell_bytes[255:128];
-          wr_word[2] = cell_bytes[383:256];
-        end
-      end
-      default: ;
+      GAP:     wr_count = (gap_left >= 5'd2) ? 3'd2 : 3'd1;
+      WRITE:   wr_count = !write_cell ? 3'd0 : write_four ? 3'd4 : 3'd3;
+      default: wr_count = 3'd0;
     endcase
+  end
+
+  logic [447:0] cell_bytes;
+  logic [63:0]  write_residue;
+
+  // Clamp the index, because synthesis cannot see that write_trib stays below 10
+  assign write_index = (write_trib < 4'd10) ? write_trib : 4'd0;
+
+  always_comb begin
+    write_residue = residue[write_index];
+    cell_bytes    = write_zero ? 448'd0 : payload;
+    wr_word       = '0;
+    if (state == GAP) begin
+      wr_word[0] = {64'd0, (gap_first & write_four) ? write_residue : 64'd0};
+    end else if (write_four) begin
+      wr_word[0] = {cell_bytes[63:0], write_residue};
+      wr_word[1] = cell_bytes[191:64];
+      wr_word[2] = cell_bytes[319:192];
+      wr_word[3] = cell_bytes[447:320];
+    end else begin
+      wr_word[0] = cell_bytes[127:0];
+      wr_word[1] = cell_bytes[255:128];
+      wr_word[2] = cell_bytes[383:256];
+    end
   end
 
   logic gap_done;
@@ -231,7 +231,7 @@ module slice_feed (
 
   assign gap_done   = (state == GAP) & wr_accept & (gap_left <= 5'd2);
   assign write_done = (state == WRITE) & wr_accept;
-  assign abort      = (state != IDLE) & reinit[write_trib];
+  assign abort      = (state != IDLE) & reinit[write_index];
 
   write_state_t next_state;
   logic         next_after_gap;
@@ -244,7 +244,7 @@ module slice_feed (
     end else begin
       case (state)
         IDLE:
-          if (check & ~reinit[cell_trib] & (fits | recentre)) begin
+          if (check & ~reinit[lookup] & (fits | recentre)) begin
             next_state     = (fill_gap & fits) ? GAP : WRITE;
             next_after_gap = fill_gap & fits;
           end
@@ -274,16 +274,19 @@ module slice_feed (
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      write_trib     <= cell_trib;
+      write_trib     <= lookup;
       gap_left       <= gap_words[4:0];
       gap_residue    <= gap_leaves_residue;
       write_recentre <= recentre;
       write_cell     <= fits;
       write_zero     <= cell_fill;
+      write_four     <= has_residue;
       gap_first      <= 1'b1;
     end else if ((state == GAP) & wr_accept) begin
       gap_left  <= gap_left - 5'(wr_count);
       gap_first <= 1'b0;
+      if (gap_done)
+        write_four <= gap_residue;
     end
   end
 
@@ -301,7 +304,7 @@ module slice_feed (
     assign this_cell    = check & (cell_trib == 4'(t));
     assign this_write   = (write_trib == 4'(t)) & ~abort;
     assign residue_load = this_write & ((gap_done & gap_residue)
-                                      | (write_done & write_cell & ~write_has_residue));
+                                      | (write_done & write_cell & ~write_four));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -320,7 +323,7 @@ module slice_feed (
         if (this_write & gap_done)
           residue_valid[t] <= gap_residue;
         else if (this_write & write_done & write_cell)
-          residue_valid[t] <= ~write_has_residue;
+          residue_valid[t] <= ~write_four;
       end
     end
 

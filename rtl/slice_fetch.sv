@@ -29,7 +29,7 @@ module slice_fetch (
   // Word address a of tributary t sits in ring slot a mod 4 and in bank
   // (a + t) mod 4, so every slot is filled from one fixed bank.
 
-  logic [TRIBS-1:0][1:0] head_slot;
+  logic [TRIBS-1:0][3:0] head_slot;
   logic [TRIBS-1:0]      reinit;
 
   assign reinit = activate | deactivate;
@@ -41,7 +41,12 @@ module slice_fetch (
 
     // A read returns one cycle after its grant and at most one is in flight,
     // so the returning word always lands just behind the held ones.
-    assign tail_slot = head_slot[t] + held_words[t][1:0];
+    always_comb begin
+      tail_slot = held_words[t][1:0];
+      for (int s = 0; s < 4; s++)
+        if (head_slot[t][s])
+          tail_slot = 2'(s) + held_words[t][1:0];
+    end
 
     // -------------------------------------------------------------------------
     // Ring slots
@@ -70,9 +75,16 @@ module slice_fetch (
     // Head bytes
     // -------------------------------------------------------------------------
 
+    // The head slot is kept one-hot to spare a decode ahead of the wide
+    // selects.
     logic [255:0] head_pair;
 
-    assign head_pair     = {ring[head_slot[t] + 2'd1], ring[head_slot[t]]};
+    always_comb begin
+      head_pair = '0;
+      for (int s = 0; s < 4; s++)
+        head_pair = head_pair | ({256{head_slot[t][s]}} & {ring[(s + 1) % 4], ring[s]});
+    end
+
     assign head_bytes[t] = 128'(head_pair >> {head_phase[t], 3'b000});
 
     // -------------------------------------------------------------------------
@@ -100,7 +112,7 @@ module slice_fetch (
 
     always_ff @(posedge clk) begin
       if (!rst_n || reinit[t]) begin
-        head_slot[t]  <= '0;
+        head_slot[t]  <= 4'b0001;
         head_phase[t] <= '0;
         held_words[t] <= '0;
       end else begin
@@ -111,7 +123,7 @@ module slice_fetch (
 
         head_phase[t] <= reach[3:0];
         if (freed)
-          head_slot[t] <= head_slot[t] + 2'd1;
+          head_slot[t] <= {head_slot[t][2:0], head_slot[t][3]};
         held_words[t] <= held_words[t] + {2'd0, read_return[t]} - {2'd0, freed};
       end
     end

@@ -19,6 +19,8 @@ module slice_fifo (
   input  logic [3:0][127:0]    wr_word,
   input  logic                 wr_recentre,
   output logic                 wr_accept,
+  input  logic                 cell_check,
+  input  logic [3:0]           cell_lookup,
 
   input  logic [9:0]           read_request,
   output logic [9:0]           read_return,
@@ -59,43 +61,49 @@ module slice_fifo (
   // Write placement
   // ---------------------------------------------------------------------------
 
-  logic [9:0]  region_words;
-  logic [9:0]  half_words;
+  logic [9:0]  last_region_word;
   logic [9:0]  write_start;
-  logic [10:0] recentre_sum;
+  logic [9:0]  recentre_start;
+  logic [1:0]  recentre_bank;
+  logic [10:0] write_end;
   logic [7:0]  start_row;
   logic [7:0]  carry_row;
   logic [7:0]  size_rows;
-  logic [7:0]  base_row;
+  logic [7:0]  row_now;
+  logic [7:0]  row_next;
   logic [1:0]  start_bank;
+  logic [3:0]  target;
 
   always_comb begin
-    region_words = 10'({trib_size[wr_trib], 2'b00} - 11'd1);
-    half_words   = 10'({trib_size[wr_trib], 1'b0});
-    recentre_sum = {1'b0, rd_offset[wr_trib]} + {1'b0, half_words};
-    if (recentre_sum > {1'b0, region_words})
-      recentre_sum = recentre_sum - ({1'b0, region_words} + 11'd1);
-    write_start = wr_recentre ? recentre_sum[9:0] : wr_offset[wr_trib];
+    target           = (wr_trib < 4'd10) ? wr_trib : 4'd0;
+    last_region_word = 10'({trib_size[target], 2'b00} - 11'd1);
+    write_start      = wr_recentre ? recentre_start : wr_offset[target];
+    start_bank       = wr_recentre ? recentre_bank : wr_offset[target][1:0] + target[1:0];
+    write_end        = {1'b0, write_start} + {8'd0, wr_count};
+    if (write_end > {1'b0, last_region_word})
+      write_end = write_end - ({1'b0, last_region_word} + 11'd1);
 
-    base_row   = trib_base[wr_trib];
-    size_rows  = 8'(trib_size[wr_trib] - 9'd1);
-    start_row  = 8'(write_start[9:2]);
-    carry_row  = (start_row == size_rows) ? 8'd0 : start_row + 8'd1;
-    start_bank = write_start[1:0] + wr_trib[1:0];
+    size_rows = 8'(trib_size[target] - 9'd1);
+    start_row = 8'(write_start[9:2]);
+    carry_row = (start_row == size_rows) ? 8'd0 : start_row + 8'd1;
+    row_now   = trib_base[target] + start_row;
+    row_next  = trib_base[target] + carry_row;
   end
 
   logic [BANKS-1:0]        place_valid;
   logic [BANKS-1:0][7:0]   place_row;
   logic [BANKS-1:0][127:0] place_data;
 
+  // Bank b takes word (b - start_bank) mod 4 of the request. Its row moves
+  // on to the next one when its place in the row comes before the start.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [1:0] word;
-      logic [2:0] lane;
+      logic [1:0] place;
       word           = 2'(b) - start_bank;
-      lane           = {1'b0, write_start[1:0]} + {1'b0, word};
+      place          = 2'(b) - target[1:0];
       place_valid[b] = {1'b0, word} < wr_count;
-      place_row[b]   = base_row + (lane[2] ? carry_row : start_row);
+      place_row[b]   = (place < write_start[1:0]) ? row_next : row_now;
       place_data[b]  = wr_word[word];
     end
     wr_accept = wr_valid & ((place_valid & ~slot_free) == '0);
@@ -105,37 +113,58 @@ module slice_fifo (
   assign enqueue = wr_valid & wr_accept;
 
   // ---------------------------------------------------------------------------
+  // Recentre target
+  // ---------------------------------------------------------------------------
+
+  // Worked out in the cycle the cell is checked, from a read pointer that
+  // stays still until its write, because reads of that tributary are held.
+  logic [3:0]  check_trib;
+  logic [9:0]  check_last;
+  logic [10:0] check_sum;
+
+  always_comb begin
+    check_trib = (cell_lookup < 4'd10) ? cell_lookup : 4'd0;
+    check_last = 10'({trib_size[check_trib], 2'b00} - 11'd1);
+    check_sum  = {1'b0, rd_offset[check_trib]} + {1'b0, trib_size[check_trib], 1'b0};
+    if (check_sum > {1'b0, check_last})
+      check_sum = check_sum - ({1'b0, check_last} + 11'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    recentre_start <= check_sum[9:0];
+    recentre_bank  <= check_sum[1:0] + check_trib[1:0];
+  end
+
+  // ---------------------------------------------------------------------------
   // Read arbitration per bank
   // ---------------------------------------------------------------------------
 
   logic [BANKS-1:0][TRIBS-1:0] candidate;
   logic [BANKS-1:0][TRIBS-1:0] grant;
-  logic [BANKS-1:0][TRIBS-1:0] above_last;
   logic [BANKS-1:0]            bank_read;
   logic [TRIBS-1:0]            read_grant;
   logic [TRIBS-1:0]            recentre_block;
 
   always_comb begin
     for (int t = 0; t < TRIBS; t++)
-      recentre_block[t] = wr_valid & wr_recentre & (wr_trib == 4'(t));
+      recentre_block[t] = (wr_valid & wr_recentre & (wr_trib == 4'(t)))
+                        | (cell_check & (cell_lookup == 4'(t)));
   end
 
   function automatic logic [TRIBS-1:0] lowest(input logic [TRIBS-1:0] request);
     return request & (~request + 1'b1);
   endfunction
 
+  // Fixed priority is enough: a tributary stops asking once its four
+  // prefetch words are claimed, and its next word moves to the next bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [TRIBS-1:0] upper;
       for (int t = 0; t < TRIBS; t++)
         candidate[b][t] = read_request[t] & ~recentre_block[t] & ~reinit[t]
                         & (fill_words[t] != '0) & (rd_bank[t] == 2'(b))
                         & ~(slot_valid[b] & (slot_row[b] == rd_row[t]));
-      upper = candidate[b] & above_last[b];
       if (slot_valid[b] & slot_aged[b])
         grant[b] = '0;
-      else if (upper != '0)
-        grant[b] = lowest(upper);
       else
         grant[b] = lowest(candidate[b]);
       bank_read[b] = grant[b] != '0;
@@ -144,16 +173,6 @@ module slice_fifo (
     read_grant = '0;
     for (int b = 0; b < BANKS; b++)
       read_grant = read_grant | grant[b];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      above_last <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++)
-        if (bank_read[b])
-          above_last[b] <= ~(grant[b] | (grant[b] - 1'b1));
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -231,16 +250,16 @@ module slice_fifo (
     end else begin
       for (int t = 0; t < TRIBS; t++) begin
         logic        written;
-        logic [10:0] fill_base;
+        logic [10:0] fill_write;
+        logic [10:0] fill_hold;
         logic [9:0]  last_word;
-        logic [10:0] next_write;
 
+        // The outcomes are formed ahead of the accept and the read grant,
+        // which only select.
         written    = enqueue & (wr_trib == 4'(t));
         last_word  = 10'({trib_size[t], 2'b00} - 11'd1);
-        next_write = {1'b0, write_start} + {8'd0, wr_count};
-        if (next_write > {1'b0, last_word})
-          next_write = next_write - ({1'b0, last_word} + 11'd1);
-        fill_base  = (written & wr_recentre) ? {1'b0, trib_size[t], 1'b0} : fill_words[t];
+        fill_write = (wr_recentre ? {1'b0, trib_size[t], 1'b0} : fill_words[t]) + {8'd0, wr_count};
+        fill_hold  = written ? fill_write : fill_words[t];
 
         read_return[t] <= read_grant[t] & ~reinit[t];
 
@@ -252,9 +271,8 @@ module slice_fifo (
           fill_words[t] <= '0;
         end else begin
           if (written)
-            wr_offset[t] <= next_write[9:0];
-          fill_words[t] <= fill_base + (written ? {8'd0, wr_count} : 11'd0)
-                                     - {10'd0, read_grant[t]};
+            wr_offset[t] <= write_end[9:0];
+          fill_words[t] <= read_grant[t] ? fill_hold - 11'd1 : fill_hold;
           if (read_grant[t]) begin
             rd_bank[t] <= rd_bank[t] + 2'd1;
             if (rd_offset[t] == last_word) begin

@@ -15,7 +15,7 @@ module slice_gmp (
   input  logic                 load_group,
   input  logic [9:0][6:0]      group_bytes,
   input  logic [9:0][4:0]      window_bytes,
-  input  logic                 issue,
+  input  logic                 window_valid,
 
   input  logic [9:0][10:0]     fill_words,
   input  logic [9:0][2:0]      held_words,
@@ -55,11 +55,12 @@ module slice_gmp (
       next_accumulator[t] = want_data[t] ? 14'(sum - 15'(GROUP_MAX)) : sum[13:0];
 
       // Bytes held or on their way, less the head phase and what the
-      // window issuing now takes, must cover one whole data word.
+      // planned window takes, must cover one whole data word. A group is
+      // loaded only as that window issues.
       words        = {1'b0, fill_words[t]} + {9'd0, held_words[t]} + {11'd0, read_return[t]};
       words_capped = (words > 12'd7) ? 3'd7 : words[2:0];
       need         = group_bytes[t] + {3'd0, head_phase[t]}
-                   + (issue ? {2'd0, window_bytes[t]} : 7'd0);
+                   + (window_valid ? {2'd0, window_bytes[t]} : 7'd0);
       enough[t]    = {words_capped, 4'd0} >= need;
     end
   end
@@ -67,10 +68,19 @@ module slice_gmp (
   logic [TRIBS-1:0] underrun;
   assign underrun = want_data & ~enough;
 
+  logic [TRIBS-1:0] underrun_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      underrun_q <= '0;
+    else
+      underrun_q <= load_group ? underrun : '0;
+  end
+
   always_comb begin
     count_underruns = '0;
     for (int t = 0; t < TRIBS; t++)
-      count_underruns = count_underruns + 4'(load_group & underrun[t]);
+      count_underruns = count_underruns + 4'(underrun_q[t]);
   end
 
   always_ff @(posedge clk) begin
@@ -89,44 +99,53 @@ module slice_gmp (
   // Cm per multiframe
   // ---------------------------------------------------------------------------
 
-  // cm_next is worked out for one tributary per cycle in the ten cycles after
-  // the multiframe start, each from its rate and fill of that cycle.
+  // cm_next is worked out for one tributary per cycle after the multiframe
+  // start, so one adder serves all ten. The rate, fill and size of the
+  // tributary are registered first and its result lands a cycle later.
   logic [3:0] sequence_trib;
   logic       sequence_busy;
+  logic [3:0] result_trib;
+  logic       result_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_trib <= '0;
       sequence_busy <= 1'b0;
-    end else if (mf_start) begin
-      sequence_trib <= '0;
-      sequence_busy <= 1'b1;
-    end else if (sequence_busy) begin
-      sequence_trib <= sequence_trib + 4'd1;
-      sequence_busy <= sequence_trib != 4'd9;
+      result_trib   <= '0;
+      result_valid  <= 1'b0;
+    end else begin
+      result_trib  <= sequence_trib;
+      result_valid <= sequence_busy & ~mf_start;
+      if (mf_start) begin
+        sequence_trib <= '0;
+        sequence_busy <= 1'b1;
+      end else if (sequence_busy) begin
+        sequence_trib <= sequence_trib + 4'd1;
+        sequence_busy <= sequence_trib != 4'd9;
+      end
     end
   end
 
-  logic [23:0] seq_rate;
+  logic [14:0] seq_rate;
   logic [10:0] seq_fill;
   logic [8:0]  seq_size;
   logic        seq_written;
   logic        seq_enable;
   logic [13:0] seq_cm;
 
-  always_comb begin
-    seq_rate    = '0;
-    seq_fill    = '0;
-    seq_size    = '0;
-    seq_written = 1'b0;
-    seq_enable  = 1'b0;
+  always_ff @(posedge clk) begin
+    seq_rate    <= '0;
+    seq_fill    <= '0;
+    seq_size    <= '0;
+    seq_written <= 1'b0;
+    seq_enable  <= 1'b0;
     for (int t = 0; t < TRIBS; t++)
       if (sequence_trib == 4'(t)) begin
-        seq_rate    = rate[t];
-        seq_fill    = fill_words[t];
-        seq_size    = trib_size[t];
-        seq_written = written[t];
-        seq_enable  = trib_enable[t];
+        seq_rate    <= rate[t][23:9];
+        seq_fill    <= fill_words[t];
+        seq_size    <= trib_size[t];
+        seq_written <= written[t];
+        seq_enable  <= trib_enable[t];
       end
   end
 
@@ -137,7 +156,7 @@ module slice_gmp (
     logic [6:0]  adjust;
     logic [15:0] total;
 
-    nominal   = {1'b0, seq_rate[23:10]} + {14'd0, seq_rate[9]};
+    nominal   = {1'b0, seq_rate[14:1]} + {14'd0, seq_rate[0]};
     deviation = {1'b0, seq_fill} - {2'd0, seq_size, 1'b0};
     quarter   = deviation[11:2];
     if (!seq_written)
@@ -171,7 +190,7 @@ module slice_gmp (
           cm_cur[t]  <= '0;
         end else if (mf_start) begin
           cm_cur[t]  <= cm_next[t];
-        end else if (sequence_busy && sequence_trib == 4'(t)) begin
+        end else if (result_valid && result_trib == 4'(t)) begin
           cm_next[t] <= seq_cm;
         end
       end

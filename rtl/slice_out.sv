@@ -110,13 +110,20 @@ module slice_out (
   end
 
   always_comb begin
+    logic       msi_range;
     logic [6:0] slot;
+    logic [3:0] nibble;
     logic [3:0] owner;
-    slot  = 7'(mfas_q - 8'd2);
-    owner = ts_map[4*slot +: 4];
+    msi_range = (mfas_q >= 8'd2) && (mfas_q <= 8'd81);
+    slot      = 7'(mfas_q - 8'd2);
+    nibble    = 4'hf;
+    for (int s = 0; s < 80; s++)
+      if (slot == 7'(s))
+        nibble = ts_map[4*s +: 4];
+    owner     = (nibble < 4'd10) ? nibble : 4'd0;
     if (mfas_q == 8'd0)
       psi = 8'h21;
-    else if (mfas_q >= 8'd2 && mfas_q <= 8'd81 && owner < 4'd10 && trib_enable[owner])
+    else if (msi_range && nibble < 4'd10 && trib_enable[owner])
       psi = {1'b1, trib_port[owner]};
     else
       psi = 8'h00;

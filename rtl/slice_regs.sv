@@ -46,13 +46,42 @@ module slice_regs (
   // Register decode
   // ---------------------------------------------------------------------------
 
+  logic        request;
+  logic        request_write;
+  logic [6:0]  address;
+  logic [31:0] wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request       <= 1'b0;
+      request_write <= 1'b0;
+    end else begin
+      request       <= cfg_req;
+      request_write <= cfg_req & cfg_we;
+    end
+  end
+
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (cfg_req),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    address <= cfg_addr;
+    wdata   <= cfg_wdata;
+  end
+
   logic        write;
   logic [3:0]  word_index;
   logic [2:0]  word_group;
 
-  assign write      = cfg_req & cfg_we;
-  assign word_group = cfg_addr[6:4];
-  assign word_index = cfg_addr[3:0];
+  assign write      = request_write;
+  assign word_group = address[6:4];
+  assign word_index = address[3:0];
 
   logic [TRIBS-1:0] write_map;
   logic [TRIBS-1:0] write_trib;
@@ -65,7 +94,7 @@ module slice_regs (
       write_trib[t] = write && word_group == 3'd1 && word_index == 4'(t);
       write_cm[t]   = write && word_group == 3'd2 && word_index == 4'(t);
     end
-    write_apply = write && cfg_addr == 7'h40 && cfg_wdata[0];
+    write_apply = write && address == 7'h40 && wdata[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -112,21 +141,21 @@ module slice_regs (
       if (!rst_n)
         map_q <= '1;
       else
-        map_q <= cfg_wdata;
+        map_q <= wdata;
     end
 
     always_ff @(posedge trib_clk) begin
       if (!rst_n)
         trib_q <= '0;
       else
-        trib_q <= {cfg_wdata[31], cfg_wdata[22:0]};
+        trib_q <= {wdata[31], wdata[22:0]};
     end
 
     always_ff @(posedge cm_clk) begin
       if (!rst_n)
         cm_q <= '0;
       else
-        cm_q <= cfg_wdata[13:0];
+        cm_q <= wdata[13:0];
     end
 
     assign shadow_map[t]    = map_q;
@@ -205,6 +234,34 @@ module slice_regs (
   logic [31:0] slips;
   logic [31:0] cells;
 
+  logic       add_drop_inactive;
+  logic       add_drop_full;
+  logic [3:0] add_gap_cells;
+  logic       add_recentre;
+  logic [3:0] add_underruns;
+  logic       add_slip;
+  logic       add_cells;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_drop_inactive <= 1'b0;
+      add_drop_full     <= 1'b0;
+      add_gap_cells     <= '0;
+      add_recentre      <= 1'b0;
+      add_underruns     <= '0;
+      add_slip          <= 1'b0;
+      add_cells         <= 1'b0;
+    end else begin
+      add_drop_inactive <= count_drop_inactive;
+      add_drop_full     <= count_drop_full;
+      add_gap_cells     <= count_gap_cells;
+      add_recentre      <= count_recentre;
+      add_underruns     <= count_underruns;
+      add_slip          <= count_slip;
+      add_cells         <= count_cells;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_inactive <= '0;
@@ -215,13 +272,13 @@ module slice_regs (
       slips         <= '0;
       cells         <= '0;
     end else begin
-      drop_inactive <= drop_inactive + 32'(count_drop_inactive);
-      drop_full     <= drop_full     + 32'(count_drop_full);
-      gap_cells     <= gap_cells     + 32'(count_gap_cells);
-      recentres     <= recentres     + 32'(count_recentre);
-      underruns     <= underruns     + 32'(count_underruns);
-      slips         <= slips         + 32'(count_slip);
-      cells         <= cells         + 32'(count_cells);
+      drop_inactive <= drop_inactive + 32'(add_drop_inactive);
+      drop_full     <= drop_full     + 32'(add_drop_full);
+      gap_cells     <= gap_cells     + 32'(add_gap_cells);
+      recentres     <= recentres     + 32'(add_recentre);
+      underruns     <= underruns     + 32'(add_underruns);
+      slips         <= slips         + 32'(add_slip);
+      cells         <= cells         + 32'(add_cells);
     end
   end
 
@@ -264,14 +321,14 @@ module slice_regs (
     if (!rst_n)
       cfg_ack <= 1'b0;
     else
-      cfg_ack <= cfg_req;
+      cfg_ack <= request;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       cfg_rdata <= '0;
-    else if (cfg_req)
-      cfg_rdata <= cfg_we ? 32'd0 : read_data;
+    else if (request)
+      cfg_rdata <= request_write ? 32'd0 : read_data;
   end
 
 endmodule

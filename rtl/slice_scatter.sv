@@ -5,6 +5,7 @@
 module slice_scatter (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [319:0]         ts_map,
   input  logic [9:0]           trib_enable,
@@ -17,6 +18,7 @@ module slice_scatter (
   input  logic                 restart,
 
   output logic                 issue,
+  output logic                 window_valid,
   output logic [127:0]         window_data,
   output logic                 load_group,
   output logic                 mf_start,
@@ -40,8 +42,9 @@ module slice_scatter (
   logic        load;
 
   // The window that closes a multiframe is not followed at once, so the
-  // apply and the Cm update can act earlier the next window is planned.
-  assign issue      = plan_valid & stage_room & (&consume_ready) & ~restart;
+  // apply and the Cm update can act before the next window is planned.
+  assign issue        = plan_valid & stage_room & (&consume_ready) & ~restart;
+  assign window_valid = plan_valid;
   assign load       = ~mf_start & ~restart & (~plan_valid | (issue & ~plan_last));
   assign load_group = load & (next_window == 3'd0);
 
@@ -131,12 +134,19 @@ module slice_scatter (
   logic [POSITIONS-1:0][15:0]      plan_offset;
   logic [TRIBS-1:0][4:0]           plan_count;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      plan_own    <= new_own;
-      plan_offset <= new_offset;
-      plan_count  <= new_count;
-    end
+  logic plan_clk;
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    plan_own    <= new_own;
+    plan_offset <= new_offset;
+    plan_count  <= new_count;
   end
 
   // ---------------------------------------------------------------------------

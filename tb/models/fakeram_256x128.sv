@@ -11,13 +11,8 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
+  // Contents and read data start unknown in a four-state simulator
   logic [127:0] memory [256];
-
-  initial begin
-    for (int row = 0; row < 256; row++)
-      memory[row] = 'x;
-    rd_out = 'x;
-  end
 
   // A write leaves the read port undefined, so a design that uses it shows X
   always_ff @(posedge clk) begin
