@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module emux_slice #(
-  parameter int STAGE_GROUPS = 3
+  parameter int STAGE_GROUPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

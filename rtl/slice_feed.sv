@@ -195,7 +195,7 @@ module slice_feed (
 
   always_comb begin
     case (state)
-      GAP:     wr_count = (gap_left >= 5'd2) ? 3'd2 : 3'd1;
+      GAP:     wr_count = (gap_left >= 5'd4) ? 3'd4 : gap_left[2:0];
       WRITE:   wr_count = !write_cell ? 3'd0 : write_four ? 3'd4 : 3'd3;
       default: wr_count = 3'd0;
     endcase
@@ -229,12 +229,20 @@ module slice_feed (
   logic write_done;
   logic abort;
 
-  assign gap_done   = (state == GAP) & wr_accept & (gap_left <= 5'd2);
+  assign gap_done   = (state == GAP) & wr_accept & (gap_left <= 5'd4);
   assign write_done = (state == WRITE) & wr_accept;
   assign abort      = (state != IDLE) & reinit[write_index];
 
+  // Gap words go four at a time. A bank slot is free again at most two
+  // cycles after it was filled, so the cell's own words are surely taken one
+  // cycle after the last gap words when those used none of their slots, and
+  // two cycles after otherwise. Ready rises for that cycle, so the next cell
+  // can replace the payload while its words are written.
+  logic         cell_slots_free;
   write_state_t next_state;
   logic         next_after_gap;
+
+  assign cell_slots_free = (state != GAP) | (~gap_residue & (gap_left == 5'd1));
 
   always_comb begin
     next_state     = state;
@@ -268,7 +276,7 @@ module slice_feed (
     end else begin
       state     <= next_state;
       after_gap <= next_after_gap;
-      ready_q   <= ~((next_state == GAP) | ((next_state == WRITE) & next_after_gap));
+      ready_q   <= ~((next_state == GAP) | ((next_state == WRITE) & next_after_gap & ~cell_slots_free));
     end
   end
 

@@ -48,14 +48,19 @@ module slice_fifo (
   // ---------------------------------------------------------------------------
 
   // A slot that waited one cycle is written in the next one whatever the reads
-  // want, so every slot is free again two cycles after it was filled.
+  // want, so every slot is free again two cycles after it was filled. A slot
+  // whose bank no read can take in this cycle is written now and takes a new
+  // word at once, so gap fill runs at four words per cycle between reads.
+  // The test ignores the hold for a cell under check to keep that cell's
+  // lookup off the accept path.
   logic [BANKS-1:0]        slot_valid;
   logic [BANKS-1:0]        slot_aged;
   logic [BANKS-1:0][7:0]   slot_row;
   logic [BANKS-1:0][127:0] slot_data;
   logic [BANKS-1:0]        slot_free;
+  logic [BANKS-1:0]        read_possible;
 
-  assign slot_free = ~slot_valid | slot_aged;
+  assign slot_free = ~slot_valid | slot_aged | ~read_possible;
 
   // ---------------------------------------------------------------------------
   // Write placement
@@ -139,6 +144,7 @@ module slice_fifo (
   // Read arbitration per bank
   // ---------------------------------------------------------------------------
 
+  logic [BANKS-1:0][TRIBS-1:0] asking;
   logic [BANKS-1:0][TRIBS-1:0] candidate;
   logic [BANKS-1:0][TRIBS-1:0] grant;
   logic [BANKS-1:0]            bank_read;
@@ -159,10 +165,13 @@ module slice_fifo (
   // prefetch words are claimed, and its next word moves to the next bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int t = 0; t < TRIBS; t++)
-        candidate[b][t] = read_request[t] & ~recentre_block[t] & ~reinit[t]
+      for (int t = 0; t < TRIBS; t++) begin
+        asking[b][t]    = read_request[t] & ~reinit[t]
                         & (fill_words[t] != '0) & (rd_bank[t] == 2'(b))
                         & ~(slot_valid[b] & (slot_row[b] == rd_row[t]));
+        candidate[b][t] = asking[b][t] & ~recentre_block[t];
+      end
+      read_possible[b] = asking[b] != '0;
       if (slot_valid[b] & slot_aged[b])
         grant[b] = '0;
       else
