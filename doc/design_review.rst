@@ -31,12 +31,13 @@ R2    A cell dropped for a bad payload CRC left the   serious   A cell with a ba
       frame for several ODU2 frames.                            cells with 56 zero bytes each and recentres
                                                                 the FIFO beyond that.
 R3    Ten equal-rate ODU2s with aligned regions       serious   The bank is the word address plus the           ``equal_rates``
-      needed all their refills from one bank in one             tributary number, modulo 4. Prefetch holds at
-      group. Ten reads took ten cycles, staging was             least two words per tributary, and every bank
+      needed all their refills from one bank in one             tributary number, modulo 4. Prefetch holds
+      group. Ten reads took ten cycles, staging was             four words per tributary, and every bank
       written late and feed writes waited.                      leaves a write slot.
 R4    Staging freed a group at a time sustains        serious   Staging is freed in 8-byte chunks. The writer   ``workload`` at the chosen
-      5(D-1)/10 words per cycle, 50% at depth 2                 timing is worked at depths 2 to 4 in the        ``STAGE_GROUPS``
-      against the 81.9% that a lane needs.                      design specification, section 5.
+      5(D-1)/10 words per cycle, 50% at depth 2                 timing is worked at depths 2 to 4 in the        ``STAGE_GROUPS`` = 2
+      against the 81.9% that a lane needs.                      design specification, section 5, and depth 2
+                                                                is chosen.
 R5    The table macros keep stale entries through a   serious   The 512 valid bits are flip-flops with reset.   ``core_reset``, four-state
       core reset and random ones at power-up. A                                                                 simulation
       cell of a flow never configured reached a
@@ -54,8 +55,8 @@ R7    With the word cadence taken from the measured   serious   A flywheel with 
       no period.
 R8    At 105 x 170 um and 53% the slice had           serious   The slice is planned at about 112 x 180 um      cell and area count of the
       3,843 um\ :sup:`2` for cells after its banks,             and the die at about 500 x 265 um. The first    first synthesis, floorplan
-      and its 9,300 scan flip-flops alone took                  synthesis sets the real sizes.                  check of utilization
-      3,390 um\ :sup:`2`.
+      and its 9,300 scan flip-flops alone took                  synthesis sets the real sizes, 138.24 x         check of utilization
+      3,390 um\ :sup:`2`.                                       213.84 um and 596.16 x 304.56 um.
 R9    The top's M8 and the partitions' M6 pins run    serious   M7 strap pairs over every partition, partition  power grid check of the
       in the same direction, so M8 meets an M6                  origins snapped to the M6 strap pitch, and the  top, flat IR drop
       strap only by chance, and no M8 pitch fits                V6 and V7 stacks counted in the top's 1.7%.
@@ -90,7 +91,7 @@ S3    An APB reset asserted asynchronously reaches    serious   Assertion and re
       spurious or partly written access.
 S4    A write-back held by a configuration write      serious   A newer write-back of the same flow cancels     ``flow_config``
       drains after a newer write-back of the same               the held one. A configuration write waits
-      flow and restores the older sequence. A                   while the holding register is occupied.
-      second configuration write displacing
-      another write-back loses one of them.
+      flow and restores the older sequence. A                   while the holding register is occupied, which
+      second configuration write displacing                     during an unbroken run of kept cells to other
+      another write-back loses one of them.                     flows lasts until the run breaks.
 ====  ==============================================  ========  ==============================================  ===========================

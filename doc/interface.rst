@@ -122,13 +122,13 @@ Port                            Dir     Width  Description
 ``cfg_addr``                    in      7      register word address
 ``cfg_wdata``                   in      32     write data
 ``cfg_ack``                     out     1      configuration acknowledge
-``cfg_rdata``                   out     32     read data, with ``cfg_ack``
+``cfg_rdata``                   out     32     read data with ``cfg_ack``, 0 otherwise
 ==============================  ======  =====  ===========================================
 
 2.3 Slice (``emux_slice``)
 --------------------------
 
-The slice has one parameter, ``STAGE_GROUPS`` (default 3, legal 2 to 4). The
+The slice has one parameter, ``STAGE_GROUPS`` (default 2, legal 2 to 4). The
 top instantiates the slices without overriding it. The slice has the following
 ports, all on ``clk``.
 
@@ -304,6 +304,53 @@ cycles, which is at most 16 cycles (g = 8) and never more than the link time
 of the g + 1 cells that the bound counts for the gap. Normal cells, fill cells,
 recentres and drops never hold ``feed_ready`` low.
 
+4.5 Ingest cycle counts
+-----------------------
+
+Edges are counted at the ingest's pins. A cell is sampled at edge k when
+``fab_valid`` is 1 at that edge, and a request at edge s when ``cfg_req`` is 1
+at that edge. An output that rises at edge e is 1 in the cycle that follows
+edge e. The cycle counts of a cell and of the configuration accesses are
+given in the following table.
+
+=====================================================  ==========================
+Event                                                  Edge
+=====================================================  ==========================
+cell checked against its entry (valid, sequence)       k + 3
+beat 0 on a free link whose queue is empty             rises at k + 3
+beat 1 of that cell                                    rises at k + 4 or later
+counters include the cell                              k + 4
+``cfg_ack`` of a register other than the table's       rises at s + 1
+``FLOW_WRITE`` applied to the entry, ``cfg_ack``       e, rises at e, e >= s + 2
+``FLOW_READ_*`` table slot                             f, the first edge from
+                                                       s + 2 that samples
+                                                       ``fab_valid`` = 0
+``FLOW_READ_*`` ``cfg_ack``                            rises at f + 4
+=====================================================  ==========================
+
+A cell that finds its link busy or its queue not empty is queued and follows
+the cells ahead of it onto the link.
+
+A ``FLOW_WRITE`` applied at edge e is seen by every cell checked after e. A
+cell sampled at edge k <= e - 3 is handled with the old entry and a cell
+sampled at k >= e - 2 with the new one. A ``FLOW_READ_*`` returns the entry
+as a cell sampled at edge f would see it, with every earlier cell of the flow
+included.
+
+The four table macros take at most one write per cycle between them. A
+``FLOW_WRITE`` goes first, then the write-back of the cell checked at the
+previous edge, then a write-back waiting in the holding register. A
+write-back displaced by a ``FLOW_WRITE`` waits there, and it drains only in a
+cycle with neither of the others. A ``FLOW_WRITE`` waits while the holding
+register is occupied, so during an unbroken run of kept cells to other flows
+(one write-back in every cycle) it waits until the run breaks. Cells are never
+stalled for configuration.
+
+After a core reset the expected sequence and rate fields of every entry are
+undefined, because the macros are not cleared. They become defined with the
+first cell of the flow kept after the reset, and nothing depends on them
+before that, because a ``FLOW_WRITE`` clears primed.
+
 
 5. Slice
 ========
@@ -323,8 +370,10 @@ tributary t is in bank (a + t) mod 4, at row a / 4. Regions must not overlap.
 
 The 56 bytes of a cell are appended to the tributary's byte stream. After an
 odd number of cells the last 8 bytes wait in flip-flops until the next write
-completes their word. The fill of a tributary counts the words written to the
-banks and not yet read.
+completes their word. The fill of a tributary (``TRIB_STAT``, the Cm
+correction and the room check) counts the words handed to the banks' write
+slots and not yet read. A word waits at most 2 cycles in its slot, and a read
+of a word still in its slot waits for the write.
 
 5.2 Cell acceptance and gap fill
 --------------------------------
@@ -343,13 +392,19 @@ tributary not active or above 9         cell dropped                            
 region lacks room for what is written   cell and its gap fill dropped                      ``DROP_FULL``
 not primed                              cell written, tributary primed                     ``CELLS``
 gap = (seq - expected) mod 128 = 0      cell written                                       ``CELLS``
-gap 1 to 8                              56 gap zero bytes written, then the cell           ``GAP_CELLS`` += gap, ``CELLS``
+gap 1 to 8                              56 x gap zero bytes written, then the cell         ``GAP_CELLS`` += gap, ``CELLS``
 gap 9 or more                           write pointer set so that the fill is 2 size       ``RECENTRES``, ``CELLS``
                                         words (half the region, stale contents), then the
                                         cell written
 ======================================  =================================================  ==================
 
 A fill cell is written as 56 zero bytes in all rows that write the cell.
+
+After a gap of 9 or more the 8-byte residue of the earlier cells is kept and
+written ahead of the cell. The room check of such a cell is made after the
+recentre, so a recentre is counted in ``RECENTRES`` even when the cell is then
+dropped for lack of room, which can happen only with a size of 1. A gap that
+is dropped with its cell is not counted in ``GAP_CELLS``.
 
 5.3 Timing bus
 --------------
@@ -404,13 +459,26 @@ group those slots carry 0x00. A slot that belongs to no active tributary
 carries 0x00. When the FIFO cannot supply a data word that is due, the word is
 sent as M_t zero bytes, still counts as data, and ``UNDERRUNS`` is incremented.
 
+A data word is due when its group is decided, one cycle before the group's
+first 16 slot bytes can be written into staging. At that point the words in
+the tributary's fill, in its prefetch buffer and on their way from a bank,
+less the bytes already taken from the first of them and those taken by the
+window being written in the same cycle, must hold at least M_t bytes.
+Otherwise the word is an underrun. Bytes that are in the FIFO but not yet
+prefetched never give an underrun, because the slice waits for them.
+
+M_t and the highest slot of each tributary are taken from the last group that
+the slice completed, which is why section 5.7 forbids slot changes of a
+tributary that stays enabled.
+
 Cm of a tributary changes only at the writer's multiframe boundary, where
 cm_cur takes cm_next and cm_next is computed for the following multiframe as
 follows.
 
 * nominal = (rate + 512) >> 10, where rate is the tributary's rate register.
-  Activation sets the rate register to ``TRIB_CM`` << 10, and each cell
-  written for the tributary sets it to the cell's rate word.
+  Activation sets the rate register to ``TRIB_CM`` << 10, and each cell of
+  the tributary that is not dropped as inactive sets it to the cell's rate
+  word (section 5.2).
 * d = fill - 2 size, signed, with fill in words and size in units of 4 words,
   so 2 size is half the region in words.
 * adj = clamp(d >> 2, -64, +63), or 0 if no cell has been written since
@@ -418,6 +486,10 @@ follows.
 * cm_next = clamp(nominal + adj, 0, 15,200).
 
 A tributary activated at a boundary has cm_cur = 0 for its first multiframe.
+The new cm_next values are formed one tributary per cycle. If the boundary is
+the cycle in which the writer starts the multiframe (cycle 0), cm_next of
+tributary t is formed from its rate register, fill and size as they stand in
+cycle t + 1 and is written at the end of cycle t + 2.
 
 The six JC bytes in the overhead of TS n (frames with OMFI = n - 1) belong to
 the active tributary whose highest slot is n. If no tributary has n as its
@@ -453,15 +525,23 @@ PSI byte      Value
 5.6 Staging, alignment and slips
 --------------------------------
 
+The slice's writer decides the groups and writes their slot bytes into a
+staging buffer of ``STAGE_GROUPS`` groups of 80 bytes whenever the buffer has
+room, independent of ``tim_word``. The lane words are read from staging. The
+writer's multiframe boundary is the point where it starts group 0, at most
+``STAGE_GROUPS`` groups before that group reaches the lanes.
+
 At each ``tim_mfs`` the slice must send group 0 of a multiframe. If it is not
 ready to (after a resynchronization or at the first frame), it discards its
 staged bytes and restarts at group 0, and ``SLIPS`` is incremented unless this
 is the first frame after reset or nothing had been staged yet. Before the
 first frame after reset, and after an apply while no frame has started, the
 slice restarts at group 0 with the newest configuration. If a payload word is
-due and its bytes are not staged, zeros are sent and ``SLIPS`` is incremented,
-except for the words after a restart that come before the first staged bytes,
-because the restart itself was counted.
+due and its bytes are not staged, zeros are sent in their place and
+``SLIPS`` is incremented, except for the words after a restart that come
+before the first staged bytes, because the restart itself was counted. The
+read position moves on in either case, so the following words keep their
+place in the frame.
 
 5.7 Configuration and apply
 ---------------------------
@@ -472,6 +552,13 @@ once while no frame has started since reset) the shadow registers are copied
 to the active set and pending clears. Tributaries enabled then become active.
 Tributaries disabled then stop, their slots carry 0x00 from that multiframe on
 and their FIFO is emptied.
+
+The JC owner and the MSI of an overhead word follow the active set when the
+word is sent. No overhead word falls in the last groups of a multiframe, so
+every overhead byte of a multiframe at the lanes follows the set that the
+multiframe was written with. The slots of a tributary that stays enabled
+across an apply must not change. A tributary is moved to other slots by
+disabling it in one apply and enabling it with the new slots in a later one.
 
 A new tributary is configured in the following order: ``TS_MAP``, ``TRIB_CFG``
 and ``TRIB_CM`` of its slice, then ``APPLY``, then polling ``APPLY`` until
@@ -613,6 +700,10 @@ request is outstanding on the bus. Each request is acknowledged within a
 bounded number of cycles, writes to read-only registers included, except that
 an ingest table access waits for the table's ports as section 10 describes.
 
+A slice acknowledges every request 2 cycles after it (``cfg_ack`` is 1 in
+cycle c + 2 for ``cfg_req`` in cycle c). The ingest's acknowledge timing is
+given in section 4.5.
+
 
 8. Registers
 ============
@@ -684,9 +775,10 @@ Word  Name                    Access  Reset  Fields
 0x10  ``QUEUE_DROPS3``        RO      0      counter, slice 3
 ====  ======================  ======  =====  =========================================================
 
-The slice, tributary, expected sequence and rate fields of a flow that was
-never written since power-up are undefined. Valid and primed read 0 after
-reset.
+The slice and tributary fields of a flow that was never written since
+power-up are undefined (unknown in simulation). The expected sequence and rate
+fields are undefined after every core reset until a cell of the flow is kept
+(section 4.5). Valid and primed read 0 after reset.
 
 8.4 Slice
 ---------
@@ -796,17 +888,20 @@ back-to-back cells of one flow                      Each cell is checked and wri
                                                     first of an unprimed flow.
 ``FLOW_WRITE`` and a write-back in one cycle        The configuration write takes the write port and the write-back
                                                     waits in a holding register, which the bypass covers. The holding
-                                                    register drains in the first cycle whose write port is free.
+                                                    register drains in the first cycle without a configuration write
+                                                    or another write-back (section 4.5).
 newer write-back of the flow in the holding         The held write-back is cancelled and the newer value is written.
 register
-``FLOW_WRITE`` while the holding register is        The configuration write waits until the register drains. Cells are
-occupied                                            never stalled. The APB access completes after the write.
-``FLOW_READ_*`` against cells                       The table is read in a cycle without a looked-up cell, so the
-                                                    access waits while cells arrive in each cycle. The value returned
-                                                    was held by the entry at some cycle of the access (order free
-                                                    against cells of that flow in flight).
-cells against a completed ``FLOW_WRITE``            A cell sampled at the pins after the APB access completed sees the
-                                                    new entry. Cells sampled during the access see either entry.
+``FLOW_WRITE`` while the holding register is        The configuration write waits until the register drains, which
+occupied                                            during an unbroken run of kept cells is when the run breaks. Cells
+                                                    are never stalled. The APB access completes after the write.
+``FLOW_READ_*`` against cells                       The table is read in the first cycle in which ``fab_valid`` is 0,
+                                                    so the access waits while cells arrive in each cycle. The value
+                                                    returned is the entry as a cell sampled at that edge would see
+                                                    it, every earlier cell of the flow included (section 4.5).
+cells against a ``FLOW_WRITE``                      The write is applied at the edge at which ``cfg_ack`` rises, and
+                                                    the cells that see it are given in section 4.5. A cell sampled
+                                                    after the APB access completed always sees the new entry.
 cell writes and prefetch reads on one bank          Reads take the bank first, but a write that has waited one cycle
                                                     takes it in the next, so ``feed_ready`` stays high. A read of a
                                                     row with a write pending waits for the write, so a word is read
@@ -815,7 +910,8 @@ second APB access during a transfer                 Not possible, ``apb_pready``
 APB access to a core register in core reset         ``apb_pslverr`` = 1, write ignored, reads 0.
 core reset asserted during a transfer               The access completes with ``apb_pslverr`` = 1. Whether a write
                                                     reached the core before the reset is order free, and the reset
-                                                    clears it in either case.
+                                                    clears it in either case. A write cut by the reset never takes
+                                                    effect after the reset ends.
 APB reset during a transfer                         As section 9.3.
 access in the first cycle after a reset ends        Core reset: ``apb_pslverr`` = 1 while ``STATUS[0]`` = 1, then
                                                     normal. APB reset: waits for ``apb_pready`` and completes normally.

@@ -37,10 +37,13 @@ ingest       ``emux_ingest``  ``u_ingest``               20,000                 
                                                                                  (``u_table0`` to ``u_table3``)
 ===========  ===============  =========================  ======================  ============================
 
-The planned total is about 126,000 cells and 20 macros. The first synthesis
-(slow corner, registers kept) gave the counts in the following table, which
-set the floorplan of section 9. ``STAGE_GROUPS``, the staging depth of the
-slice in groups of 80 bytes, is planned at 3 and may be set from 2 to 4.
+The planned total is about 126,000 cells and 20 macros. ``STAGE_GROUPS``, the
+staging depth of the slice in groups of 80 bytes, is 2 and may be set from 2
+to 4 (section 5.2).
+
+The first synthesis (slow corner, registers kept, the slice at
+``STAGE_GROUPS`` = 3) gave the counts in the following table, which set the
+floorplan of section 9.
 
 ===========  ======  ==========  ===================  ==================
 Level        Cells   Registers   Cell and scan area   Macro area
@@ -50,8 +53,28 @@ ingest       32,736  13,061      6,984 um\ :sup:`2`   1,124 um\ :sup:`2`
 top (own)    5,088   2,120       971 um\ :sup:`2`     none
 ===========  ======  ==========  ===================  ==================
 
-The total is about 264,000 cells, about twice the plan, mainly because the
-slice and the ingest hold more registers than estimated.
+The latest figures of each level are given in the following table, with the
+run of the run table that each comes from. Synthesis figures are the synthesis
+tool's estimates. Areas include the macros, and the top's layout area includes
+its five partitions. The slice's layout run was made on its first synthesis,
+at ``STAGE_GROUPS`` = 3. Its synthesis at ``STAGE_GROUPS`` = 2, on the
+current RTL, has no layout run yet.
+
+===========  =====================  ==================  ======  ============  ======================
+Level        Run                    Stage               Depth   Cells         Area
+===========  =====================  ==================  ======  ============  ======================
+slice        current RTL            synthesis           2       52,290        13,590 um\ :sup:`2`
+slice        ``route-1``            global route        3       75,747        16,467 um\ :sup:`2`
+ingest       ``synth-2``            synthesis                   29,525        6,592 um\ :sup:`2`
+ingest       ``route-1c``           global route                49,293        9,142 um\ :sup:`2`
+top (own)    ``synth-2``            synthesis                   5,094         816 um\ :sup:`2`
+top          ``place-3``            detailed placement          20,186        136,257 um\ :sup:`2`
+===========  =====================  ==================  ======  ============  ======================
+
+At synthesis the total is about 244,000 cells (four slices of 52,290, the
+ingest and the top), about twice the plan, mainly because the slice and the
+ingest hold more registers than estimated. The slice at depth 2 has 12,229
+registers.
 
 
 2. Units
@@ -107,17 +130,35 @@ Cycle  Unit                 Work
 0, 1   ``ingest_crc``       header CRC-8 and payload CRC-16, compared in cycle 1
 1      ``ingest_lookup``    read data, bypass from older cells of the flow still in flight
 2      ``ingest_lookup``    checks and counter events, push to ``ingest_steer``
-3      ``ingest_lookup``    masked write-back, or the holding register
-3      ``ingest_queue``     cell in the slice's queue
+3      ``ingest_lookup``    masked write-back, or the holding register, counters updated
+3      ``ingest_queue``     beat 0 on the link if the link is free and the queue empty,
+                            otherwise cell in the slice's queue
 =====  ===================  ===============================================================
+
+A checked cell goes straight onto its link when the link is free and the
+queue is empty. Without that direct load each cell would pass through the
+queue, and a burst at the bound (nine back-to-back cells) would lose one cell
+with a queue of four.
 
 The write-back writes only the sequence and rate fields (mask [31:0]) and a
 configuration write only the fixed fields (mask [63:32]), so neither can undo
-the other. A configuration write takes the write port at once and a write-back
-that meets it moves to a holding register, which the bypass covers. The holding
-register drains in the next cycle whose write port is free. A newer write-back
-of the same flow cancels the held one, and a configuration write waits while
-the register is occupied. Cells are never stalled for configuration.
+the other. The four macros share one write address, so at most one table
+write is made per cycle, with priority to the configuration write, then the
+write-back of the newest checked cell, then the holding register. A
+configuration write takes the write port at once and a write-back that meets
+it moves to the holding register, which the bypass covers. The holding
+register drains in the first cycle with neither a configuration write nor a
+write-back. A newer write-back of the same flow cancels the held one, and a
+configuration write waits while the register is occupied. Cells are never
+stalled for configuration, so a configuration write that meets an unbroken run
+of kept cells to other flows waits until the run breaks (179 cycles in a
+burst of 200 cells at one per cycle).
+
+A configuration write is applied at the edge at which ``cfg_ack`` rises, and
+every record of its flow still in the pipeline takes the new fixed fields at
+that edge. A configuration read of the table takes the read slot of a cycle
+without a cell and passes down the pipeline like a cell, with the bypass, so
+it returns what a cell in that slot would have seen.
 
 3.2 Queues and the burst bound
 ------------------------------
@@ -187,6 +228,15 @@ cycles, and gap fill writes two words per cycle into alternating pairs of
 banks, so writes never find a slot busy. A read waits at most one cycle for a
 write.
 
+Each bank serves at most one read per cycle, so up to four reads are made in a
+cycle. A bank grants the asking tributary with the lowest number. A tributary
+stops asking once its four prefetch words are claimed, and its next word lies
+in the next bank, so no tributary is held off for long. The fill of a
+tributary counts the words handed to the write slots and not yet read. A read
+of a word still in its slot waits for the write. In the cycle in which a cell
+of a tributary is checked, that tributary's reads are held, so that the
+recentre target of the cell is formed from a read pointer that stands still.
+
 
 4. Justification
 ================
@@ -233,6 +283,13 @@ the far end knows each Cm before it applies. A tributary activated at a
 boundary uses Cm = 0 (all stuff) in its first multiframe, while its JC bytes
 announce the Cm of the second.
 
+At the writer's multiframe start every tributary's cm_cur takes its cm_next.
+The new cm_next values are then computed one tributary per cycle by one shared
+adder instead of ten. The rate register, fill and size of tributary t are
+registered t + 1 cycles after the start and its result is written a cycle
+later. The fill moves by only a few words in these 11 cycles, and all results
+are in place long before the first JC bytes that carry them.
+
 4.3 Sigma-delta decision
 ------------------------
 
@@ -240,8 +297,9 @@ Each tributary has an accumulator that is cleared at group 0 of a multiframe.
 For group g the group is data when acc + Cm >= 15,200 (then acc takes
 acc + Cm - 15,200), otherwise stuff (acc takes acc + Cm). This spreads the Cm
 data words evenly over the 15,200 groups and equals the distribution rule of
-G.709 Annex D, (j x Cm) mod 15,200 < Cm with j = g + 1. One comparison and one
-addition per tributary and group are needed, ten per five cycles.
+G.709 Annex D, (j x Cm) mod 15,200 < Cm with j = g + 1. The ten decisions of
+a group, one comparison and one addition each, are made in the cycle in which
+the group's first window is planned (section 5.1).
 
 4.4 Overhead
 ------------
@@ -271,15 +329,26 @@ tributaries in the same cycle. A planned window is written into staging in a
 cycle in which staging has room for 16 bytes and the prefetch ring of every
 tributary that takes bytes from the window holds them. In that cycle each
 slot's byte is selected from its tributary's ring (or 0x00 for stuff and
-unassigned slots), the 16 bytes are written into staging and the ring heads
-advance. The bytes are readable by ``slice_out`` in the next cycle. The window
-that ends a multiframe is followed by one idle cycle, in which an apply and the
-Cm update take effect.
+unassigned slots), the 16 bytes are written into staging, the ring heads
+advance and the next window is planned. The bytes are readable by
+``slice_out`` in the next cycle.
 
-Each tributary has a ring of four prefetch words. It requests a bank read
-whenever it holds or awaits fewer than four words, at most one read is in
-flight per tributary, each bank grants one requester per cycle in round-robin
-order, and the word lands in the ring in the cycle after the grant.
+The window that ends a multiframe is followed by two idle writer cycles. In
+the first the writer's multiframe start takes effect (an apply, cm_cur taking
+cm_next, the accumulators cleared), and in the second the first window of
+group 0 is planned and decided with the new active set. The slot count M_t
+and the highest slot of each tributary are summed over the windows of a group
+and take effect when its last window is planned, so each group uses the
+counts of the group before it. They change only at an apply, which is why the
+slots of a tributary that stays enabled must not change.
+
+Each tributary has a ring of four prefetch words. Ring slot s holds the
+words whose address is s mod 4 and is filled from bank (s + t) mod 4. The
+tributary asks for a bank read whenever it holds or awaits fewer than four
+words. A word granted in a cycle is read from the bank at the end of that
+cycle, lands in the ring at the end of the next, and can be taken by the
+window written in the cycle after that. Grants follow section 3.4 (one read
+per bank and cycle, lowest tributary first).
 
 The following table shows group g, decided in cycle 0, and the start of group
 g+1 without stalls. The refills are those of ten equal-rate ODU2 tributaries
@@ -306,10 +375,15 @@ which is six data groups (30 cycles) of an ODU2 and three groups (15 cycles)
 of a tributary with 16 slots. In the worst case all ten refills fall on one
 bank, and with a forced write in every other cycle they take 20 cycles. That is
 within the 30 cycles of reserve of ten ODU2s, and at most five tributaries of 16
-slots fit into 80 slots, which take 10 cycles against 15. If a ring is ever
-short when its window is due, the writer waits instead of sending zeros. An
-underrun is counted only when the FIFO and the ring together cannot supply a
-data word, and is decided with the group.
+slots fit into 80 slots, which take 10 cycles against 15.
+
+A data word is due when its group is decided. The decision counts the
+tributary's words in the FIFO, in the ring and on their way from a bank, less
+the bytes already taken from the ring's head word and those of the window
+written in the same cycle. If these hold fewer than M_t bytes the word is an
+underrun, sent as M_t zero bytes and counted. If the bytes are in the FIFO but
+not yet in the ring when the window is due, the writer waits for them instead
+of sending zeros.
 
 5.2 Staging depth
 -----------------
@@ -342,7 +416,29 @@ being read with that path and 8-byte freeing.
 Every depth from 2 to 4 keeps up. Depth 2 relies on 8-byte freeing only once
 the path grows beyond 4 cycles. The writer produces 16 slot bytes per cycle
 against 13.0 bytes per cycle needed by the lane on average, so it idles about
-19% of the time.
+19% of the time. The two idle writer cycles at each multiframe start leave the
+longest paths unchanged and lower the least bytes staged ahead at depth 2 to
+88, counted with a multiframe start after every frame.
+
+If the writer ever falls behind, the output still takes each payload word
+from staging on time, sends zeros for the bytes that are not there and moves
+its read position on. The occupancy of staging may then go negative, and the
+late windows land behind the read position and are never read. Every later
+word therefore keeps its place in the frame, and the writer, being faster than
+the lane, catches up without a restart.
+
+``STAGE_GROUPS`` is set to 2, the depth whose slice comes nearest the planned
+24,000 cells. A trial synthesis of an earlier version of the slice at each
+depth (slow corner, 1.0 GHz) gave the cell counts in the following table. The
+current slice has 52,290 cells at depth 2 (section 1).
+
+================  ==========
+``STAGE_GROUPS``  Cells
+================  ==========
+2                 56,235
+3                 57,841
+4                 59,086
+================  ==========
 
 
 6. Frame timing
@@ -420,6 +516,14 @@ domains only through ``sync_bit``. Configuration accesses cross by a four-phase
 request and acknowledge, and their address and data cross without
 synchronizers because they are held stable while the request is up.
 
+The constraints do not declare the two clocks as asynchronous groups, because
+that would leave the held address and data without any bound. Every path
+between them instead gets a maximum delay of 1.0 ns (one core period, clock
+latency ignored) and no hold check. The held data then settles well inside
+the two cycles that the synchronized request or acknowledge takes. The reset
+pins get an input delay of 0 in their own domain and the same bound, so that
+the paths into the first synchronizer stages are timed.
+
 7.2 Resets
 ----------
 
@@ -461,7 +565,14 @@ total        23 at the top pins
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``. Their test
 enable is driven by ``scan_en``, so capture cycles exercise the functional
-enables. LVT is the base threshold flavour and SLVT is limited to 28% of the
+enables.
+
+The implementation flow reads the constraints in a third setting of its own.
+It has the ``func`` periods, but ``scan_en`` and ``test_mode`` are left free
+instead of held at 0, so that hold repair also covers the scan shift paths.
+Sign-off times ``func`` and ``shift`` as given above.
+
+LVT is the base threshold flavour and SLVT is limited to 28% of the
 cells at each level.
 
 
@@ -514,7 +625,9 @@ cells and macros together).
 Item                               Plan                  First synthesis
 =================================  ====================  ====================
 slice                              112 x 180 um          138.24 x 213.84 um
+slice utilization                  53%                   52.8%
 ingest                             236 x 52 um           281.66 x 58.32 um
+ingest utilization                 54%                   53.7%
 channels beside the ingest         12 um at most         10.37 um
 channel below the ingest           12 um at most         10.80 um
 channel between slices 1 and 2     12 um at most         5.18 um
@@ -522,15 +635,33 @@ north strip of the top             about 12 um           12.96 um
 die                                about 500 x 265 um    596.16 x 304.56 um
 =================================  ====================  ====================
 
-The slice has its banks along its south edge in two mirrored pairs, the ingest
-its tables in the middle. The sizes add up as follows. Across, two slices, the
-ingest, two channels and two margins of 8.64 um take 8.64 + 138.24 + 10.37 +
-281.66 + 10.37 + 138.24 + 8.64 = 596.16 um, and slices 1 and 2 with their
-channel take 138.24 + 5.18 + 138.24 = 281.66 um under the ingest. Down, the
-margin, a slice, the channel, the ingest and the strip take 8.64 + 213.84 +
-10.80 + 58.32 + 12.96 = 304.56 um, which leaves 77.76 um under slices 0 and 3
-for the APB and configuration logic and the stations. Partition origins lie on
-the 8.64 um M6 strap pitch.
+The sizes add up as follows. Across, two slices, the ingest, two channels and
+two margins of 8.64 um take 8.64 + 138.24 + 10.37 + 281.66 + 10.37 + 138.24 +
+8.64 = 596.16 um, and slices 1 and 2 with their channel take 138.24 + 5.18 +
+138.24 = 281.66 um under the ingest. Down, the margin, a slice, the channel,
+the ingest and the strip take 8.64 + 213.84 + 10.80 + 58.32 + 12.96 =
+304.56 um, which leaves 77.76 um under slices 0 and 3 for the APB and
+configuration logic and the stations. The utilization counts the standard
+cells after the scan swap and the macros against the core area. The
+partitions have not been resized for the smaller slice at ``STAGE_GROUPS`` = 2.
+
+The partitions are placed as in the following table. The origins are the
+lower left corners in the die, and the y origins lie on an 8.64 um grid, twice
+the 4.32 um pitch of the M6 straps.
+
+==========  ===================  ===========
+Instance    Origin (um)          Orientation
+==========  ===================  ===========
+u_slice0    (8.640, 77.760)      R0
+u_slice1    (157.248, 8.640)     R0
+u_slice2    (300.672, 8.640)     MY
+u_slice3    (449.280, 77.760)    MY
+u_ingest    (157.248, 233.280)   R0
+==========  ===================  ===========
+
+The banks of a slice stand in two facing pairs (MY and R0) on its south edge,
+each pair with a 10.8 um access channel between its pins. The ingest's tables
+have the same arrangement in its middle.
 
 9.2 Pins
 --------
@@ -560,8 +691,23 @@ edge.
 Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
 routes signals on M1 to M7, and M8 and M9 carry its power mesh, fed at points on
 M9. M8 runs in the same direction as M6 and cannot land on the partition pins,
-so the top adds M7 strap pairs over each partition and snaps the partition
-origins to the M6 strap pitch.
+so the top adds M7 strap pairs over each partition and places the partition
+origins on a multiple of the M6 strap pitch.
+
+The grid layers are given in the following table. The M6 straps have the same
+pitch and rows in the partitions and in the top.
+
+=====  =============  ============  ============================================
+Layer  Pitch (um)     Levels        Use
+=====  =============  ============  ============================================
+M1     0.54           all           cell rails
+M2     0.54           all           cell rails
+M5     5.184          all           straps
+M6     4.32           all           straps, the partitions' supply pins
+M7     10.368         top           strap pairs, also over every partition
+M8     17.28          top           power mesh
+M9     20.736         top           power mesh, the top's supply pins
+=====  =============  ============  ============================================
 
 The static IR drop is limited to 2.5% per rail. The drops of the two levels
 add, so the limit is split as in the following table, at 0.63 V.
@@ -650,5 +796,9 @@ top station registers.
 11. Status
 ==========
 
-The RTL freeze has not yet been declared. All sizes and cell counts in this
-document are plan figures, not results.
+The RTL freeze has not yet been declared. Every level has been synthesized
+and placed, and the slice and the ingest have been routed, with the slice
+taken from an earlier netlist at ``STAGE_GROUPS`` = 3. The design is not
+signed off. The cell counts in section 1 are synthesis estimates and layout
+figures of those runs, and timing through the macros rests on their typical
+views only.
