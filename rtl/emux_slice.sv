@@ -111,9 +111,17 @@ module emux_slice #(
   logic [2:0]       wr_count;
   logic [3:0][127:0] wr_word;
   logic             wr_recentre;
+  logic             wr_lead;
+  logic [63:0]      wr_lead_data;
   logic             wr_accept;
   logic             cell_check;
   logic [3:0]       cell_lookup;
+  logic [4:0]       cell_skip;
+  logic             cell_lead;
+  logic [9:0][10:0] used_words;
+  logic [9:0]       hidden;
+  logic [9:0]       gap_full;
+  logic             lead_busy;
   logic [9:0][23:0] rate;
   logic [9:0]       written;
 
@@ -130,15 +138,22 @@ module emux_slice #(
     .activate            (activate),
     .deactivate          (deactivate),
     .next_cm             (next_cm),
-    .fill_words          (fill_words),
+    .used_words          (used_words),
+    .hidden              (hidden),
+    .gap_full            (gap_full),
+    .lead_busy           (lead_busy),
     .wr_valid            (wr_valid),
     .wr_trib             (wr_trib),
     .wr_count            (wr_count),
     .wr_word             (wr_word),
     .wr_recentre         (wr_recentre),
+    .wr_lead             (wr_lead),
+    .wr_lead_data        (wr_lead_data),
     .wr_accept           (wr_accept),
     .cell_check          (cell_check),
     .cell_lookup         (cell_lookup),
+    .cell_skip           (cell_skip),
+    .cell_lead           (cell_lead),
     .rate                (rate),
     .written             (written),
     .count_drop_inactive (count_drop_inactive),
@@ -170,12 +185,20 @@ module emux_slice #(
     .wr_count     (wr_count),
     .wr_word      (wr_word),
     .wr_recentre  (wr_recentre),
+    .wr_lead      (wr_lead),
+    .wr_lead_data (wr_lead_data),
     .wr_accept    (wr_accept),
     .cell_check   (cell_check),
     .cell_lookup  (cell_lookup),
+    .cell_skip    (cell_skip),
+    .cell_lead    (cell_lead),
     .read_request (read_request),
     .read_return  (read_return),
     .fill_words   (fill_words),
+    .used_words   (used_words),
+    .hidden       (hidden),
+    .gap_full     (gap_full),
+    .lead_busy    (lead_busy),
     .bank_ce      (bank_ce),
     .bank_we      (bank_we),
     .bank_addr    (bank_addr),

@@ -17,16 +17,23 @@ module slice_feed (
   input  logic [9:0]           activate,
   input  logic [9:0]           deactivate,
   input  logic [9:0][13:0]     next_cm,
-  input  logic [9:0][10:0]     fill_words,
+  input  logic [9:0][10:0]     used_words,
+  input  logic [9:0]           hidden,
+  input  logic [9:0]           gap_full,
+  input  logic                 lead_busy,
 
   output logic                 wr_valid,
   output logic [3:0]           wr_trib,
   output logic [2:0]           wr_count,
   output logic [3:0][127:0]    wr_word,
   output logic                 wr_recentre,
+  output logic                 wr_lead,
+  output logic [63:0]          wr_lead_data,
   input  logic                 wr_accept,
   output logic                 cell_check,
   output logic [3:0]           cell_lookup,
+  output logic [4:0]           cell_skip,
+  output logic                 cell_lead,
 
   output logic [9:0][23:0]     rate,
   output logic [9:0]           written,
@@ -92,11 +99,14 @@ module slice_feed (
     cell_fill <= feed_data[227];
   end
 
+  logic blocked;
+
+  // A blocked cell stays under check until it can go
   always_ff @(posedge clk) begin
     if (!rst_n)
       cell_valid <= 1'b0;
     else
-      cell_valid <= take_last;
+      cell_valid <= take_last | blocked;
   end
 
   // ---------------------------------------------------------------------------
@@ -146,18 +156,28 @@ module slice_feed (
     cell_words         = 6'((7'(eighths) + 7'd7) >> 1);
 
     region     = {trib_size[lookup], 2'b00};
-    free_words = region - (recentre ? {1'b0, trib_size[lookup], 1'b0} : fill_words[lookup]);
+    free_words = region - (recentre ? {1'b0, trib_size[lookup], 1'b0} : used_words[lookup]);
     fits       = {5'd0, cell_words} <= free_words;
   end
 
+  // The gap words of a tributary are written in the background after its
+  // cell. A recentre of that tributary waits until they are done, a third
+  // gap waits while two are pending, and a gap that needs a lead word waits
+  // while every lead word register is busy. Only then is feed_ready low
+  // outside reset.
   logic check;
   logic keep;
 
-  assign check = cell_valid & active;
-  assign keep  = check & fits;
+  assign blocked = cell_valid & active
+                 & ((recentre & hidden[lookup])
+                  | (fill_gap & (gap_full[lookup] | (has_residue & lead_busy))));
+  assign check   = cell_valid & active & ~blocked;
+  assign keep    = check & fits;
 
   assign cell_check  = cell_valid;
   assign cell_lookup = lookup;
+  assign cell_skip   = gap_words[4:0];
+  assign cell_lead   = fill_gap & has_residue;
 
   assign count_drop_inactive = cell_valid & ~active;
   assign count_drop_full     = check & ~fits;
@@ -171,35 +191,26 @@ module slice_feed (
 
   typedef enum logic [1:0] {
     IDLE,
-    GAP,
     WRITE
   } write_state_t;
 
   write_state_t state;
   logic [3:0]   write_trib;
   logic [3:0]   write_index;
-  logic [4:0]   gap_left;
-  logic         gap_first;
-  logic         gap_residue;
-  logic         after_gap;
   logic         write_recentre;
   logic         write_cell;
   logic         write_zero;
   logic         write_four;
+  logic         write_gap;
+  logic         write_lead;
 
   // Request controls come straight from registers, so the FIFO can accept
   // within the cycle.
-  assign wr_valid    = state != IDLE;
+  assign wr_valid    = state == WRITE;
   assign wr_trib     = write_trib;
   assign wr_recentre = (state == WRITE) & write_recentre;
-
-  always_comb begin
-    case (state)
-      GAP:     wr_count = (gap_left >= 5'd4) ? 3'd4 : gap_left[2:0];
-      WRITE:   wr_count = !write_cell ? 3'd0 : write_four ? 3'd4 : 3'd3;
-      default: wr_count = 3'd0;
-    endcase
-  end
+  assign wr_lead     = (state == WRITE) & write_lead;
+  assign wr_count    = ((state != WRITE) | !write_cell) ? 3'd0 : write_four ? 3'd4 : 3'd3;
 
   logic [447:0] cell_bytes;
   logic [63:0]  write_residue;
@@ -207,14 +218,15 @@ module slice_feed (
   // Clamp the index, because synthesis cannot see that write_trib stays below 10
   assign write_index = (write_trib < 4'd10) ? write_trib : 4'd0;
 
+  // After a gap the residue has gone into the lead word, and an odd count of
+  // zero halves leaves one to share the cell's first word.
   always_comb begin
     write_residue = residue[write_index];
     cell_bytes    = write_zero ? 448'd0 : payload;
+    wr_lead_data  = write_residue;
     wr_word       = '0;
-    if (state == GAP) begin
-      wr_word[0] = {64'd0, (gap_first & write_four) ? write_residue : 64'd0};
-    end else if (write_four) begin
-      wr_word[0] = {cell_bytes[63:0], write_residue};
+    if (write_four) begin
+      wr_word[0] = {cell_bytes[63:0], write_gap ? 64'd0 : write_residue};
       wr_word[1] = cell_bytes[191:64];
       wr_word[2] = cell_bytes[319:192];
       wr_word[3] = cell_bytes[447:320];
@@ -225,39 +237,26 @@ module slice_feed (
     end
   end
 
-  logic gap_done;
   logic write_done;
   logic abort;
 
-  assign gap_done   = (state == GAP) & wr_accept & (gap_left <= 5'd4);
   assign write_done = (state == WRITE) & wr_accept;
   assign abort      = (state != IDLE) & reinit[write_index];
 
-  // Gap words go four at a time. A bank slot is free again at most two
-  // cycles after it was filled, so the cell's own words are surely taken one
-  // cycle after the last gap words when those used none of their slots, and
-  // two cycles after otherwise. Ready rises for that cycle, so the next cell
-  // can replace the payload while its words are written.
-  logic         cell_slots_free;
+  // A cell's words always find their bank slots free, because cells come
+  // at least two cycles apart and the gap words never take a slot. Ready
+  // therefore stays high while the write goes on, and the next cell can
+  // replace the payload in the cycle its words are taken.
   write_state_t next_state;
-  logic         next_after_gap;
-
-  assign cell_slots_free = (state != GAP) | (~gap_residue & (gap_left == 5'd1));
 
   always_comb begin
-    next_state     = state;
-    next_after_gap = after_gap;
+    next_state = state;
     if (abort) begin
       next_state = IDLE;
     end else begin
       case (state)
         IDLE:
-          if (check & ~reinit[lookup] & (fits | recentre)) begin
-            next_state     = (fill_gap & fits) ? GAP : WRITE;
-            next_after_gap = fill_gap & fits;
-          end
-        GAP:
-          if (gap_done)
+          if (check & ~reinit[lookup] & (fits | recentre))
             next_state = WRITE;
         WRITE:
           if (write_done)
@@ -270,31 +269,23 @@ module slice_feed (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      after_gap <= 1'b0;
-      ready_q   <= 1'b0;
+      state   <= IDLE;
+      ready_q <= 1'b0;
     end else begin
-      state     <= next_state;
-      after_gap <= next_after_gap;
-      ready_q   <= ~((next_state == GAP) | ((next_state == WRITE) & next_after_gap & ~cell_slots_free));
+      state   <= next_state;
+      ready_q <= ~blocked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       write_trib     <= lookup;
-      gap_left       <= gap_words[4:0];
-      gap_residue    <= gap_leaves_residue;
       write_recentre <= recentre;
       write_cell     <= fits;
       write_zero     <= cell_fill;
-      write_four     <= has_residue;
-      gap_first      <= 1'b1;
-    end else if ((state == GAP) & wr_accept) begin
-      gap_left  <= gap_left - 5'(wr_count);
-      gap_first <= 1'b0;
-      if (gap_done)
-        write_four <= gap_residue;
+      write_four     <= fill_gap ? gap_leaves_residue : has_residue;
+      write_gap      <= fill_gap;
+      write_lead     <= fill_gap & has_residue;
     end
   end
 
@@ -311,8 +302,7 @@ module slice_feed (
 
     assign this_cell    = check & (cell_trib == 4'(t));
     assign this_write   = (write_trib == 4'(t)) & ~abort;
-    assign residue_load = this_write & ((gap_done & gap_residue)
-                                      | (write_done & write_cell & ~write_four));
+    assign residue_load = this_write & write_done & write_cell & ~write_four;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -328,9 +318,7 @@ module slice_feed (
           primed[t] <= 1'b1;
         if (this_cell & fits)
           written[t] <= 1'b1;
-        if (this_write & gap_done)
-          residue_valid[t] <= gap_residue;
-        else if (this_write & write_done & write_cell)
+        if (this_write & write_done & write_cell)
           residue_valid[t] <= ~write_four;
       end
     end
@@ -352,7 +340,7 @@ module slice_feed (
     );
 
     always_ff @(posedge residue_clk)
-      residue_q <= gap_done ? 64'd0 : cell_bytes[447:384];
+      residue_q <= cell_bytes[447:384];
 
     assign residue[t] = residue_q;
   end
