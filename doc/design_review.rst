@@ -72,13 +72,14 @@ R12   With feed pins on a side edge the two           minor     Feed, timing and
       mirrored middle slices face each other, and               north edge toward the ingest, so these feeds    sides, congestion map of
       518 feed wires drop through one 12 um                     cross the channel below the ingest.             the top's global route
       channel.
-S1    A slice filling a sequence gap holds            serious   The bound counts every cell sent, including     ``bursts`` (gaps at the
-      ``feed_ready`` low. If the bound counted only             those lost in the fabric. Gap fill writes two   bound), ``errors``
-      delivered cells, a burst within it right                  or more words per cycle, so it takes no longer
-      after a gap overflowed the queue and lost                 than the lost cells' link time. Normal cells
-      cells.                                                    never lower ``feed_ready``, because writes are
-                                                                buffered per bank and reads leave a write
-                                                                slot.
+S1    Nine back-to-back cells at the bound fill the   serious   The slice reserves a gap's words at once and    ``bursts`` (gaps at the
+      queue exactly. When the first follows a gap               writes the zero words in the background on      bound), ``errors``,
+      of 8, writing 448 zero bytes first holds                  spare bank cycles, so gaps of 1 to 8 never
+      ``feed_ready`` low for many cycles and later              hold ``feed_ready`` low, and reads never pass
+      cells are lost, which makes more gaps. A bank             an unwritten zero word. Cell writes always
+      wait behind reads can also hold the link.                 find a free write slot. Three gaps of one
+                                                                tributary within about 20 cycles still hold
+                                                                the link for up to 12 cycles (listed as open).
 S2    A flywheel that only freewheels drifts from     serious   Every accepted pulse re-anchors the flywheel,   ``frame_pulse``
       the framer's pulses. The pulses then fall                 and the words of a frame are spread over
       outside the window, three strays resynchronize            ``CADENCE`` cycles, fewer than the period less

@@ -291,18 +291,28 @@ deliver a cell in each cycle but a link carries one every two cycles, so the
 design relies on the following assumption on the neighbor.
 
 **Burst bound.** In any window of W cycles, at most ceil(W/2) + 4 cells are
-sent to one slice. Cells lost in the fabric count as sent. Each gap of g
-missing cells that the slice fills (g = 1 to 8, section 5.2) counts as g + 1
-cells, sent in the cycles just before the cell that reveals the gap.
+sent to one slice. Cells lost in the fabric count as sent, in the cycles in
+which they were sent.
 
 Within the bound no cell is dropped at a queue. Beyond it, the excess cells are
 dropped and each of them is counted in ``QUEUE_DROPS``.
 
-``feed_ready`` is low only while the slice is in reset and while the slice
-writes gap fill. A gap of g cells holds it low for at most ceil(1.75 g) + 2
-cycles, which is at most 16 cycles (g = 8) and never more than the link time
-of the g + 1 cells that the bound counts for the gap. Normal cells, fill cells,
-recentres and drops never hold ``feed_ready`` low.
+``feed_ready`` is low while the slice is in reset. Outside reset it is low
+only while a cell waits for one of the following, and the cell is then taken
+once the condition clears:
+
+* a recentre of a tributary that still has zero words of an earlier gap to
+  write,
+* a third gap of a tributary that already has two gaps with zero words
+  pending,
+* a gap whose first word shares the tributary's 8-byte residue while the
+  slice's three registers for such words are all in use.
+
+Sequence gaps of 1 to 8 cells otherwise never hold ``feed_ready`` low (section
+5.2), so normal cells, fill cells, gaps and drops take no link time beyond
+their own two beats. Three gaps of one tributary revealed within about 20
+cycles can hold ``feed_ready`` low for up to 12 cycles and then lose cells at
+the ingest queue within the bound.
 
 4.5 Ingest cycle counts
 -----------------------
@@ -405,6 +415,17 @@ written ahead of the cell. The room check of such a cell is made after the
 recentre, so a recentre is counted in ``RECENTRES`` even when the cell is then
 dropped for lack of room, which can happen only with a size of 1. A gap that
 is dropped with its cell is not counted in ``GAP_CELLS``.
+
+The zero bytes of a gap are placed in the stream ahead of the cell, but the
+words are not written first. The tributary's write position moves past the
+gap at once and the cell's own words go to their final addresses in the next
+cycle. Zero bytes that share a word with the residue or with the cell's first
+bytes are written with those words, and whole zero words are written later by
+the slice's zero engine in bank cycles that no read and no cell write needs.
+``fill_words`` in ``TRIB_STAT`` counts readable words only: while a tributary
+has zero words to write it stays at the words ahead of the first of them, and
+then moves to the full count. The room check for ``DROP_FULL`` counts every
+reserved word, written or not.
 
 5.3 Timing bus
 --------------
@@ -906,6 +927,10 @@ cell writes and prefetch reads on one bank          Reads take the bank first, b
                                                     takes it in the next, so ``feed_ready`` stays high. A read of a
                                                     row with a write pending waits for the write, so a word is read
                                                     only after it was written.
+gap zero words against reads and cell writes        Zero words take a bank only in a cycle in which no read and no
+                                                    cell write wants it. A read never passes a zero word that is
+                                                    not yet written, because ``fill_words`` counts readable words
+                                                    only.
 second APB access during a transfer                 Not possible, ``apb_pready`` stays low until the transfer ends.
 APB access to a core register in core reset         ``apb_pslverr`` = 1, write ignored, reads 0.
 core reset asserted during a transfer               The access completes with ``apb_pslverr`` = 1. Whether a write

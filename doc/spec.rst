@@ -171,14 +171,18 @@ fabric. After a window of W cycles at that bound the queue and the link hold at
 most ceil(W/2) + 4 - floor(W/2) <= 5 cells, which the four-cell queue and the
 cell on the link take.
 
-Gap fill must not use link time that the bound does not grant. A gap of g cells
-needs 56 g zero bytes, 3.5 g words. At two words per cycle this holds
-``feed_ready`` low for ceil(1.75 g) cycles plus at most 2 cycles of start-up,
-16 cycles for the largest fill (g = 8). The g missing cells would have taken
-2 g cycles of link time, and the bound counts the gap as g + 1 cells, 2 g + 2
-cycles, so the fill never takes longer than the link time it replaces. Normal
-cells never hold ``feed_ready`` low, because bank writes are buffered per bank
-and the reads leave each bank a write slot (section 3.4).
+Gap fill takes no link time. A gap of g cells needs 56 g zero bytes (3.5 g
+words), and writing them before the cell at two words per cycle would hold
+``feed_ready`` low for up to 16 cycles. At the bound the queue can be empty
+when the revealing cell arrives and then receive 4 + S/2 cells during a stall
+of S cycles, so any stall of more than a cycle or two loses cells that the
+bound allows, and the cells lost in the fabric give no link credit once the
+queue has run dry. The slice therefore reserves the gap's words at once and
+writes the whole zero words in the background (section 3.4). Normal cells,
+fill cells and gaps of 1 to 8 cells never hold ``feed_ready`` low, so the
+four-cell queue is enough. Only a third gap of one tributary within about 20
+cycles, or a recentre while zero words are pending, holds the link, for up to
+12 cycles.
 
 3.3 Slice data flow
 -------------------
@@ -214,7 +218,7 @@ Access                                        Rate                    Words/cycl
 ============================================  ======================  ===========
 bank capacity (4 single-port banks)           one access per bank     4.00
 writes, one cell per two cycles               56 bytes / 2 cycles     1.75
-gap fill (only while ``feed_ready`` is low)   at least 2 words        2.00
+gap zero words (background, spare cycles)     up to 4 words           -
 reads, writer at full speed                   16 slot bytes / cycle   1.00
 reads, average at the ODU4 rate               13.0 bytes / cycle      0.81
 worst sum (writes and peak reads)                                     2.75
@@ -224,16 +228,26 @@ Each bank has one write slot. Reads take a bank first, but a write that has
 waited one cycle takes the bank in the next cycle whatever the reads want, so a
 write slot is free again at most two cycles after it was filled. A cell writes
 at most one word into each bank and the link brings at most one cell every two
-cycles, and gap fill writes two words per cycle into alternating pairs of
-banks, so writes never find a slot busy. A read waits at most one cycle for a
-write.
+cycles, so cell writes never find a slot busy. A read waits at most one cycle
+for a write.
+
+The zero words of a gap go to the slice's zero engine, which keeps a pending
+start and count for up to two gaps of each tributary and writes one region
+row (up to four words, one in each bank) at a time. A zero word takes a bank
+only in a cycle with no read and no slot write there, or, if it finds none,
+the next cycle that a read could have had, so it never delays a cell write.
+It stays with one tributary until that gap is written and then serves the
+tributaries in turn, a tributary whose next cell is waiting first. The zero
+word that completes the 8-byte residue of the earlier cells is held in one of
+three registers until written.
 
 Each bank serves at most one read per cycle, so up to four reads are made in a
 cycle. A bank grants the asking tributary with the lowest number. A tributary
 stops asking once its four prefetch words are claimed, and its next word lies
 in the next bank, so no tributary is held off for long. The fill of a
-tributary counts the words handed to the write slots and not yet read. A read
-of a word still in its slot waits for the write. In the cycle in which a cell
+tributary counts the readable words handed to the write slots and not yet
+read, so it stops ahead of the first zero word not yet written. A read of a
+word still in its slot waits for the write. In the cycle in which a cell
 of a tributary is checked, that tributary's reads are held, so that the
 recentre target of the cell is formed from a read pointer that stands still.
 
