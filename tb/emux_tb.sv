@@ -258,6 +258,7 @@ module emux_tb;
   bit     sh_dirty  [4][10];
   int     next_base [4];
   int     next_sid;
+  bit     port_flip;
 
   // Cm of the usual clients on eight slots, times 1024 (14.10 fixed point)
   localparam int RATE_ODU2  = 15002214;
@@ -276,7 +277,7 @@ module emux_tb;
     if (sh_enable[slice][trib])
       fail("bench adds a tributary that is already enabled");
     sh_enable[slice][trib] = 1'b1;
-    sh_port[slice][trib]   = (slice * 29 + trib * 11 + next_sid) & 8'h7F;
+    sh_port[slice][trib]   = ((slice * 29 + trib * 11 + next_sid) & 8'h7F) ^ (port_flip ? 7'h7F : 7'h00);
     sh_rate[slice][trib]   = rate;
     sh_cm[slice][trib]     = (rate + 512) >> 10;
     sh_base[slice][trib]   = next_base[slice];
@@ -690,9 +691,11 @@ module emux_tb;
   localparam int INJECT_BAD_PAYLOAD = 3;
   localparam int INJECT_BAD_BOTH    = 4;
 
-  int inject_sid  [64];
-  int inject_n    [64];
-  int inject_kind [64];
+  localparam int INJECT_SIZE = 256;
+
+  int inject_sid  [INJECT_SIZE];
+  int inject_n    [INJECT_SIZE];
+  int inject_kind [INJECT_SIZE];
   int inject_count;
 
   function automatic real frame_cycles();
@@ -716,7 +719,7 @@ module emux_tb;
   endtask
 
   task automatic inject(input int slice, input int trib, input int n, input int kind);
-    if (inject_count >= 64)
+    if (inject_count >= INJECT_SIZE)
       fail("bench error table full");
     inject_sid[inject_count]  = sh_sid[slice][trib];
     inject_n[inject_count]    = n;
@@ -785,6 +788,7 @@ module emux_tb;
 
   longint mirror_on_at = -1;
   longint core_release_at;
+  longint release_cells_at;
   int     release_cell_flow;
 
   task automatic drive_cells();
@@ -800,10 +804,14 @@ module emux_tb;
       pace_until = -1;
     end
 
+    if (release_cells_at >= 0 && cyc >= release_cells_at) begin
+      raw_cells(4, release_cell_flow, 14, 1'b0);
+      release_cells_at = -1;
+    end
+
     if (core_release_at >= 0 && cyc >= core_release_at) begin
       rst_n           = 1'b1;
       core_release_at = -1;
-      push_raw_cell(0, release_cell_flow, 3, 0, 1'b0, 1'b0);
     end
 
     if (mirror_on_at >= 0 && cyc >= mirror_on_at) begin
@@ -1262,11 +1270,11 @@ module emux_tb;
       for (int word = 0; word < 10; word++)
         written_ts_map[s][word] = 32'hFFFF_FFFF;
       for (int t = 0; t < 10; t++) begin
-        sh_enable[s][t] = 1'b0;
-        sh_dirty[s][t]  = 1'b0;
-        mr_active[s][t] = 1'b0;
-        pace_on[s][t]   = 1'b0;
-        pace_n[s][t]    = 0;
+        sh_enable[s][t]   = 1'b0;
+        sh_dirty[s][t]    = 1'b0;
+        mr_active[s][t]   = 1'b0;
+        pace_on[s][t]     = 1'b0;
+        pace_n[s][t]      = 0;
       end
     end
     for (int flow = 0; flow < 512; flow++) begin
@@ -1296,8 +1304,10 @@ module emux_tb;
     apb_state         = 0;
     apb_release       = 1'b0;
     core_release_at   = -1;
+    release_cells_at  = -1;
     release_cell_flow = 0;
     mirror_off        = 1'b0;
+    port_flip         = 1'b0;
     fixed_priority    = 1'b0;
     round_robin       = 0;
     lane_ignore_until = 30;
@@ -1646,6 +1656,9 @@ module emux_tb;
     longint data_cycle;
     watchdog_cycles = 140000;
 
+    // Ports here are the complement of those of the other runs, so that
+    // every MSI bit is seen both ways.
+    port_flip = 1'b1;
     for (int t = 0; t < 6; t++)
       add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
     add_trib(0, 6, slot_range(49, 8, 1), RATE_ODU2E, 24);
@@ -1653,8 +1666,8 @@ module emux_tb;
     add_trib(0, 8, slot_range(65, 16, 1), 14500 * 1024 + 300, 48);
 
     for (int t = 0; t < 8; t++)
-      add_trib(1, t, slot_range(t + 1, 8, 10), RATE_ODU2, 24);
-    add_trib(1, 8, slot_range(9, 8, 10) | slot_range(10, 8, 10), 14000 * 1024 + 700, 48);
+      add_trib(1, t, slot_range(t + 1, 8, 8), RATE_ODU2, 24);
+    add_trib(1, 8, slot_range(65, 16, 1), 14000 * 1024 + 700, 48);
 
     add_trib(2, 0, slot_range(1, 24, 1), 15000 * 1024 + 100, 72);
     add_trib(2, 1, slot_range(25, 32, 1), 13500 * 1024 + 900, 96);
@@ -1693,42 +1706,102 @@ module emux_tb;
     return (count <= BURST_EXCESS) ? 0 : (count - BURST_EXCESS + 1) / 2;
   endfunction
 
-  task automatic overflow_burst(input int slice, input int flow, input int count);
-    longint drops_before;
+  // Queue drops and inactive drops of a slice whose drops the bench does not
+  // predict: with the cells its live tributaries took, they must account for
+  // every cell sent to it.
+  task automatic settle_inactive_slice(input int slice);
     longint drops;
     longint inactive;
-    queue_unknown[slice] = 1'b1;
-    raw_cells(slice, flow, count, 1'b1);
-    wait_queues();
+    longint unplaced;
     read_counter(REG_QUEUE_DROPS0 + 4 * slice, drops);
     read_counter(slice_reg(slice, SLICE_DROP_INACTIVE), inactive);
-    drops_before = exp_queue_drops[slice];
-    if (drops + inactive != sent_to_slice[slice])
-      fail($sformatf("slice %0d: %0d queue drops and %0d inactive drops for %0d cells sent",
-                     slice, drops, inactive, sent_to_slice[slice]));
-    if (drops - drops_before < 1 || drops - drops_before > burst_overflow(count))
-      fail($sformatf("slice %0d dropped %0d of %0d back-to-back cells, expected 1 to %0d",
-                     slice, drops - drops_before, count, burst_overflow(count)));
-    $display("NOTE bursts: slice %0d dropped %0d of %0d back-to-back cells (bound allows %0d)",
-             slice, drops - drops_before, count, count - burst_overflow(count));
+    unplaced = sent_to_slice[slice] - exp_cells[slice] - exp_drop_full[slice];
+    if (drops + inactive != unplaced)
+      fail($sformatf("slice %0d: %0d queue drops and %0d inactive drops for %0d cells",
+                     slice, drops, inactive, unplaced));
     exp_queue_drops[slice]   = drops;
     exp_drop_inactive[slice] = inactive;
     queue_unknown[slice]     = 1'b0;
   endtask
 
+  task automatic overflow_burst(input int slice, input int flow, input int count);
+    longint drops_before;
+    longint drops;
+    queue_unknown[slice] = 1'b1;
+    drops_before         = exp_queue_drops[slice];
+    raw_cells(slice, flow, count, 1'b1);
+    wait_queues();
+    settle_inactive_slice(slice);
+    drops = exp_queue_drops[slice] - drops_before;
+    if (drops < 1 || drops > burst_overflow(count))
+      fail($sformatf("slice %0d dropped %0d of %0d back-to-back cells, expected 1 to %0d",
+                     slice, drops, count, burst_overflow(count)));
+    $display("NOTE bursts: slice %0d dropped %0d of %0d back-to-back cells (bound allows %0d)",
+             slice, drops, count, count - burst_overflow(count));
+  endtask
+
+  // Cells of slice 0 tributary 0 beyond the bound: the queue drops are read
+  // back, and each must come back as exactly one gap cell at the slice.
+  task automatic settle_live_burst(input int sent, input longint cells_before,
+                                   input longint gaps_before, input longint drops_before,
+                                   output longint drops);
+    longint gaps;
+    longint cells;
+    int     last_seq;
+    read_counter(REG_QUEUE_DROPS0, drops);
+    read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps);
+    read_counter(slice_reg(0, SLICE_CELLS), cells);
+    expect_equal("gap cells for cells lost at the queue", gaps - gaps_before, drops - drops_before);
+    expect_equal("cells written plus cells lost", cells - cells_before + drops - drops_before, sent);
+    last_seq           = (sh_seq0[0][0] + pace_n[0][0] - 1) & 127;
+    mr_expected[0][0]  = (last_seq + 1) & 127;
+    mr_written[0][0]  += PAYLOAD_BYTES * (cells - cells_before + gaps - gaps_before);
+    exp_cells[0]       = cells;
+    exp_gap_cells[0]   = gaps;
+    exp_queue_drops[0] = drops;
+    queue_unknown[0]   = 1'b0;
+  endtask
+
+  // Cells of tributary 0 at the bound with gaps of 1 to 8 lost in the fabric,
+  // which count where they were sent. The slice fills every gap while the
+  // queue is full, and no cell may be dropped.
+  task automatic gaps_at_bound(input int slice);
+    int     first;
+    int     next;
+    longint gaps_before;
+    first = pace_n[slice][0];
+    next  = first + 3;
+    for (int gap = 1; gap <= GAP_FILL_LIMIT; gap++) begin
+      for (int k = 0; k < gap; k++)
+        inject(slice, 0, next + k, INJECT_LOST);
+      next = next + gap + 7;
+    end
+    excess_peak[slice] = 0;
+    gaps_before        = exp_gap_cells[slice];
+    while (pace_n[slice][0] < next)
+      push_trib_cell(slice, 0, 1'b0);
+    wait_queues();
+    expect_bound_reached(slice);
+    expect_equal("gap cells at the bound", exp_gap_cells[slice] - gaps_before,
+                 GAP_FILL_LIMIT * (GAP_FILL_LIMIT + 1) / 2);
+    $display("NOTE bursts: slice %0d took %0d cells with gaps of 1 to %0d at the bound",
+             slice, next - first, GAP_FILL_LIMIT);
+    check_slice_counters(slice);
+    check_fill(slice, 0);
+  endtask
+
   task automatic run_bursts();
     int     idle_flow [4];
     longint drops;
-    longint gaps;
-    longint cells;
     longint cells_before;
     longint gaps_before;
     longint drops_before;
-    int     last_seq;
     watchdog_cycles = 40000;
 
-    add_trib(0, 0, slot_range(1, 8, 1), RATE_ODU2, 128);
-    configure_slice(0, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      add_trib(s, 0, slot_range(1, 8, 1), RATE_ODU2, 255);
+      configure_slice(s, 1'b1);
+    end
     for (int s = 0; s < 4; s++) begin
       idle_flow[s] = 400 + 37 * s;
       write_raw_flow(idle_flow[s], s, 9, 1'b1);
@@ -1740,6 +1813,7 @@ module emux_tb;
     for (int k = 0; k < 40; k++)
       push_trib_cell(0, 0, 1'b0);
     wait_queues();
+    expect_bound_reached(0);
     check_ingest_counters();
     check_slice_counters(0);
     check_fill(0, 0);
@@ -1754,45 +1828,44 @@ module emux_tb;
     for (int s = 1; s < 4; s++)
       check_slice_counters(s);
 
-    // Beyond the bound: one cell over, then far over
+    // At the bound with gaps of 1 to 8 cells lost in the fabric, on every slice
+    for (int s = 0; s < 4; s++)
+      gaps_at_bound(s);
+    check_ingest_counters();
+
+    // Beyond the bound by one cell, into an inactive and a live tributary:
+    // exactly one cell is dropped. The lost cell reaches the live tributary as
+    // a gap of one, which the cell after the pause reveals.
     overflow_burst(2, idle_flow[2], 10);
     if (exp_queue_drops[2] != 1)
       fail("a burst one cell over the bound must lose exactly one cell");
-    overflow_burst(3, idle_flow[3], 20);
-
-    // Far over into a live tributary; every lost cell becomes gap fill
     read_counter(slice_reg(0, SLICE_CELLS), cells_before);
     read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps_before);
-    drops_before = exp_queue_drops[0];
+    drops_before     = exp_queue_drops[0];
+    queue_unknown[0] = 1'b1;
+    for (int k = 0; k < 10; k++)
+      push_trib_cell(0, 0, 1'b1);
+    wait_queues();
+    push_trib_cell(0, 0, 1'b0);
+    wait_queues();
+    settle_live_burst(11, cells_before, gaps_before, drops_before, drops);
+    expect_equal("cells dropped from a live burst one over the bound", drops - drops_before, 1);
+    check_fill(0, 0);
+
+    // Far over, into an inactive and a live tributary
+    overflow_burst(3, idle_flow[3], 20);
+    read_counter(slice_reg(0, SLICE_CELLS), cells_before);
+    read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps_before);
+    drops_before     = exp_queue_drops[0];
     queue_unknown[0] = 1'b1;
     for (int k = 0; k < 14; k++)
       push_trib_cell(0, 0, 1'b1);
     wait_queues();
     push_trib_cell(0, 0, 1'b0);
     wait_queues();
-    read_counter(REG_QUEUE_DROPS0, drops);
-    read_counter(slice_reg(0, SLICE_GAP_CELLS), gaps);
-    read_counter(slice_reg(0, SLICE_CELLS), cells);
+    settle_live_burst(15, cells_before, gaps_before, drops_before, drops);
     if (drops - drops_before < 1)
       fail("14 back-to-back cells to one slice lost none");
-    expect_equal("gap cells for cells lost at the queue", gaps - gaps_before, drops - drops_before);
-    expect_equal("cells written plus cells lost", cells - cells_before + drops - drops_before, 15);
-    last_seq                = (sh_seq0[0][0] + pace_n[0][0] - 1) & 127;
-    mr_expected[0][0]       = (last_seq + 1) & 127;
-    mr_written[0][0]       += PAYLOAD_BYTES * (cells - cells_before + gaps - gaps_before);
-    exp_cells[0]            = cells;
-    exp_gap_cells[0]        = gaps;
-    exp_queue_drops[0]      = drops;
-    queue_unknown[0]        = 1'b0;
-    check_fill(0, 0);
-
-    // At the bound with cells lost in the fabric, which count against it
-    for (int k = 0; k < 30; k++)
-      if (k % 7 == 3)
-        inject(0, 0, pace_n[0][0] + k, INJECT_LOST);
-    for (int k = 0; k < 30; k++)
-      push_trib_cell(0, 0, 1'b0);
-    wait_queues();
     check_fill(0, 0);
 
     check_ingest_counters();
@@ -1818,6 +1891,7 @@ module emux_tb;
     configure_slice(0, 1'b1);
     configure_slice(1, 1'b1);
     write_raw_flow(300, 0, 9, 1'b1);
+    write_raw_flow(303, 1, 12, 1'b1);
 
     inject(0, 0, 3, INJECT_BAD_PAYLOAD);
     inject(0, 1, 4, INJECT_BAD_HEADER);
@@ -1860,6 +1934,7 @@ module emux_tb;
     push_raw_cell(4, 500, 1, 0, 1'b0, 1'b1);
     push_raw_cell(4, 501, 0, 0, 1'b0, 1'b0);
     raw_cells(0, 300, 2, 1'b0);
+    raw_cells(1, 303, 2, 1'b0);
     wait_queues();
 
     for (int t = 0; t < 9; t++)
@@ -1943,14 +2018,17 @@ module emux_tb;
       queue_head[index] = queue_tail[index];
     wait_cycles(4);
 
-    // Release, with a cell and an APB access in the first cycle after it. The
-    // cell driver releases the reset in the cycle it sends the cell.
+    // Release, with cells in every cycle from three before it and an APB
+    // access in the first cycle after it. The cell driver releases the reset,
+    // so that the cells keep their places. Cells sampled at edges 0 to 3 after
+    // the release are ignored and all from edge 4 on are counted.
     reset_bench_state();
-    mirror_off      = 1'b1;
-    release_cycle   = cyc + 2;
+    mirror_off        = 1'b1;
+    release_cycle     = cyc + 5;
     core_release_at   = release_cycle;
+    release_cells_at  = release_cycle - 3;
     release_cell_flow = old_flow;
-    mirror_on_at      = release_cycle + 6;
+    mirror_on_at      = release_cycle + 4;
     wait_until(release_cycle);
     apb_access(1'b0, slice_reg(0, SLICE_TS_MAP), 32'd0, value, error);
     if (error ? (value !== 32'd0) : (value !== 32'hFFFF_FFFF))
@@ -2091,11 +2169,117 @@ module emux_tb;
     apb_write(REG_FLOW_SELECT, idle_flow[2]);
     apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd8, 2'd2, 9'(idle_flow[2])});
     check_ingest_counters();
+
+    held_write_backs();
+    check_ingest_counters();
     for (int s = 0; s < 4; s++) begin
       check_slice_counters(s);
       check_lane_counters(s);
     end
     check_timing_counters();
+  endtask
+
+  // Bus cycles without a cell, in the queue that feeds the bus directly
+  task automatic idle_cells(input int count);
+    cell_request_t request;
+    request      = '0;
+    request.kind = CELL_LOST;
+    for (int index = 0; index < count; index++)
+      queue_push(4, request);
+  endtask
+
+  task automatic expect_flow(input int flow, input bit valid, input bit primed, input int slice,
+                             input int trib);
+    apb_write(REG_FLOW_SELECT, flow);
+    apb_expect(REG_FLOW_READ_CFG, {valid, primed, 15'd0, 4'(trib), 2'(slice), 9'(flow)});
+    if (primed) begin
+      apb_expect(REG_FLOW_READ_STATE, raw_seq[flow]);
+      apb_expect(REG_FLOW_READ_RATE, 32'h0A_0000 + ((raw_seq[flow] - 1) & 127));
+    end
+  endtask
+
+  // A flow write to another entry of the same table macro displaces a
+  // write-back of a flow whose cells come in every cycle, so newer
+  // write-backs of that flow follow while the old one is held. A held value
+  // that drained late would restore an old expected sequence, and the next
+  // cell of the flow would count a false gap. The second flow write comes
+  // while cells still run. The idle cycles before the cells sweep where the
+  // first write lands, over the first cells of the flow, its middle and its
+  // last cells, after which cells of another flow keep the write port busy.
+  localparam int FLOW_HELD  = 261;
+  localparam int FLOW_AFTER = 318;
+  localparam int FLOW_ONE   = 291;
+  localparam int FLOW_TWO   = 382;
+
+  task automatic held_write_backs();
+    int     delay       [11] = '{39, 38, 37, 36, 35, 33, 0, 0, 0, 0, 0};
+    int     held_cells  [11] = '{240, 240, 240, 240, 240, 240, 240, 37, 38, 39, 41};
+    int     after_cells [11] = '{40, 40, 40, 40, 40, 40, 40, 200, 200, 200, 200};
+    int     pause       [11] = '{1, 2, 3, 4, 5, 6, 8, 1, 2, 3, 4};
+    longint burst_start;
+    longint first_done;
+    longint second_done;
+    int     slice_one;
+    int     trib_one;
+    int     slice_two;
+    int     trib_two;
+    bit     valid_two;
+
+    write_raw_flow(FLOW_HELD, 3, 9, 1'b1);
+    write_raw_flow(FLOW_AFTER, 3, 9, 1'b1);
+    queue_unknown[3] = 1'b1;
+    for (int round = 0; round < 11; round++) begin
+      burst_start = cyc + delay[round] + 1;
+      idle_cells(delay[round]);
+      raw_cells(4, FLOW_HELD, held_cells[round], 1'b0);
+      raw_cells(4, FLOW_AFTER, after_cells[round], 1'b0);
+      idle_cells(pause[round]);
+      raw_cells(4, FLOW_HELD, 3, 1'b0);
+      idle_cells(12);
+      raw_cells(4, FLOW_HELD, 1, 1'b0);
+      idle_cells(12);
+      raw_cells(4, FLOW_AFTER, 1, 1'b0);
+
+      slice_one = round % 4;
+      trib_one  = (3 * round + 1) % 10;
+      slice_two = (round + 1) % 4;
+      trib_two  = (7 * round + 2) % 10;
+      valid_two = round[0];
+      write_raw_flow(FLOW_ONE, slice_one, trib_one, 1'b1);
+      first_done = cyc;
+      if (first_done <= burst_start || queues_empty())
+        fail($sformatf("flow write done %0d cycles after the held flow's cells began, %0d cells left",
+                       first_done - burst_start, queue_count(4)));
+      wait_cycles(40);
+      write_raw_flow(FLOW_TWO, slice_two, trib_two, valid_two);
+      second_done = cyc;
+      $display("NOTE flow_config: flow writes done %0d and %0d cycles after the cells began",
+               first_done - burst_start, second_done - burst_start);
+      wait_queues();
+
+      expect_counter("SEQ_GAPS", REG_SEQ_GAPS, exp_seq_gaps);
+      expect_flow(FLOW_ONE, 1'b1, 1'b0, slice_one, trib_one);
+      expect_flow(FLOW_TWO, valid_two, 1'b0, slice_two, trib_two);
+      expect_flow(FLOW_HELD, 1'b1, 1'b1, 3, 9);
+      expect_flow(FLOW_AFTER, 1'b1, 1'b1, 3, 9);
+    end
+
+    // A rewritten flow stays unprimed while the first cell of another
+    // rewritten flow primes that one, so its own first cell is not checked
+    // against the old sequence.
+    write_raw_flow(FLOW_AFTER, 3, 9, 1'b1);
+    write_raw_flow(FLOW_HELD, 3, 9, 1'b1);
+    raw_cells(4, FLOW_HELD, 20, 1'b0);
+    wait_queues();
+    expect_flow(FLOW_AFTER, 1'b1, 1'b0, 3, 9);
+    raw_cells(4, FLOW_HELD, 6, 1'b0);
+    raw_seq[FLOW_AFTER] = (raw_seq[FLOW_AFTER] + 5) & 127;
+    raw_cells(4, FLOW_AFTER, 1, 1'b0);
+    raw_cells(4, FLOW_HELD, 3, 1'b0);
+    wait_queues();
+    expect_counter("SEQ_GAPS", REG_SEQ_GAPS, exp_seq_gaps);
+    expect_flow(FLOW_AFTER, 1'b1, 1'b1, 3, 9);
+    settle_inactive_slice(3);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2146,7 +2330,7 @@ module emux_tb;
 
     // The slow line runs alone, then three strays in one frame resynchronize
     // and the line follows the new phase.
-    wait_frame(41);
+    wait_frame(29);
     anchor = cyc;
     line_add_pulse(anchor + 200);
     line_add_pulse(anchor + 400);
@@ -2154,7 +2338,7 @@ module emux_tb;
     line_start(anchor + 600 + 1168, LINE_SLOW);
     for (int s = 0; s < 4; s++)
       exp_slips[s] = 1;
-    wait_frame(45);
+    wait_frame(33);
 
     if (exp_missing < 2 || exp_stray < 6 || exp_resyncs != 1)
       fail("bench pulse events not as planned");
@@ -2254,6 +2438,21 @@ module emux_tb;
     apb_write(REG_FRAME_PERIOD, 32'hFFF4_8FB1);
     apb_expect(REG_FRAME_PERIOD, FRAME_PERIOD_RESET);
     apb_expect(slice_reg(3, SLICE_APPLY), 32'd0);
+
+    // Writes to read-only registers are ignored without an error, and an
+    // address off a word boundary is unmapped.
+    apb_write(REG_ID, 32'd0);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'd0);
+    apb_write(REG_TIMING_STATUS, 32'd0);
+    apb_expect(REG_TIMING_STATUS, 32'd1);
+    apb_write(slice_reg(3, SLICE_TRIB_STAT + 4 * 9), 32'hFFFF_FFFF);
+    apb_expect(slice_reg(3, SLICE_TRIB_STAT + 4 * 9), 32'd0);
+    apb_expect(REG_FLOW_WRITE, 32'd0);
+    apb_expect_error(1'b0, 12'h101);
+    apb_expect_error(1'b1, 12'h412);
+    apb_expect_error(1'b0, 12'h017);
     apb_expect_error(1'b1, 12'h008);
     apb_expect_error(1'b0, 12'h00C);
     apb_expect_error(1'b0, 12'h02C);
@@ -2302,8 +2501,14 @@ module emux_tb;
     add_trib(0, 1, slot_range(9, 8, 1), RATE_ODU2E, 24);
     add_trib(0, 4, slot_range(73, 8, 1), RATE_ODU2, 24);
     add_trib(2, 0, slot_range(33, 8, 1), RATE_ODU2, 24);
-    configure_slice(0, 1'b1);
-    configure_slice(2, 1'b1);
+
+    // Fills far from half the region at the first Cm update, so that the
+    // correction and Cm itself reach their limits
+    add_trib(1, 0, slot_range(41, 8, 1), RATE_ODU2, 200);
+    add_trib(3, 0, slot_range(1, 8, 1), RATE_ODU2, 150);
+    add_trib(3, 1, slot_range(9, 8, 1), 15190 * 1024, 100);
+    for (int s = 0; s < 4; s++)
+      configure_slice(s, 1'b1);
 
     // Fill bytes for errors, seen at the lane early in the first data
     inject(2, 0, 3, INJECT_BAD_PAYLOAD);
@@ -2316,6 +2521,9 @@ module emux_tb;
     mf1 = multiframe_cycle(1);
     mf2 = multiframe_cycle(2);
     pace_all(mf1);
+    pace(1, 0, real'(mf1) - 700.0 * 16.0 / trib_bytes_per_cycle(1, 0));
+    pace(3, 0, real'(mf1) - 30.0 * 16.0 / trib_bytes_per_cycle(3, 0));
+    pace(3, 1, real'(mf1) - 300.0 * 16.0 / trib_bytes_per_cycle(3, 1));
 
     // Tributary 4 leaves, tributary 5 takes its slots with another port
     wait_frame(40);
