@@ -2286,8 +2286,9 @@ module emux_tb;
   // frame_pulse: missing, early, late, doubled and stray pulses, resync, drift
   // ----------------------------------------------------------------------------
 
-  // A line 20 ppm slow
+  // A line 20 ppm slow, and one 20 ppm fast (1167.672 cycles a frame)
   localparam longint LINE_SLOW = 64'd76527355;
+  localparam longint LINE_FAST = 64'd76525552;
 
   task automatic move_next_pulse(input int offset);
     longint pulse;
@@ -2298,7 +2299,7 @@ module emux_tb;
 
   task automatic run_frame_pulse();
     longint anchor;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 140000;
 
     add_trib(3, 0, slot_range(1, 8, 1), 0, 24);
     add_trib(3, 9, slot_range(73, 8, 1), 0, 24);
@@ -2342,6 +2343,13 @@ module emux_tb;
 
     if (exp_missing < 2 || exp_stray < 6 || exp_resyncs != 1)
       fail("bench pulse events not as planned");
+    check_timing_counters();
+
+    // A fast line for 60 frames. A flywheel that the pulses did not correct
+    // would fall more than a cycle behind, and the latency checked on every
+    // frame would no longer be 8.
+    line_period = LINE_FAST;
+    wait_frame(93);
     check_timing_counters();
     check_ingest_counters();
     for (int s = 0; s < 4; s++) begin
