@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : synthesis, placement and checks of every level
+# Makefile : synthesis, layout and checks of every level
 # ----------------------------------------------------------------------------
 
 LEVEL            ?= emux_slice
@@ -33,6 +33,7 @@ endif
 FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl pdn_partition.tcl pdn_top.tcl)
 
 .PHONY: synth floorplan gplace place abstract image plan gplace-check equiv check clean
+.PHONY: cts grt route final gds views image-routed
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -98,6 +99,72 @@ image: $(RESULTS)/3_place.def
 	  convert $(IMAGE_DIR)/$(LEVEL)_placed.png -colors 16 $(IMAGE_DIR)/$(LEVEL)_placed.png; fi
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ----------------------------------------------------------------------------
+# Global routing is a target of its own, because its congestion and slack
+# decide whether detailed routing is worth starting.
+
+cts: $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/route.mk flow/scripts/wire_rc.tcl \
+                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	$(FLOW) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/scripts/grt_post.tcl flow/scripts/stage_report.tcl
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/scripts/final_post.tcl
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The GDS is streamed by KLayout. At the top it takes in the partitions'
+# GDS from their views.
+PARTITION_GDS = $(if $(filter emux,$(LEVEL)),$(foreach p,emux_slice emux_ingest,$(BUILD_DIR)/$(p)/views/$(p).gds))
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(PARTITION_GDS)
+	$(FLOW) do-gds
+
+gds: $(RESULTS)/6_final.gds
+
+# The names that sign-off reads: the routed DEF (written before extraction),
+# the GDS and the routed netlist.
+final: $(WORK)/final.def $(WORK)/final.gds $(WORK)/final.v
+
+$(WORK)/final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(WORK)/final.v: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.v $@
+
+$(WORK)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+# Views of a routed partition for the top: LEF, GDS and one Liberty model
+# for each corner, each corner in a session of its own.
+views: $(VIEWS)/routed.done
+
+$(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/scripts/views.tcl
+	for corner in slow typical fast; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl CORNERS=$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	touch $@
+
+image-routed: $(WORK)/final.def
+	mkdir -p $(IMAGE_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl OPENROAD_EXE=$(VIEWER_EXE) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  IMAGE_FILE=$(IMAGE_DIR)/$(LEVEL)_routed.png
+	if command -v convert > /dev/null; then \
+	  convert $(IMAGE_DIR)/$(LEVEL)_routed.png -colors 16 $(IMAGE_DIR)/$(LEVEL)_routed.png; fi
+
+# ----------------------------------------------------------------------------
 # Floorplan plan
 # ----------------------------------------------------------------------------
 # Sizes the partitions and the die from the three synthesized netlists.
@@ -155,7 +222,7 @@ ci:
 
 ci-signoff-%:
 	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \
-	  signoff run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/signoff-$*
+	  signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-$*
 
 # The slice through global placement, then its checks.
 ci-slice:

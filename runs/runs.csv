@@ -16,3 +16,23 @@ synth-2,emux,synthesis,5094,816.2,-,8,-,-,-,-,0.5,place_repair.rst
 place-3,emux_slice,detailed placement,67983,15478.9,54.3,28.6,0.0,-5.3,-,-,16.0,place_repair.rst
 place-3,emux_ingest,detailed placement,37043,7969.9,52.8,27.3,0.0,-7.5,-,-,7.5,place_repair.rst
 place-3,emux,detailed placement,20186,136257.3,76.4,46.5,0.0,11.8,-,-,2.5,place_repair.rst
+route-1,emux_slice,global route,75747,16466.6,57.8,6.1,0.0,15.0,195,-,-,route_first.rst
+route-1,emux_slice,extracted,-,16466.6,57.8,32.7,0.0,11.6,-,0,-,route_first.rst
+route-1,emux_ingest,global route,49383,9122.3,60.4,-51.8,-1203.7,7.6,563,-,-,route_first.rst
+route-1b,emux_ingest,global route,50397,9223.4,61.1,-8.5,-51.1,15.0,1046,44,-,route_first.rst
+route-1c,emux_ingest,global route,49293,9141.9,60.6,0.2,0.0,7.3,1001,40,-,route_first.rst
+route-2,emux_slice,global route,73472,15973.8,56.0,17.4,0.0,15.0,136,-,-,route_hier.rst
+route-2,emux_slice,sign-off,68865,15839.6,56.0,35.5,0.0,11.2,-,0,10.0,route_hier.rst
+route-2,emux_ingest,global route,48796,9121.2,60.4,-5.0,-5.0,15.0,494,-,-,route_hier.rst
+route-2,emux_ingest,sign-off,46671,9059.3,60.4,36.2,0.0,9.4,-,0,5.1,route_hier.rst
+route-3,emux_slice,global route,69724,16382.0,57.5,16.5,0.0,15.0,518,-,-,route_hier.rst
+route-3,emux_slice,extracted,69720,16382.0,57.5,26.0,0.0,10.6,-,0,16.3,route_hier.rst
+route-3,emux,global route,15000,136817.3,76.7,-128.4,-13589.7,15.0,1042,-,-,route_hier.rst
+route-3,emux,extracted,14995,136817.3,76.7,-40.0,-2081.9,14.6,-,0,3.0,route_hier.rst
+route-3,emux,sign-off,14995,136481.7,76.7,33.1,0.0,14.4,-,0,3.0,route_hier.rst
+route-4,emux_slice,global route,71038,16510.7,57.9,18.9,0.0,15.0,188,-,-,route_hier.rst
+route-4,emux_slice,sign-off,71034,16376.5,57.9,39.7,0.0,9.6,-,0,15.9,route_hier.rst
+route-5,emux_ingest,global route,46184,9077.8,60.1,3.7,0.0,9.7,928,-,-,route_hier.rst
+route-5,emux_ingest,extracted,46184,9077.8,60.1,17.7,0.0,4.6,-,0,5.6,route_hier.rst
+route-5,emux,global route,11678,136573.5,76.6,-70.9,-7430.6,15.0,506,-,-,route_hier.rst
+route-5,emux,extracted,11678,136573.5,76.6,-13.3,-555.5,14.2,-,0,2.3,route_hier.rst

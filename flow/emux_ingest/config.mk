@@ -4,6 +4,7 @@
 
 export DESIGN_NAME = emux_ingest
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_DIR)/route.mk
 
 export ADDITIONAL_LEFS = $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib

@@ -4,6 +4,7 @@
 
 export DESIGN_NAME = emux_slice
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_DIR)/route.mk
 
 export ADDITIONAL_LEFS = $(ASAP7_LEF_DIR)/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x128.lib

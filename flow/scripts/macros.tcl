@@ -37,7 +37,14 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+# The M5 track nearest a macro's pin edge must lie 16 nm outside it. With the
+# edge closer, the router leaves M4 end-of-line and corner markers at the pins
+# against the macro's own rails 48 nm inside the edge, which no pass clears.
 proc fix_macro {inst x y orient} {
+  set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+  set edge  [expr {$orient eq "R0" ? $x - 0.016 : $x + $width + 0.016}]
+  set track [expr {round(($edge - 0.012) / 0.048) * 0.048 + 0.012}]
+  set x     [expr {round(($x + $track - $edge) * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
