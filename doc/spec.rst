@@ -716,7 +716,9 @@ Layer  Pitch (um)     Levels        Use
 =====  =============  ============  ============================================
 M1     0.54           all           cell rails
 M2     0.54           all           cell rails
-M5     5.184          all           straps
+M5     2.592          partitions    straps, at half the top's pitch to keep the
+                                    drop beside the memories within budget
+M5     5.184          top           straps
 M6     4.32           all           straps, the partitions' supply pins
 M7     10.368         top           strap pairs, also over every partition
 M8     17.28          top           power mesh

@@ -72,8 +72,7 @@ The following changes went into the flow's scripts:
   BUFx4 at its pin (``cts_post.tcl``).
 * A second detailed routing pass follows the first (``drt_post.tcl``).
 * The tables are placed so that the M5 track nearest their pin row lies
-  16 nm outside the pin edge. That is the floorplan's part and was run from
-  a copy of the macro placement script until the floorplan takes it.
+  16 nm outside the pin edge (``macros.tcl``).
 
 5. Before and after
 ===================

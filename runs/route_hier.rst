@@ -18,11 +18,15 @@ hardened blocks. KLayout merged the partitions' GDS into the top's.
 
 Three rounds are recorded. In route-2 the partitions were signed off (timing
 and layout). In route-3 the top was signed off on the route-2 ingest and a
-newer slice. Route-4 and route-5 rebuilt every level on the RTL of commit
-"Slice: fill sequence gaps in the background, keep feed_ready high", with
-two floorplan changes that were run from copies of the floorplan scripts
-(tables on the M5 tracks, M5 supply straps at half the pitch) and a 20%
-slew and load margin at global routing.
+newer slice. Route-4 (the slice) and route-5 (the ingest, then the top on
+both) rebuilt every level on the RTL of commit "Slice: fill sequence gaps
+in the background, keep feed_ready high", with the M5 supply straps at half
+the pitch and a 20% slew and load margin at global routing. From route-2 on
+the ingest's tables stood on the M5 tracks, as ``macros.tcl`` now places
+them. The strap pitch was run from a copy of ``pdn_partition.tcl``, which
+does not have it yet. A rebuild of both partitions into an empty build
+folder, with the scripts as they stand and that copy, gave the same final
+DEF files byte for byte, and so did a rebuild of the top on them.
 
 2. Sign-off of route-2 and route-3
 ==================================
@@ -89,20 +93,46 @@ The overflow is counted against the router's derated capacity, and every
 edge over it still had free tracks. The top's setup misses are all paths
 from ``scan_en`` to the SE pins of the ``apb_clk`` flip-flops::
 
-    scan_en (input port clocked by clk) -> u_apb.xfer_wdata[21]$_DFF_P_/SE   -139.71 (route-2, GRT)
+    scan_en (input port clocked by clk) -> u_apb.xfer_wdata[21]$_DFF_P_/SE   -139.71 (first top build, GRT)
 
 In the flow mode the crossing bound of one core period applies to them,
 counted from the top's mean clock arrival of about 500 ps, so they cannot
 meet it. Neither sign-off mode has them, because both hold ``scan_en`` by
-case analysis. In the first top build its registers were clocked 456 to 468 ps
-after the clock pin and the partitions' clock pins 209 to 220 ps after it,
-so that the top balances against the 225 to 290 ps inside the partitions.
+case analysis. In the first top build the top's registers were clocked 456
+to 468 ps after the clock pin and the partitions' clock pins 209 to 220 ps
+after it, so that the top balances against the 225 to 290 ps inside the
+partitions.
 
-4. Not checked
+4. Sign-off of route-4 and route-5
+==================================
+
+The following table compares the sign-off figures (timing and layout
+groups) of the last round with those of route-2 and route-3.
+
+==========================  ===============  ===============  ===============
+Figure                      emux_slice       emux_ingest      emux
+==========================  ===============  ===============  ===============
+Setup slack, func SS        +35.5 / +39.7    +36.2 / +41.7    +33.1 / +108.0
+Hold slack, func FF         +11.2 / +9.6     +9.4 / +5.3      +14.4 / +13.3
+Router markers              0 / 0            0 / 0            0 / 0
+Clock skew, port skew       29, 16 / 34, 21  53, 18 / 42, 29  35, 16 / 52, 35
+Clock slew                  27.6 / 33.3      37.0 / 43.0      27.1 / 27.9
+Power (workload)            29.9 / 31.3 mW   37.6 / 37.6 mW   not run
+IR drop (limit)             0.32 / 0.31%     0.92 / 0.45%     not run
+Failing items               none / none      2 / none         2 / 2
+==========================  ===============  ===============  ===============
+
+Slacks, skews and slews are in ps. The top's two failing items are power
+and ir, which did not run (section 2). Apart from these, and the rows of
+``signoff/pending`` under which nothing fails any more, every check of the
+two groups passed at every level in the last round.
+
+5. Not checked
 ==============
 
 Only the timing and layout groups were run. DRC and LVS of the GDS, the
 netlist checks (equivalence, structure, crossings), the bench on the final
 netlists and flat timing across the levels were not run. Hold inside a
-partition may read a few picoseconds worse when timed flat. The ingest's
-hold at the fast corner is the smallest margin (+4.6 ps in route-5).
+partition may read a few picoseconds worse when timed flat, which the
+ingest's +5.3 ps would barely absorb. Without the halved strap pitch in
+``pdn_partition.tcl`` the ingest fails ir again (0.92% in route-2).
