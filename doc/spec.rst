@@ -579,15 +579,21 @@ total        23 at the top pins
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``. Their test
 enable is driven by ``scan_en``, so capture cycles exercise the functional
-enables.
+enables. Before the clock tree is built the flow swaps every gate for its SLVT
+twin of the same drive, because a gate sits high in the tree and its enable
+arrives from registers clocked later. Each memory's clock pin gets a tree
+buffer of its own beside the memory, hung from the nearest leaf of the
+register tree, instead of a separate macro tree.
 
 The implementation flow reads the constraints in a third setting of its own.
 It has the ``func`` periods, but ``scan_en`` and ``test_mode`` are left free
 instead of held at 0, so that hold repair also covers the scan shift paths.
 Sign-off times ``func`` and ``shift`` as given above.
 
-LVT is the base threshold flavour and SLVT is limited to 28% of the
-cells at each level.
+SLVT is limited to 28% of the cells at each level. Synthesis may use LVT,
+RVT and SLVT cells and takes RVT wherever timing allows, so most cells are
+RVT (15.9% SLVT in the slice, 5.6% in the ingest and 2.3% at the top in runs
+route-4 and route-5).
 
 
 8. Memories
