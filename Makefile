@@ -33,7 +33,7 @@ endif
 FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl pdn_partition.tcl pdn_top.tcl)
 
 .PHONY: synth floorplan gplace place abstract image plan gplace-check equiv check clean
-.PHONY: cts grt route final gds views image-routed
+.PHONY: cts grt route final gds views image-routed pin-list
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -200,6 +200,10 @@ check:
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(WORK)/placed.def --floorplan $(FLOORPLAN_MK)
 	$(PYTHON) scripts/check_vt.py $(WORK)/placed.def
 	$(if $(filter emux,$(LEVEL)),$(PYTHON) scripts/check_pin_order.py $(WORK)/placed.def)
+
+# North-edge pin list for the neighbor, from the routed top.
+pin-list: $(BUILD_DIR)/emux/final.def
+	$(PYTHON) scripts/check_pin_order.py $< --list doc/north_pins.txt
 
 # ----------------------------------------------------------------------------
 # CI
