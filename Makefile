@@ -37,6 +37,45 @@ FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl pdn_
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# Each stage depends on a checksum list of its own inputs, which is rewritten
+# only when their content changes. A fresh checkout or a touched file then
+# reruns no stage whose inputs are unchanged.
+
+# The top reads the partitions' views where 'make place abstract' has made
+# them; without them its synthesis takes the partitions as bare black boxes.
+PARTITIONS      = $(if $(filter emux,$(LEVEL)),emux_slice emux_ingest)
+PARTITION_VIEWS = $(wildcard $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
+                    $(foreach corner,slow typical fast,$(BUILD_DIR)/$(p)/views/$(p)_$(corner).lib)))
+PARTITION_GDS   = $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).gds)
+
+INPUTS := $(WORK)/inputs
+LEVEL_SETTINGS = flow/$(LEVEL)/config.mk flow/common.mk tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+define stage_inputs
+$(INPUTS)/$(1).sha1: FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(2) < /dev/null > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(SOURCES) $(SDC) tools/synth.tcl $(LEVEL_SETTINGS) $(PARTITION_VIEWS)))
+$(eval $(call stage_inputs,floorplan,$(FLOORPLAN_MK) $(FLOORPLAN_TCL) $(LEVEL_SETTINGS)))
+$(eval $(call stage_inputs,gplace,flow/scripts/scan_stitch.tcl))
+$(eval $(call stage_inputs,place,flow/scripts/place_repair.tcl flow/scripts/place_report.tcl))
+$(eval $(call stage_inputs,cts,flow/route.mk flow/scripts/wire_rc.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl))
+$(eval $(call stage_inputs,grt,flow/scripts/grt_post.tcl flow/scripts/stage_report.tcl))
+$(eval $(call stage_inputs,route,flow/scripts/drt_post.tcl))
+$(eval $(call stage_inputs,final,flow/scripts/final_post.tcl $(wildcard flow/scripts/layer_rc.tcl)))
+$(eval $(call stage_inputs,gds,$(PARTITION_GDS)))
+$(eval $(call stage_inputs,views,flow/scripts/views.tcl))
+$(eval $(call stage_inputs,abstract,flow/scripts/abstract.tcl))
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # Each stage restarts from the database of the one before it, so a change to a
@@ -55,24 +94,19 @@ gplace: $(RESULTS)/3_3_place_gp.def
 place: $(RESULTS)/3_place.def image
 	cp $< $(WORK)/placed.def
 
-# The top reads the partitions' views where 'make place abstract' has made
-# them; without them its synthesis takes the partitions as bare black boxes.
-PARTITION_VIEWS = $(if $(filter emux,$(LEVEL)),$(wildcard $(foreach p,emux_slice emux_ingest,\
-                    $(BUILD_DIR)/$(p)/views/$(p).lef $(BUILD_DIR)/$(p)/views/$(p)_slow.lib)))
-
-$(RESULTS)/1_2_yosys.v: $(SOURCES) $(SDC) tools/synth.tcl flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+$(RESULTS)/1_2_yosys.v: $(INPUTS)/synth.sha1
 	$(FLOW) emux-synth
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_MK) $(FLOORPLAN_TCL) flow/common.mk
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(INPUTS)/floorplan.sha1
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(INPUTS)/gplace.sha1
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl flow/scripts/place_report.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(INPUTS)/place.sha1
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # DEFs for sign-off and for the viewer, written next to each database.
@@ -84,7 +118,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 VIEWS := $(WORK)/views
 abstract: $(foreach corner,slow typical fast,$(VIEWS)/$(LEVEL)_$(corner).lib)
 
-$(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/3_place.odb flow/scripts/abstract.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/3_place.odb $(INPUTS)/abstract.sha1
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl ABSTRACT_SOURCE=3_place CORNERS=$*
 
 # The picture is drawn by the open viewer from the DEF. Cells under about a
@@ -110,24 +144,20 @@ grt: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/route.mk flow/scripts/wire_rc.tcl \
-                      flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(INPUTS)/cts.sha1
 	$(FLOW) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/scripts/grt_post.tcl flow/scripts/stage_report.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/grt.sha1
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(INPUTS)/route.sha1
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/scripts/final_post.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(INPUTS)/final.sha1
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# The GDS is streamed by KLayout. At the top it takes in the partitions'
-# GDS from their views.
-PARTITION_GDS = $(if $(filter emux,$(LEVEL)),$(foreach p,emux_slice emux_ingest,$(BUILD_DIR)/$(p)/views/$(p).gds))
-
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(PARTITION_GDS)
+# The GDS is streamed by KLayout, at the top with the partitions' GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(INPUTS)/gds.sha1
 	$(FLOW) do-gds
 
 gds: $(RESULTS)/6_final.gds
@@ -149,7 +179,7 @@ $(WORK)/final.gds: $(RESULTS)/6_final.gds
 # for each corner, each corner in a session of its own.
 views: $(VIEWS)/routed.done
 
-$(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/scripts/views.tcl
+$(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(INPUTS)/views.sha1
 	for corner in slow typical fast; do \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl CORNERS=$$corner || exit 1; \
 	done
@@ -204,6 +234,47 @@ check:
 # North-edge pin list for the neighbor, from the routed top.
 pin-list: $(BUILD_DIR)/emux/final.def
 	$(PYTHON) scripts/check_pin_order.py $< --list doc/north_pins.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, the partitions first because the top
+# reads their views, then the sign-off command at every level (partitions
+# first, since the top's run asks for their passes) and the own checks
+# across the levels. Every step runs and writes a line to
+# build/signoff/steps.tsv; only a last line of SIGNOFF PASS passes a level.
+
+SIGNOFF_OUT  := $(BUILD_DIR)/signoff
+SIGNOFF_STEP  = $(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv
+LEVEL_MAKE    = $(MAKE) --no-print-directory THREADS=$(THREADS)
+
+.PHONY: signoff layouts signoff-levels own-checks
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/steps.tsv
+	$(MAKE) --no-print-directory layouts signoff-levels own-checks
+	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
+
+layouts:
+	$(SIGNOFF_STEP) --name layout-emux_slice -- $(LEVEL_MAKE) LEVEL=emux_slice final views
+	$(SIGNOFF_STEP) --name layout-emux_ingest -- $(LEVEL_MAKE) LEVEL=emux_ingest final views
+	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final
+
+# One whole run at a time: each needs most of the machine's memory.
+signoff-levels:
+	$(foreach level,emux_slice emux_ingest emux,\
+	  $(SIGNOFF_STEP) --name signoff-$(level) --last 'SIGNOFF PASS' -- \
+	    signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level);)
+
+# Own checks of the routed layouts: floorplan and scan on the placement, SLVT
+# share and the north-edge pin order on the routed DEFs.
+own-checks:
+	$(foreach level,emux_slice emux_ingest emux,\
+	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
+	    --level $(level) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
+	  $(SIGNOFF_STEP) --name vt-$(level) -- $(PYTHON) scripts/check_vt.py $(BUILD_DIR)/$(level)/final.def;)
+	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def
 
 # ----------------------------------------------------------------------------
 # CI

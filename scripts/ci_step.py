@@ -8,6 +8,10 @@ a non-zero exit, and also when --last is given and the last line of the output
 does not begin with it.
 
     ci_step.py --table build/ci/steps.tsv --name flow [--last 'SIGNOFF PARTIAL'] -- make gplace
+    ci_step.py --table build/ci/steps.tsv --summary
+
+With --summary it prints the table's failed steps and counts, and exits 1 if a
+step failed or none was recorded.
 """
 
 import argparse
@@ -16,13 +20,27 @@ import sys
 from pathlib import Path
 
 
+def summary(table):
+    rows = [line.split("\t") for line in table.read_text().splitlines() if line.strip()] if table.exists() else []
+    failed = [row for row in rows if row[0] != "pass"]
+    for row in failed:
+        print(f"failed: {row[1]} ({row[2] if len(row) > 2 else 'no log'})")
+    print(f"{len(rows) - len(failed)} passed, {len(failed)} failed")
+    return 0 if rows and not failed else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--table", type=Path, required=True)
-    parser.add_argument("--name", required=True)
+    parser.add_argument("--name")
+    parser.add_argument("--summary", action="store_true", help="report the table instead of running")
     parser.add_argument("--last", help="the start of the line that the output must end with")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
+    if args.summary:
+        return summary(args.table)
+    if not args.name:
+        parser.error("--name is needed to run a step")
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
 
     log = args.table.parent / f"{args.name}.log"

@@ -90,3 +90,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The clock gates take their test enable from scan_en (design review R11), so
+# no logic inside the partition reads test_mode. The port stays, because the
+# scan port set is the same at every level.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "scan port kept at every level; the clock gates' test enable is scan_en, so the partition does not read it"
