@@ -59,7 +59,7 @@ FORCE:
 define stage_inputs
 $(INPUTS)/$(1).sha1: FORCE
 	@mkdir -p $$(@D)
-	@sha1sum $(2) < /dev/null > $$@.new
+	@cd $(CURDIR) && sha1sum $(patsubst $(CURDIR)/%,%,$(2)) < /dev/null | sed 's| $(BUILD_DIR)/| build/|' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -297,7 +297,7 @@ ci:
 
 ci-signoff-%:
 	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \
-	  signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-$*
+	  signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-$*
 
 # The slice through global placement, then its checks.
 ci-slice:
