@@ -175,8 +175,9 @@ $(WORK)/final.v: $(RESULTS)/6_final.odb
 $(WORK)/final.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
-# Views of a routed partition for the top: LEF, GDS and one Liberty model
-# for each corner, each corner in a session of its own.
+# Hand-off views of a routed level: LEF, GDS and one Liberty model for each
+# corner, each corner in a session of its own, and the netlist, SPEF and SDC.
+# The top reads the partitions' views.
 views: $(VIEWS)/routed.done
 
 $(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(INPUTS)/views.sha1
@@ -184,6 +185,9 @@ $(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(INPUTS)/vi
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl CORNERS=$$corner || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(LEVEL).spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(LEVEL).sdc
 	touch $@
 
 image-routed: $(WORK)/final.def
@@ -259,7 +263,7 @@ signoff:
 layouts:
 	$(SIGNOFF_STEP) --name layout-emux_slice -- $(LEVEL_MAKE) LEVEL=emux_slice final views
 	$(SIGNOFF_STEP) --name layout-emux_ingest -- $(LEVEL_MAKE) LEVEL=emux_ingest final views
-	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final
+	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final views
 
 # One whole run at a time: each needs most of the machine's memory.
 signoff-levels:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : routed partition LEF and timing view of one corner
+# views.tcl : routed level LEF and timing view of one corner
 # ----------------------------------------------------------------------------
 # Run once for each corner, each in a session of its own: with both corners
 # loaded the fast view would take the slow clock-to-output. The driving cells
