@@ -240,6 +240,32 @@ pin-list: $(BUILD_DIR)/emux/final.def
 	$(PYTHON) scripts/check_pin_order.py $< --list doc/north_pins.txt
 
 # ----------------------------------------------------------------------------
+# Gate-level checks
+# ----------------------------------------------------------------------------
+# The routed netlists are arguments, not prerequisites, so these targets never
+# start the flow. scan-flush traces every chain and shifts a pattern through
+# it; reset-x runs from all-X state and holds the control outputs known after
+# reset, with the top's resets in both orders.
+
+GATE_LEVELS = --top $(BUILD_DIR)/emux/final.v --slice $(BUILD_DIR)/emux_slice/final.v \
+              --ingest $(BUILD_DIR)/emux_ingest/final.v
+
+.PHONY: scan-flush reset-x gate-self-test
+
+scan-flush:
+	$(PYTHON) scripts/scan_chains.py $(GATE_LEVELS) --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/scan
+
+reset-x:
+	$(PYTHON) scripts/reset_outputs.py $(GATE_LEVELS) --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/reset
+
+# Each check against a netlist with a planted fault, which it must fail.
+gate-self-test:
+	$(PYTHON) scripts/scan_chains.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
+	  --work $(BUILD_DIR)/gate/scan-faults --self-test
+	$(PYTHON) scripts/reset_outputs.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
+	  --work $(BUILD_DIR)/gate/reset-faults --self-test
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partitions first because the top
@@ -272,13 +298,17 @@ signoff-levels:
 	    signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level);)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
-# share and the north-edge pin order on the routed DEFs.
+# share and the north-edge pin order on the routed DEFs, then the gate-level
+# checks.
 own-checks:
 	$(foreach level,emux_slice emux_ingest emux,\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
 	    --level $(level) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
 	  $(SIGNOFF_STEP) --name vt-$(level) -- $(PYTHON) scripts/check_vt.py $(BUILD_DIR)/$(level)/final.def;)
 	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def
+	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
+	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
+	$(SIGNOFF_STEP) --name gate-self-test -- $(MAKE) --no-print-directory gate-self-test
 
 # ----------------------------------------------------------------------------
 # CI

@@ -96,3 +96,20 @@ S4    A write-back held by a configuration write      serious   A newer write-ba
       second configuration write displacing                     during an unbroken run of kept cells to other
       another write-back loses one of them.                     flows lasts until the run breaks.
 ====  ==============================================  ========  ==============================================  ===========================
+
+The gate-level runs of the routed netlists found one more case (I1), given in
+the following table. It comes from the four-state reset simulation of the
+top, not from a review.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+I1    At power-up both reset pins fall together for   serious   The interface specification (section 9.4)       four-state reset
+      their minimum pulse. The core leaves reset                requires that at power-up ``rst_n`` rises no    simulation of the top:
+      about 20 ns before the APB domain's internal              earlier than 4 ``apb_clk`` cycles after         power-up order and APB
+      reset asserts, takes a request from the                   ``apb_rst_n`` is first sampled low. No design   reset first (pass), both
+      unreset transfer registers and writes an                  change can help, because before its reset the   at minimum pulses (fails,
+      arbitrary value into the frame timing                     APB domain's state is arbitrary and any signal  kept as a known failure)
+      registers, so the lanes go unknown.                       from it can start a transfer.
+====  ==============================================  ========  ==============================================  ===========================
+

@@ -890,6 +890,17 @@ completes in the core. The first transfer after the APB reset waits until the
 core has dropped its acknowledge of the old one.
 
 
+9.4 Power-up
+------------
+
+At power-up the registers of both domains hold arbitrary values. The APB
+domain must be in reset before the core leaves reset, so ``rst_n`` must rise
+no earlier than 4 ``apb_clk`` cycles after ``apb_rst_n`` is first sampled low. If the core leaves reset first,
+it can take a request from the unreset transfer registers and apply an
+arbitrary configuration write. After power-up either reset can be applied
+alone, as sections 9.2 and 9.3 describe.
+
+
 10. Requests that meet
 ======================
 
