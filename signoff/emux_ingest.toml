@@ -93,3 +93,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "scan port kept at every level; the clock gates' test enable is scan_en, so the partition does not read it"
+
+# The ingest's only written fields are [14:0] and [31] of FLOW_WRITE and
+# FLOW_SELECT (interface specification, ingest registers). The other write
+# data bits are reserved.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "reserved write data bits of the ingest registers, which hold no written field"

@@ -523,6 +523,7 @@ module emux_tb;
 
   logic [1:0] mark [64][MAX_CELLS];
   bit         sid_unchecked [64];
+  int         sid_end       [64];
 
   bit     fl_valid    [512];
   bit     fl_primed   [512];
@@ -551,6 +552,7 @@ module emux_tb;
   longint exp_gap_cells     [4];
   longint exp_recentres     [4];
   longint exp_slips         [4];
+  longint exp_underruns     [4];
   longint exp_cells         [4];
   longint sent_to_slice     [4];
   bit     queue_unknown     [4];
@@ -760,6 +762,12 @@ module emux_tb;
     pace_n[slice][trib]++;
   endtask
 
+  // Cells lost in the fabric at their own paced times, long before the cells
+  // that follow them, so they take no cycle here.
+  task automatic skip_trib_cells(input int slice, input int trib, input int count);
+    pace_n[slice][trib] += count;
+  endtask
+
   task automatic push_raw_cell(input int index, input int flow, input int seq, input int rate,
                                input bit no_bound, input bit bad_header);
     cell_request_t request;
@@ -906,6 +914,7 @@ module emux_tb;
   int     ck_cm       [4][10];
   int     ck_rate     [4][10];
   int     ck_sid      [4][10];
+  int     ck_slots    [4][10];
   bit     ck_idle     [4];
 
   // Demapper state per tributary
@@ -914,6 +923,7 @@ module emux_tb;
   bit     tk_new       [4][10];
   int     tk_acc       [4][10];
   bit     tk_data      [4][10];
+  bit     tk_under     [4][10];
   int     tk_n         [4][10];
   int     tk_j         [4][10];
   longint tk_bytes     [4][10];
@@ -977,6 +987,9 @@ module emux_tb;
         tk_bytes[lane][trib]     = 0;
       end
     end
+    for (int trib = 0; trib < 10; trib++)
+      ck_slots[lane][trib] = sh_slots[lane][trib];
+
     // JC bytes go with the highest slot of each tributary
     for (int slot = 0; slot < 80; slot++) begin
       ck_owner[lane][slot] = sh_owner[lane][slot];
@@ -1094,12 +1107,26 @@ module emux_tb;
         if (tk_acc[lane][trib] + tk_cm[lane][trib] >= GROUPS) begin
           tk_data[lane][trib] = 1'b1;
           tk_acc[lane][trib]  = tk_acc[lane][trib] + tk_cm[lane][trib] - GROUPS;
+          tk_under[lane][trib] = stream_short(lane, trib);
+          if (tk_under[lane][trib])
+            exp_underruns[lane]++;
         end else begin
           tk_data[lane][trib] = 1'b0;
           tk_acc[lane][trib]  = tk_acc[lane][trib] + tk_cm[lane][trib];
         end
       end
   endtask
+
+  // A stream that has ended leaves its last bytes readable only in whole
+  // FIFO words, and a data word that finds fewer than M bytes left is an
+  // underrun of M zero bytes that takes nothing from the stream.
+  function automatic bit stream_short(input int lane, input int trib);
+    longint readable;
+    if (sid_end[ck_sid[lane][trib]] < 0)
+      return 1'b0;
+    readable = longint'(sid_end[ck_sid[lane][trib]]) * PAYLOAD_BYTES / 16 * 16;
+    return tk_bytes[lane][trib] + ck_slots[lane][trib] > readable;
+  endfunction
 
   task automatic lane_payload_byte(input int lane, input logic [7:0] got);
     int         owner;
@@ -1112,7 +1139,9 @@ module emux_tb;
     owner = ck_owner[lane][ln_slot[lane]];
     want  = 8'h00;
     check = 1'b1;
-    if (owner != NONE && tk_data[lane][owner]) begin
+    if (owner != NONE && tk_data[lane][owner] && tk_under[lane][owner]) begin
+      check = ln_data_check[lane];
+    end else if (owner != NONE && tk_data[lane][owner]) begin
       sid = ck_sid[lane][owner];
       n   = tk_n[lane][owner];
       if (tk_j[lane][owner] == 0)
@@ -1262,6 +1291,7 @@ module emux_tb;
       exp_gap_cells[s]     = 0;
       exp_recentres[s]     = 0;
       exp_slips[s]         = 0;
+      exp_underruns[s]     = 0;
       exp_cells[s]         = 0;
       sent_to_slice[s]     = 0;
       queue_unknown[s]     = 1'b0;
@@ -1320,6 +1350,7 @@ module emux_tb;
     end
     for (int sid = 0; sid < 64; sid++) begin
       sid_unchecked[sid] = 1'b0;
+      sid_end[sid]       = -1;
       for (int n = 0; n < MAX_CELLS; n++)
         mark[sid][n] = MARK_DATA;
     end
@@ -1361,6 +1392,8 @@ module emux_tb;
         tk_new[s][t]       = 1'b0;
         tk_acc[s][t]       = 0;
         tk_data[s][t]      = 1'b0;
+        tk_under[s][t]     = 1'b0;
+        ck_slots[s][t]     = 0;
         tk_n[s][t]         = 0;
         tk_j[s][t]         = 0;
         tk_bytes[s][t]     = 0;
@@ -1512,7 +1545,20 @@ module emux_tb;
   endtask
 
   task automatic check_lane_counters(input int slice);
-    expect_counter($sformatf("slice %0d UNDERRUNS", slice), slice_reg(slice, SLICE_UNDERRUNS), 0);
+    if (exp_underruns[slice] == 0) begin
+      expect_counter($sformatf("slice %0d UNDERRUNS", slice), slice_reg(slice, SLICE_UNDERRUNS), 0);
+    end else begin
+      // Underruns go on while the access runs, and the writer decides up to
+      // two groups ahead of the lanes, so the count lies between what the
+      // lanes showed before the access and three more than after it.
+      longint shown;
+      longint underruns;
+      shown = exp_underruns[slice];
+      read_counter(slice_reg(slice, SLICE_UNDERRUNS), underruns);
+      if (underruns < shown || underruns > exp_underruns[slice] + 3)
+        fail($sformatf("slice %0d UNDERRUNS is %0d, expected %0d to %0d", slice, underruns,
+                       shown, exp_underruns[slice] + 3));
+    end
     expect_counter($sformatf("slice %0d SLIPS", slice), slice_reg(slice, SLICE_SLIPS), exp_slips[slice]);
   endtask
 
@@ -1930,6 +1976,18 @@ module emux_tb;
       wait_cycles(50);
     end
 
+    // A recentre of tributary 6 while the zero words of its gap of three are
+    // still pending holds the feed, with the next cell waiting on the link.
+    cell_spacing = 1;
+    push_trib_cell(0, 6, 1'b0);
+    skip_trib_cells(0, 6, 3);
+    push_trib_cell(0, 6, 1'b0);
+    skip_trib_cells(0, 6, 10);
+    for (int k = 0; k < 3; k++)
+      push_trib_cell(0, 6, 1'b0);
+    wait_queues();
+    cell_spacing = 4;
+
     push_raw_cell(4, 500, 0, 0, 1'b0, 1'b0);
     push_raw_cell(4, 500, 1, 0, 1'b0, 1'b1);
     push_raw_cell(4, 501, 0, 0, 1'b0, 1'b0);
@@ -1950,23 +2008,152 @@ module emux_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // equal_rates: ten ODU2 in lockstep on one slice with a full feed
+  // equal_rates: ten ODU2 in lockstep on slice 0 with a full feed, gap
+  // patterns on the other slices, every entry of the flow table
   // ----------------------------------------------------------------------------
+
+  // Every entry of the flow table is written and then used by a cell with a
+  // bad header, a first cell and a cell after a gap of one. The flows go to
+  // tributaries 10 to 15, which every slice drops as inactive. A flow whose
+  // valid or primed bit misbehaves moves SEQ_GAPS or NO_FLOW_DROPS by one.
+  // Flow 0 goes last, so that cells of other flows come between its write
+  // and its first cell.
+  localparam int PASS_RATE = 24'h4C_0000;
+
+  function automatic int pass_flow(input int index);
+    return (index + 1) % 512;
+  endfunction
+
+  function automatic int pass_seq(input int flow);
+    return 1 + (flow * 5) % 120;
+  endfunction
+
+  task automatic flow_table_pass();
+    for (int index = 0; index < 512; index++) begin
+      int flow;
+      flow = pass_flow(index);
+      write_raw_flow(flow, flow % 4, 10 + (flow / 4) % 6, 1'b1);
+    end
+
+    // The bad header of a flow comes ahead of the cells of the flow before
+    // it. Idle cycles between the first cell and the next keep the second
+    // off the bypass, so that it sees the primed bit itself.
+    for (int index = 0; index <= 512; index++) begin
+      int flow;
+      while (queue_count(4) > QUEUE_SIZE - 16)
+        @(negedge clk);
+      if (index < 512) begin
+        flow = pass_flow(index);
+        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE, 1'b0, 1'b1);
+      end
+      if (index > 0) begin
+        flow = pass_flow(index - 1);
+        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE + flow, 1'b0, 1'b0);
+        idle_cells(6);
+        push_raw_cell(4, flow, pass_seq(flow) + 2, PASS_RATE + 512 + flow, 1'b0, 1'b0);
+      end
+    end
+    wait_queues();
+
+    // Entries as the last cell of each flow left them
+    for (int flow = 0; flow < 512; flow += 170) begin
+      apb_write(REG_FLOW_SELECT, flow);
+      apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'(10 + (flow / 4) % 6), 2'(flow % 4), 9'(flow)});
+      apb_expect(REG_FLOW_READ_STATE, pass_seq(flow) + 3);
+      apb_expect(REG_FLOW_READ_RATE, PASS_RATE + 512 + flow);
+    end
+    check_ingest_counters();
+  endtask
+
+  // Gap patterns on slices 1 to 3, so that the lanes show the zero bytes in
+  // the first data. A gap of one behind a single cell comes while the cells
+  // of a slice take turns, so its lead word follows a cell of another
+  // tributary. Then each tributary in turn takes a gap of eight, a second
+  // gap of two (seven zero words) while the first is still being written,
+  // and a third one that holds the feed with two more cells behind it.
+  task automatic gap_patterns();
+    for (int s = 1; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        push_trib_cell(s, t, 1'b0);
+    for (int s = 1; s < 4; s++)
+      for (int t = 0; t < 10; t++) begin
+        skip_trib_cells(s, t, 1);
+        push_trib_cell(s, t, 1'b0);
+      end
+    wait_queues();
+
+    for (int s = 1; s < 4; s++)
+      for (int t = 0; t < 10; t++) begin
+        push_trib_cell(s, t, 1'b0);
+        push_trib_cell(s, t, 1'b0);
+        skip_trib_cells(s, t, 8);
+        push_trib_cell(s, t, 1'b0);
+        skip_trib_cells(s, t, 2);
+        push_trib_cell(s, t, 1'b0);
+        skip_trib_cells(s, t, 3);
+        for (int k = 0; k < 3; k++)
+          push_trib_cell(s, t, 1'b0);
+        wait_queues();
+      end
+    for (int s = 1; s < 4; s++)
+      check_slice_counters(s);
+  endtask
 
   task automatic run_equal_rates();
     longint data_cycle;
     watchdog_cycles = 130000;
     for (int t = 0; t < 10; t++)
       add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
-    configure_slice(0, 1'b0);
+
+    // Slices 1 to 3 in blocks, in blocks of another order, and interleaved
+    for (int t = 0; t < 10; t++)
+      add_trib(1, t, slot_range(8 * t + 1, 8, 1), (t % 3 == 0) ? RATE_ODU2E : RATE_ODU2, 25);
+    for (int k = 0; k < 10; k++)
+      add_trib(2, (7 * k + 6) % 10, slot_range(8 * k + 1, 8, 1), RATE_ODU2, 25);
+    for (int t = 0; t < 10; t++)
+      add_trib(3, t, slot_range(t + 1, 8, 10), (t % 4 == 1) ? RATE_ODU2E : RATE_ODU2, 25);
+
+    for (int s = 0; s < 4; s++)
+      configure_slice(s, 1'b0);
     start_frames(LINE_NOMINAL);
-    write_all_flows();
+
+    // Cells lost on slice 0 while its banks are busiest, so that the zero
+    // words and lead words of the gaps compete with reads and cell writes
+    for (int t = 0; t < 10; t++) begin
+      inject(0, t, 18 + 2 * t, INJECT_LOST);
+      if (t % 3 == 1)
+        for (int n = 31 + t; n < 33 + t; n++)
+          inject(0, t, n, INJECT_LOST);
+    end
+    for (int n = 36; n < 39; n++)
+      inject(0, 2, n, INJECT_LOST);
+
+    // The first multiframe carries no data, which leaves time for the flow
+    // table and the gap patterns before the paced cells begin.
+    flow_table_pass();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        write_flow(s, t, 1'b1);
+    gap_patterns();
+
     data_cycle = multiframe_cycle(1);
     burst_hold     = 40;
     fixed_priority = 1'b1;
     pace_all(data_cycle);
+
+    // The stream of slice 1 tributary 8 ends after an even count of cells,
+    // so its last data word takes exactly the last bytes of the FIFO and
+    // every data word after it is an underrun.
+    wait_until(data_cycle + 1200);
+    pace_on[1][8] = 1'b0;
+    if (pace_n[1][8] % 2 != 0)
+      push_trib_cell(1, 8, 1'b0);
+    sid_end[sh_sid[1][8]] = pace_n[1][8];
+
     wait_frame(FRAMES_PER_MF + 3);
     expect_bound_reached(0);
+    if (exp_underruns[1] == 0)
+      fail("the ended stream gave no underruns");
     finish_traffic_run();
   endtask
 
@@ -2286,9 +2473,9 @@ module emux_tb;
   // frame_pulse: missing, early, late, doubled and stray pulses, resync, drift
   // ----------------------------------------------------------------------------
 
-  // A line 20 ppm slow, and one 20 ppm fast (1167.672 cycles a frame)
+  // A line 20 ppm slow, and one 200 ppm fast (1167.458 cycles a frame)
   localparam longint LINE_SLOW = 64'd76527355;
-  localparam longint LINE_FAST = 64'd76525552;
+  localparam longint LINE_FAST = 64'd76510519;
 
   task automatic move_next_pulse(input int offset);
     longint pulse;
@@ -2299,7 +2486,10 @@ module emux_tb;
 
   task automatic run_frame_pulse();
     longint anchor;
-    watchdog_cycles = 140000;
+    longint window_edge;
+    longint missing_before;
+    longint stray_before;
+    watchdog_cycles = 70000;
 
     add_trib(3, 0, slot_range(1, 8, 1), 0, 24);
     add_trib(3, 9, slot_range(73, 8, 1), 0, 24);
@@ -2331,7 +2521,7 @@ module emux_tb;
 
     // The slow line runs alone, then three strays in one frame resynchronize
     // and the line follows the new phase.
-    wait_frame(29);
+    wait_frame(21);
     anchor = cyc;
     line_add_pulse(anchor + 200);
     line_add_pulse(anchor + 400);
@@ -2339,17 +2529,53 @@ module emux_tb;
     line_start(anchor + 600 + 1168, LINE_SLOW);
     for (int s = 0; s < 4; s++)
       exp_slips[s] = 1;
-    wait_frame(33);
+    wait_frame(25);
 
     if (exp_missing < 2 || exp_stray < 6 || exp_resyncs != 1)
       fail("bench pulse events not as planned");
     check_timing_counters();
 
-    // A fast line for 60 frames. A flywheel that the pulses did not correct
+    // A pulse in the last cycle of the late window is accepted after the
+    // flywheel start, and the line follows its phase. One a cycle later is
+    // stray and the frame counts as missing.
+    wait_frame(26);
+    missing_before = exp_missing;
+    stray_before   = exp_stray;
+    window_edge = (fw_expected + 256 * fw_window) / 256;
+    line_add_pulse(window_edge);
+    line_next = window_edge * 65536 + line_period;
+    wait_frame(28);
+    window_edge = (fw_expected + 256 * fw_window) / 256 + 1;
+    line_skip = line_pulse_at(0);
+    line_add_pulse(window_edge);
+    wait_frame(30);
+    expect_equal("missing pulses at the window edges", exp_missing - missing_before, 1);
+    expect_equal("stray pulses at the window edges", exp_stray - stray_before, 1);
+    check_timing_counters();
+
+    // A whole-cycle period with a window of one: a pulse one cycle after the
+    // flywheel start is still accepted.
+    apb_write(REG_FRAME_PERIOD, 32'd1168 * 256);
+    fw_period = 1168 * 256;
+    apb_write(REG_WINDOW, 32'd1);
+    fw_window = 1;
+    line_period = 64'd1168 * 65536;
+    wait_frame(32);
+    line_skip = line_pulse_at(0);
+    line_add_pulse(fw_expected / 256 + 1);
+    wait_frame(34);
+    expect_equal("missing pulses with a window of one", exp_missing - missing_before, 1);
+    check_timing_counters();
+    apb_write(REG_WINDOW, WINDOW_RESET);
+    fw_window = WINDOW_RESET;
+    apb_write(REG_FRAME_PERIOD, FRAME_PERIOD_RESET);
+    fw_period = FRAME_PERIOD_RESET;
+
+    // A fast line for 7 frames. A flywheel that the pulses did not correct
     // would fall more than a cycle behind, and the latency checked on every
     // frame would no longer be 8.
     line_period = LINE_FAST;
-    wait_frame(93);
+    wait_frame(41);
     check_timing_counters();
     check_ingest_counters();
     for (int s = 0; s < 4; s++) begin
