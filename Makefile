@@ -266,6 +266,38 @@ gate-self-test:
 	  --work $(BUILD_DIR)/gate/reset-faults --self-test
 
 # ----------------------------------------------------------------------------
+# Flat checks across the levels
+# ----------------------------------------------------------------------------
+# Both read the sign-off runs of every level (routed netlists, parasitics,
+# power and drop). flat-timing links the top with the partitions' netlists and
+# their SPEF for each instance, both modes at SS and FF; flat-ir adds the
+# top's grid drop at each partition's pins to the partition's own drop.
+
+FLAT_SIGNOFF ?= $(BUILD_DIR)/signoff
+FLAT_DIR     ?= $(BUILD_DIR)/flat
+FLAT_TOP_DB  ?= $(BUILD_DIR)/emux/results/asap7/emux/base/6_final.odb
+FLAT_TOP_DEF ?= $(BUILD_DIR)/emux/final.def
+FLAT_LEVELS   = --top $(FLAT_SIGNOFF)/emux \
+                $(foreach n,0 1 2 3,--partition u_slice$(n)=$(FLAT_SIGNOFF)/emux_slice) \
+                --partition u_ingest=$(FLAT_SIGNOFF)/emux_ingest
+
+.PHONY: flat-timing flat-ir flat-self-test
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --openroad "$(OPENROAD_EXE)" $(FLAT_LEVELS) \
+	  --sdc constraints/emux.sdc --modes func shift --corners SS FF \
+	  --work $(FLAT_DIR)/timing$(FLAT_SUFFIX) --threads 4 $(FLAT_ARGS)
+
+flat-ir:
+	$(PYTHON) scripts/flat_ir.py --openroad "$(OPENROAD_EXE)" $(FLAT_LEVELS) \
+	  --db $(FLAT_TOP_DB) --def $(FLAT_TOP_DEF) --rails VDD VSS --volts 0.7 --limit-pct 2.5 \
+	  --work $(FLAT_DIR)/ir$(FLAT_SUFFIX) --threads 4 $(FLAT_ARGS)
+
+# Each check on a corrupted copy of its input, which it must fail.
+flat-self-test:
+	$(MAKE) --no-print-directory flat-timing flat-ir FLAT_ARGS=--self-test FLAT_SUFFIX=-faults
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partitions first because the top
@@ -292,14 +324,16 @@ layouts:
 	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final views
 
 # One whole run at a time: each needs most of the machine's memory.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
 signoff-levels:
 	$(foreach level,emux_slice emux_ingest emux,\
 	  $(SIGNOFF_STEP) --name signoff-$(level) --last 'SIGNOFF PASS' -- \
-	    signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level);)
+	    signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
 # share and the north-edge pin order on the routed DEFs, then the gate-level
-# checks.
+# and flat checks.
 own-checks:
 	$(foreach level,emux_slice emux_ingest emux,\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
@@ -309,6 +343,9 @@ own-checks:
 	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
 	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
 	$(SIGNOFF_STEP) --name gate-self-test -- $(MAKE) --no-print-directory gate-self-test
+	$(SIGNOFF_STEP) --name flat-timing -- $(MAKE) --no-print-directory flat-timing
+	$(SIGNOFF_STEP) --name flat-ir -- $(MAKE) --no-print-directory flat-ir
+	$(SIGNOFF_STEP) --name flat-self-test -- $(MAKE) --no-print-directory flat-self-test
 
 # ----------------------------------------------------------------------------
 # CI
