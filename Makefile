@@ -301,10 +301,9 @@ flat-self-test:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partitions first because the top
-# reads their views, then the sign-off command at every level (partitions
-# first, since the top's run asks for their passes) and the own checks
-# across the levels. Every step runs and writes a line to
-# build/signoff/steps.tsv; only a last line of SIGNOFF PASS passes a level.
+# reads their views, then the sign-off command at every level and the own
+# checks across the levels. Every step runs and writes a line to
+# build/signoff/steps.tsv, and only a last line of SIGNOFF PASS passes a level.
 
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 SIGNOFF_STEP  = $(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv
@@ -323,13 +322,27 @@ layouts:
 	$(SIGNOFF_STEP) --name layout-emux_ingest -- $(LEVEL_MAKE) LEVEL=emux_ingest final views
 	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final views
 
-# One whole run at a time: each needs most of the machine's memory.
+# The top's run is the longest, because its DRC windows cover the whole die,
+# so it starts beside the partitions' runs, which go one after the other and
+# end well before the top reaches its levels check. Together they fit in 48 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
+SIGNOFF_TOP_CORES       ?= 7
+SIGNOFF_PARTITION_CORES ?= 8
+
+.PHONY: signoff-top signoff-partitions
+
 signoff-levels:
-	$(foreach level,emux_slice emux_ingest emux,\
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-partitions
+
+signoff-top:
+	$(SIGNOFF_STEP) --name signoff-emux --last 'SIGNOFF PASS' -- \
+	  signoff run signoff/emux.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/emux $(SIGNOFF_ARGS)
+
+signoff-partitions:
+	$(foreach level,emux_slice emux_ingest,\
 	  $(SIGNOFF_STEP) --name signoff-$(level) --last 'SIGNOFF PASS' -- \
-	    signoff run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
+	    signoff run signoff/$(level).toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
 # share and the north-edge pin order on the routed DEFs, then the gate-level
