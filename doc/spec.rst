@@ -818,9 +818,14 @@ top station registers.
 11. Status
 ==========
 
-The RTL freeze has not yet been declared. Every level has been synthesized
-and placed, and the slice and the ingest have been routed, with the slice
-taken from an earlier netlist at ``STAGE_GROUPS`` = 3. The design is not
-signed off. The cell counts in section 1 are synthesis estimates and layout
-figures of those runs, and timing through the macros rests on their typical
-views only.
+The RTL is frozen at commit 700c8b8 ("Slice: fill sequence gaps in the
+background, keep feed_ready high"), the last commit that changed ``rtl/``.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit. The outlines at the freeze are the die at
+596.16 x 304.56 um, the slice at 138.24 x 213.84 um and the ingest at
+281.664 x 58.32 um.
+
+Every level is routed to GDS from the frozen RTL and has been through the
+whole sign-off at its own level, with flat timing and flat static drop across
+the levels. The design is not signed off. The open items are listed in the
+README. Timing through the macros rests on their typical views only.
