@@ -162,9 +162,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(INPUTS)/gds.sha1
 
 gds: $(RESULTS)/6_final.gds
 
-# The names that sign-off reads: the routed DEF (written before extraction),
-# the GDS and the routed netlist.
-final: $(WORK)/final.def $(WORK)/final.gds $(WORK)/final.v
+# The names that sign-off reads: the synthesized netlist, the placed DEF, the
+# routed DEF (written before extraction), the GDS and the routed netlist.
+final: $(WORK)/synth.v $(WORK)/placed.def $(WORK)/final.def $(WORK)/final.gds $(WORK)/final.v
+
+$(WORK)/synth.v: $(RESULTS)/1_2_yosys.v
+	cp $< $@
+
+$(WORK)/placed.def: $(RESULTS)/3_place.def
+	cp $< $@
 
 $(WORK)/final.def: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.def $@
