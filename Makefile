@@ -328,27 +328,25 @@ layouts:
 	$(SIGNOFF_STEP) --name layout-emux_ingest -- $(LEVEL_MAKE) LEVEL=emux_ingest final views
 	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final views
 
-# The top's run is the longest, because its DRC windows cover the whole die,
-# so it starts beside the partitions' runs, which go one after the other and
-# end well before the top reaches its levels check. Together they fit in 48 GB.
+# One whole run at a time, each with every core: the partitions first,
+# because the top's levels check reads their reports when its run starts.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
-SIGNOFF_TOP_CORES       ?= 7
-SIGNOFF_PARTITION_CORES ?= 8
+SIGNOFF_CORES ?= 15
 
 .PHONY: signoff-top signoff-partitions
 
-signoff-levels:
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-partitions
+signoff-levels: signoff-partitions
+	$(MAKE) --no-print-directory signoff-top
 
 signoff-top:
 	$(SIGNOFF_STEP) --name signoff-emux --last 'SIGNOFF PASS' -- \
-	  signoff run signoff/emux.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/emux $(SIGNOFF_ARGS)
+	  signoff run signoff/emux.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/emux $(SIGNOFF_ARGS)
 
 signoff-partitions:
 	$(foreach level,emux_slice emux_ingest,\
 	  $(SIGNOFF_STEP) --name signoff-$(level) --last 'SIGNOFF PASS' -- \
-	    signoff run signoff/$(level).toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
+	    signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
 # share and the north-edge pin order on the routed DEFs, then the gate-level

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 """Print the main figures of one whole sign-off run per level as an RST
 table, from each run's report.json, with the SLVT share of the routed DEF and
-the global-route overflow of the flow's log where given. A figure that a run
-lacks prints as 'not run'.
+the overflow of the first global-route pass from the flow's log where given.
+A figure that a run lacks prints as 'not run'.
 
     run_figures.py build/signoff/emux_slice build/signoff/emux_ingest build/signoff/emux \
         [--def build/emux_slice/final.def ...] [--grt-log LOG ...]
@@ -30,7 +30,7 @@ ROWS = [
     ("Hold WNS, shift SS (ps)", "hold_slack_shift_SS_ns", 1000),
     ("Hold WNS, shift FF (ps)", "hold_slack_shift_FF_ns", 1000),
     ("Timed endpoints", "timed_endpoints", None),
-    ("Clock latency, skew (ns)", ("clock_latency_ns", "clock_skew_ns"), None),
+    ("Clock latency, skew (ps)", ("clock_latency_ns", "clock_skew_ns"), 1000),
     ("Router markers", "router_violations", None),
     ("DRC violations", "drc_violations", None),
     ("Static drop (%)", "ir_drop_pct", None),
@@ -43,11 +43,13 @@ ROWS = [
 ]
 
 
-def number(value, scale):
+def number(value, scale, signed):
     if scale:
         value *= scale
     if isinstance(value, float):
-        return f"{value:+.1f}" if scale else f"{value:.2f}" if value < 100 else f"{value:,.0f}"
+        if scale:
+            return f"{value:+.1f}" if signed else f"{value:.1f}"
+        return f"{value:.2f}" if value < 100 else f"{value:,.0f}"
     return f"{value:,}" if isinstance(value, int) else str(value)
 
 
@@ -59,13 +61,14 @@ def cell(report, key, scale):
     values = [figures.get(name) for name in keys]
     if any(value is None for value in values):
         return "not run"
-    return ", ".join(number(value, scale) for value in values)
+    signed = any("slack" in name for name in keys)
+    return ", ".join(number(value, scale, signed) for value in values)
 
 
 def overflow(log):
     text = Path(log).read_text(errors="replace")
     totals = re.findall(r"^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", text, re.MULTILINE)
-    return totals[-1] if totals else "not found"
+    return totals[0] if totals else "not found"
 
 
 def table(headers, rows):
@@ -100,7 +103,7 @@ def main():
             shares.append(f"{100 * counts.get('SLVT', 0) / total:.1f}" if total else "not run")
         rows.append(["SLVT share (%)"] + shares)
     if args.grt_log:
-        rows.append(["Global-route overflow"] + [overflow(log) for log in args.grt_log])
+        rows.append(["Global-route overflow, first pass"] + [overflow(log) for log in args.grt_log])
     print(table(["Figure"] + [report.get("name", "?") for report in reports], rows))
     return 0
 
