@@ -256,7 +256,7 @@ pin-list: $(BUILD_DIR)/emux/final.def
 GATE_LEVELS = --top $(BUILD_DIR)/emux/final.v --slice $(BUILD_DIR)/emux_slice/final.v \
               --ingest $(BUILD_DIR)/emux_ingest/final.v
 
-.PHONY: scan-flush reset-x gate-self-test
+.PHONY: scan-flush reset-x gate-self-test latency
 
 scan-flush:
 	$(PYTHON) scripts/scan_chains.py $(GATE_LEVELS) --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/scan
@@ -264,12 +264,17 @@ scan-flush:
 reset-x:
 	$(PYTHON) scripts/reset_outputs.py $(GATE_LEVELS) --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/reset
 
-# Each check against a netlist with a planted fault, which it must fail.
+# Frame pulse to lane word, from the workload on the RTL in the simulator.
+latency:
+	$(PYTHON) scripts/check_latency.py --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/latency
+
+# Each check against a netlist or log with a planted fault, which it must fail.
 gate-self-test:
 	$(PYTHON) scripts/scan_chains.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/scan-faults --self-test
 	$(PYTHON) scripts/reset_outputs.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/reset-faults --self-test
+	$(PYTHON) scripts/check_latency.py --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/latency-faults --self-test
 
 # ----------------------------------------------------------------------------
 # Flat checks across the levels
@@ -359,6 +364,7 @@ own-checks:
 	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def
 	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
 	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
+	$(SIGNOFF_STEP) --name latency -- $(MAKE) --no-print-directory latency
 	$(SIGNOFF_STEP) --name gate-self-test -- $(MAKE) --no-print-directory gate-self-test
 	$(SIGNOFF_STEP) --name flat-timing -- $(MAKE) --no-print-directory flat-timing
 	$(SIGNOFF_STEP) --name flat-ir -- $(MAKE) --no-print-directory flat-ir

@@ -109,6 +109,8 @@ Flat timing            setup +39.6 ps, hold +5.3 ps worst over both modes, SS an
 Flat static drop       VDD 7.30 mV (1.04%) at the ingest, VSS 5.21 mV (0.74%) at the   pass
                        top's cells, limit 2.5%
 Self-tests             each gate-level and flat check fails on its planted fault       pass
+Latency                frame pulse to word 0 in 8 cycles on all four lanes (limit 9),  pass
+                       ``make latency`` on the same RTL after signoff-1
 =====================  ==============================================================  =======
 
 Flat timing linked the top's routed netlist with the partitions' and read
