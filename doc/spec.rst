@@ -23,58 +23,53 @@ interface specification, which this document does not repeat.
 =========
 
 The design has three levels. The slice and the ingest are hardened partitions,
-and the slice is one design placed four times. The planned sizes are given in
-the following table. The cell counts are estimates that the first synthesis
-replaces.
+and the slice is one design placed four times. The planned sizes are those of
+the synthesis of commit 5c832e0 (slow corner, 1.0 GHz, registers kept), given
+in the following table. Cells and cell area are standard cells only, without
+the macros, and the top counts its own cells with the partitions as black
+boxes.
 
-===========  ===============  =========================  ======================  ============================
-Level        Module           Instances                  Cells (estimate)        Macros
-===========  ===============  =========================  ======================  ============================
-top          ``emux``         1                          10,000 of its own       none of its own
-slice        ``emux_slice``   ``u_slice0`` to            24,000 each             4 ``fakeram_256x128``
-                              ``u_slice3``                                       (``u_bank0`` to ``u_bank3``)
-ingest       ``emux_ingest``  ``u_ingest``               20,000                  4 ``fakeregfile_128x64``
-                                                                                 (``u_table0`` to ``u_table3``)
-===========  ===============  =========================  ======================  ============================
+===========  ===============  ==================  ======  ==========  ====================  ============================
+Level        Module           Instances           Cells   Registers   Cell area             Macros
+===========  ===============  ==================  ======  ==========  ====================  ============================
+top          ``emux``         1                   5,088   2,120       816 um\ :sup:`2`      none of its own
+slice        ``emux_slice``   ``u_slice0`` to     56,326  12,966      8,682 um\ :sup:`2`    4 ``fakeram_256x128``
+                              ``u_slice3``                                                  (``u_bank0`` to ``u_bank3``)
+ingest       ``emux_ingest``  ``u_ingest``        29,358  13,080      5,474 um\ :sup:`2`    4 ``fakeregfile_128x64``
+                                                                                            (``u_table0`` to ``u_table3``)
+===========  ===============  ==================  ======  ==========  ====================  ============================
 
-The planned total is about 126,000 cells and 20 macros. ``STAGE_GROUPS``, the
-staging depth of the slice in groups of 80 bytes, is 2 and may be set from 2
-to 4 (section 5.2).
+The total is about 260,000 cells and 20 macros. ``STAGE_GROUPS``, the staging
+depth of the slice in groups of 80 bytes, is 2 and may be set from 2 to 4
+(section 5.2). The floorplan of section 9 was sized from the first synthesis
+of an earlier version, with the slice at ``STAGE_GROUPS`` = 3.
 
-The first synthesis (slow corner, registers kept, the slice at
-``STAGE_GROUPS`` = 3) gave the counts in the following table, which set the
-floorplan of section 9.
+The requirements estimated about 24,000 cells for each slice, 20,000 for the
+ingest and 10,000 for the top. The top stays below its estimate. The slice and
+the ingest exceed theirs by about 32,300 and 9,400 cells, mainly because of the
+structures in the following table. Registers are counted by name in the
+netlist of the synthesis of commit 5c832e0. Cells are counted in a synthesis of
+the same commit that keeps every module with its own ports, so that no logic
+crosses a border. It gives 56,525 cells for the slice and 31,248 for the
+ingest, against 56,330 and 29,362 in the flat synthesis (macros included in
+both).
 
-===========  ======  ==========  ===================  ==================
-Level        Cells   Registers   Cell and scan area   Macro area
-===========  ======  ==========  ===================  ==================
-slice        56,400  12,786      9,445 um\ :sup:`2`   5,618 um\ :sup:`2`
-ingest       32,736  13,061      6,984 um\ :sup:`2`   1,124 um\ :sup:`2`
-top (own)    5,088   2,120       971 um\ :sup:`2`     none
-===========  ======  ==========  ===================  ==================
+===========  ===============================================  ====================  ==========  ======  ===========================
+Level        Structure                                        Instance              Registers   Cells   Run
+===========  ===============================================  ====================  ==========  ======  ===========================
+slice        prefetch rings of 4 words of 128 bits for each   ``u_fetch``           5,230       18,070  synthesis of commit 5c832e0
+             of 10 tributaries, with their head-byte selects
+slice        FIFO bank arbitration, pointers and fill levels  ``u_fifo``            1,727       11,221  synthesis of commit 5c832e0
+slice        byte gather of the writer windows for            ``u_scatter``         647         10,759  synthesis of commit 5c832e0
+             interleaved slot maps
+ingest       four-cell queues of 484-bit cells with their     ``u_queue`` in        9,728       18,616  synthesis of commit 5c832e0
+             feed links, one for each slice                   ``u_steer``, 4 times
+ingest       flow lookup with valid and primed bits           ``u_lookup``          1,417       6,707   synthesis of commit 5c832e0
+===========  ===============================================  ====================  ==========  ======  ===========================
 
-The latest figures of each level are given in the following table, with the
-run of the run table that each comes from. Synthesis figures are the synthesis
-tool's estimates. Areas include the macros, and the top's layout area includes
-its five partitions. The slice's layout run was made on its first synthesis,
-at ``STAGE_GROUPS`` = 3. Its synthesis at ``STAGE_GROUPS`` = 2, on the
-current RTL, has no layout run yet.
-
-===========  =====================  ==================  ======  ============  ======================
-Level        Run                    Stage               Depth   Cells         Area
-===========  =====================  ==================  ======  ============  ======================
-slice        current RTL            synthesis           2       52,290        13,590 um\ :sup:`2`
-slice        ``route-1``            global route        3       75,747        16,467 um\ :sup:`2`
-ingest       ``synth-2``            synthesis                   29,525        6,592 um\ :sup:`2`
-ingest       ``route-1c``           global route                49,293        9,142 um\ :sup:`2`
-top (own)    ``synth-2``            synthesis                   5,094         816 um\ :sup:`2`
-top          ``place-3``            detailed placement          20,186        136,257 um\ :sup:`2`
-===========  =====================  ==================  ======  ============  ======================
-
-At synthesis the total is about 244,000 cells (four slices of 52,290, the
-ingest and the top), about twice the plan, mainly because the slice and the
-ingest hold more registers than estimated. The slice at depth 2 has 12,229
-registers.
+The prefetch rings hold 5,120 of the slice's registers and the cell queues
+7,744 of the ingest's. The staging buffer of section 5.2 takes 1,337 registers
+and 2,836 cells of the slice at ``STAGE_GROUPS`` = 2.
 
 
 2. Units
@@ -441,18 +436,19 @@ late windows land behind the read position and are never read. Every later
 word therefore keeps its place in the frame, and the writer, being faster than
 the lane, catches up without a restart.
 
-``STAGE_GROUPS`` is set to 2, the depth whose slice comes nearest the planned
-24,000 cells. A trial synthesis of an earlier version of the slice at each
-depth (slow corner, 1.0 GHz) gave the cell counts in the following table. The
-current slice has 52,290 cells at depth 2 (section 1).
+``STAGE_GROUPS`` is set to 2, the least depth and the smallest slice. Each
+further group adds 80 bytes of window registers with their read selects.
+Synthesis of commit 5c832e0 at each depth (slow corner, 1.0 GHz, registers
+kept, the parameter set for the run) gave the sizes in the following table,
+with standard cells only.
 
-================  ==========
-``STAGE_GROUPS``  Cells
-================  ==========
-2                 56,235
-3                 57,841
-4                 59,086
-================  ==========
+================  ======  ==========  =======================
+``STAGE_GROUPS``  Cells   Registers   Staging buffer registers
+================  ======  ==========  =======================
+2                 56,326  12,966      1,337
+3                 57,578  13,621      1,992
+4                 59,554  14,276      2,647
+================  ======  ==========  =======================
 
 
 6. Frame timing
