@@ -104,12 +104,12 @@ top, not from a review.
 ====  ==============================================  ========  ==============================================  ===========================
 ID    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ===========================
-I1    At power-up both reset pins fall together for   serious   The interface specification (section 9.4)       four-state reset
-      their minimum pulse. The core leaves reset                requires that at power-up ``rst_n`` rises no    simulation of the top:
-      about 20 ns before the APB domain's internal              earlier than 4 ``apb_clk`` cycles after         power-up order and APB
-      reset asserts, takes a request from the                   ``apb_rst_n`` is first sampled low. No design   reset first (pass), both
-      unreset transfer registers and writes an                  change can help, because before its reset the   at minimum pulses (fails,
-      arbitrary value into the frame timing                     APB domain's state is arbitrary and any signal  kept as a known failure)
-      registers, so the lanes go unknown.                       from it can start a transfer.
+I1    At power-up both reset pins fall together for   serious   A core reset in progress is held while the APB  ``core_reset`` (both
+      their minimum pulse. The core leaves reset                reset is seen asserted in the ``clk`` domain    resets together in
+      about 20 ns before the APB domain's internal              and for 48 cycles after its release             traffic, access in the
+      reset asserts, takes a request from the                   (interface specification, section 9.1), so the  first cycle after),
+      unreset transfer registers and writes an                  APB transfer registers are reset and their      four-state reset
+      arbitrary value into the frame timing                     request seen low first. Both pins may come      simulation of the top,
+      registers, so the lanes go unknown.                       from one source (section 9.4).                  all three orders
 ====  ==============================================  ========  ==============================================  ===========================
 

@@ -862,6 +862,29 @@ A cell sampled at edge 3 or earlier after the release is ignored and not
 counted. The testbench treats cells in the first 4 cycles after ``rst_n``
 rises as ignored and counts all cells from the 8th cycle on.
 
+A core reset in progress is held while the APB reset is asserted and for 48
+``clk`` cycles after it is released, as seen through a synchronizer in the
+``clk`` domain, so that the APB domain's transfer registers hold their reset
+values and the core has seen their request low before it leaves reset. An APB
+reset never starts a core reset or extends one that has ended. When the APB
+reset is released later than the core reset would end, the release follows
+the following table instead, counted in ``clk`` edges from the first edge that
+samples ``apb_rst_n`` high (edge 0, one edge later if that sample is
+metastable). The testbench then counts cells from the 56th cycle after
+``apb_rst_n`` rises on.
+
+=======================================================  ==================================
+Event, release held by the APB reset                     Edge
+=======================================================  ==================================
+internal core reset falls                                after edge 50
+partition ``rst_n`` rises                                after edge 51
+first cell looked up (``fab_valid`` sampled)             edge 52
+core side of ``STATUS[0]`` falls                         after edge 61
+=======================================================  ==================================
+
+The hold needs ``apb_clk`` running at 40 MHz or more during the APB reset, so
+that the APB domain's reset acts within the 48 cycles.
+
 9.2 Core reset alone
 --------------------
 
@@ -893,11 +916,14 @@ core has dropped its acknowledge of the old one.
 9.4 Power-up
 ------------
 
-At power-up the registers of both domains hold arbitrary values. The APB
-domain must be in reset before the core leaves reset, so ``rst_n`` must rise
-no earlier than 4 ``apb_clk`` cycles after ``apb_rst_n`` is first sampled low. If the core leaves reset first,
-it can take a request from the unreset transfer registers and apply an
-arbitrary configuration write. After power-up either reset can be applied
+At power-up the registers of both domains hold arbitrary values. Both reset
+pins must be asserted, each for at least its minimum pulse, and the pulses
+must overlap, with ``apb_rst_n`` low at least 2 ``clk`` cycles before
+``rst_n`` rises. One source driving both pins meets this, and neither pin
+needs to be released first. The hold of section 9.1 keeps the core in reset
+until the APB domain's reset has acted. A core reset without any APB reset
+leaves the APB domain and its transfer registers arbitrary, and the core can
+then take a request from them. After power-up either reset can be applied
 alone, as sections 9.2 and 9.3 describe.
 
 

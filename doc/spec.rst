@@ -548,6 +548,16 @@ must last at least 3 cycles of its clock, so that at least two clean low
 samples reach the synchronizer even when both edges of the pulse are sampled
 metastable.
 
+A core reset in progress is held while the APB reset is asserted and for 48
+``clk`` cycles after its release, seen through a third ``sync_bit`` in the
+``clk`` domain. Before the APB domain's reset has acted, its transfer
+registers are arbitrary and the core could take a request from them, which
+is the case of both pins driven from one power-on source. The 48 cycles cover
+the APB synchronizer, the APB reset register, one ``apb_clk`` cycle in which
+the request is cleared and the core's request synchronizer, with 15 cycles of
+margin at 100 MHz. An APB reset never starts a core reset, so it leaves a
+running core alone.
+
 A core reset alone clears the core's configuration, counters, flow valid bits
 and state, and the APB domain keeps running and answers core accesses with an
 error. An APB reset alone clears the APB-domain registers, and the core keeps

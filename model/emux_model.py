@@ -533,3 +533,25 @@ class Flywheel:
         self.expected = now + self.period
         self.frame_started = False
         self.stray_run = 0
+
+
+# ----------------------------------------------------------------------------
+# Reset release
+# ----------------------------------------------------------------------------
+
+APB_SETTLE = 48
+
+
+def core_release_edge(rst_n_high_edge, apb_rst_n_high_edge=None):
+    """Edge after which the internal core reset falls, in clk edges.
+
+    rst_n_high_edge is the first clk edge that samples rst_n high, and
+    apb_rst_n_high_edge the first that samples apb_rst_n high after an APB
+    reset that overlapped the core reset (None for a core reset alone). The
+    two-flop synchronizers and the reset register take 2 edges, and the hold
+    counts APB_SETTLE cycles once the APB reset is seen released.
+    """
+    own = rst_n_high_edge + 2
+    if apb_rst_n_high_edge is None:
+        return own
+    return max(own, apb_rst_n_high_edge + APB_SETTLE + 2)

@@ -320,3 +320,17 @@ def test_flywheel_slow_line_keeps_pulse_starts():
     events, counters = run_flywheel(pulses, 100 + int(119 * period) + 10)
     assert sorted(events) == sorted(pulses)
     assert counters["PULSES_MISSING"] == 0 and counters["PULSES_STRAY"] == 0
+
+
+# ----------------------------------------------------------------------------
+# Reset release
+# ----------------------------------------------------------------------------
+
+def test_core_release_alone_and_held_by_apb_reset():
+    assert m.core_release_edge(100) == 102
+    # one source: both released at once, the APB side sets the release
+    assert m.core_release_edge(100, 100) == 150
+    # APB reset released long before the core's own release
+    assert m.core_release_edge(500, 100) == 502
+    # minimum pulses from one source, apb_rst_n released 27 clk cycles later
+    assert m.core_release_edge(3, 30) == 80

@@ -26,8 +26,32 @@ module emux_rstgen (
     .q   (core_rst_n_sync)
   );
 
+  // APB reset seen in the core domain
+  logic       apb_rst_n_core;
+  logic [5:0] apb_settle_count;
+
+  sync_bit u_sync_apb_core (
+    .clk (clk),
+    .d   (apb_rst_n),
+    .q   (apb_rst_n_core)
+  );
+
+  // A core reset in progress ends only APB_SETTLE cycles after the APB reset
+  // is seen released, so that the APB domain's transfer registers have been
+  // reset and their request seen low by the core first. Both pins can then
+  // come from one source. The count has no reset. It is loaded by the APB
+  // reset, which must overlap the core reset at power-up.
+  localparam logic [5:0] APB_SETTLE = 6'd48;
+
+  always_ff @(posedge clk) begin
+    if (!apb_rst_n_core)
+      apb_settle_count <= APB_SETTLE;
+    else if (apb_settle_count != 6'd0)
+      apb_settle_count <= apb_settle_count - 6'd1;
+  end
+
   always_ff @(posedge clk)
-    core_reset <= !core_rst_n_sync;
+    core_reset <= !core_rst_n_sync | (core_reset & (!apb_rst_n_core | (apb_settle_count != 6'd0)));
 
   // One register per partition, so each reset net has its own driver and all
   // partitions leave reset in the same cycle

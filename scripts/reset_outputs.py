@@ -24,9 +24,8 @@ DEFINES = {"emux": "GATE_EMUX", "emux_ingest": "GATE_EMUX_INGEST", "emux_slice":
 CYCLES = {"emux": 1600, "emux_ingest": 300, "emux_slice": 400}
 
 # The top runs three orders: both pins low together for their minimum of three
-# cycles, the APB reset first, and both together with rst_n held to the
-# earliest release that the power-up rule allows. The first breaks that rule
-# and is kept as a known failure.
+# cycles, as from one power-on source, the APB reset first, and both together
+# with rst_n released after apb_rst_n.
 ORDERS = {"emux": ("together", "apb_first", "power_up"), "emux_slice": ("core",), "emux_ingest": ("core",)}
 
 # ----------------------------------------------------------------------------

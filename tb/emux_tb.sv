@@ -1573,6 +1573,15 @@ module emux_tb;
   // prefetch buffers hold words already read from the banks, so the fill is
   // short of the words written by the prefetch depth, which must be the same
   // for every tributary.
+  task automatic check_every_counter();
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++) begin
+      check_slice_counters(s);
+      check_lane_counters(s);
+    end
+    check_timing_counters();
+  endtask
+
   task automatic check_fill(input int slice, input int trib);
     logic [31:0] value;
     longint      written;
@@ -1914,12 +1923,7 @@ module emux_tb;
       fail("14 back-to-back cells to one slice lost none");
     check_fill(0, 0);
 
-    check_ingest_counters();
-    for (int s = 0; s < 4; s++) begin
-      check_slice_counters(s);
-      check_lane_counters(s);
-    end
-    check_timing_counters();
+    check_every_counter();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1999,12 +2003,7 @@ module emux_tb;
       if (t != 6)
         check_fill(0, t);
     check_fill(1, 0);
-    check_ingest_counters();
-    for (int s = 0; s < 4; s++) begin
-      check_slice_counters(s);
-      check_lane_counters(s);
-    end
-    check_timing_counters();
+    check_every_counter();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2264,12 +2263,78 @@ module emux_tb;
     stop_traffic();
     check_fill(0, 0);
     check_fill(2, 3);
+    check_every_counter();
+
+    both_resets();
+  endtask
+
+  // Both pins from one source: low together for their minimum pulses in
+  // traffic, then an access in the first APB cycle after the release. The
+  // core must come out of reset only after the APB domain's reset has acted.
+  task automatic both_resets();
+    logic [31:0] value;
+    bit          error;
+    int          flow;
+
+    flow = sh_flow[2][3];
+    pace(0, 0, real'(cyc + 10));
+    pace(2, 3, real'(cyc + 10));
+    wait_cycles(400);
+
+    @(negedge apb_clk);
+    rst_n             = 1'b0;
+    mirror_off        = 1'b1;
+    fw_hold           = 1'b1;
+    line_on           = 1'b0;
+    lane_ignore_until = cyc + 12;
+    fork
+      begin
+        repeat (3)
+          @(negedge clk);
+        rst_n = 1'b1;
+      end
+      apb_reset_pulse();
+    join
+    apb_access(1'b0, slice_reg(2, SLICE_TRIB_CFG + 4 * 3), 32'd0, value, error);
+    if (!error || value !== 32'd0)
+      fail($sformatf("first access after both resets: pslverr %0d, TRIB_CFG3 0x%08h", error, value));
+
+    lane_reset();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        pace_on[s][t] = 1'b0;
+    for (int index = 0; index < 5; index++)
+      queue_head[index] = queue_tail[index];
+    reset_bench_state();
+    mirror_off = 1'b1;
+    wait_core_ready();
+    mirror_off = 1'b0;
+
+    // Both domains are back at their reset values
+    apb_expect(REG_STATUS, 32'd0);
+    apb_expect(REG_FRAME_PERIOD, FRAME_PERIOD_RESET);
+    apb_expect(slice_reg(0, SLICE_TS_MAP), 32'hFFFF_FFFF);
+    apb_expect(slice_reg(2, SLICE_TRIB_CFG + 4 * 3), 32'd0);
+    apb_expect(slice_reg(2, SLICE_TRIB_STAT + 4 * 3), 32'd0);
+    apb_write(REG_FLOW_SELECT, flow);
+    apb_read(REG_FLOW_READ_CFG, value);
+    if (value[31:30] !== 2'b00)
+      fail($sformatf("flow %0d after both resets reads 0x%08h", flow, value));
     check_ingest_counters();
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 4; s++)
       check_slice_counters(s);
-      check_lane_counters(s);
-    end
     check_timing_counters();
+
+    // Traffic again
+    add_trib(2, 3, slot_range(33, 16, 1), 14200 * 1024, 96);
+    configure_slice(2, 1'b1);
+    start_frames(LINE_NOMINAL);
+    wait_frame(1);
+    pace(2, 3, real'(cyc + 10));
+    wait_frame(2);
+    stop_traffic();
+    check_fill(2, 3);
+    check_every_counter();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2358,12 +2423,7 @@ module emux_tb;
     check_ingest_counters();
 
     held_write_backs();
-    check_ingest_counters();
-    for (int s = 0; s < 4; s++) begin
-      check_slice_counters(s);
-      check_lane_counters(s);
-    end
-    check_timing_counters();
+    check_every_counter();
   endtask
 
   // Bus cycles without a cell, in the queue that feeds the bus directly
@@ -2707,12 +2767,7 @@ module emux_tb;
     check_fill(0, 0);
     check_fill(0, 1);
     check_fill(1, 0);
-    check_ingest_counters();
-    for (int s = 0; s < 4; s++) begin
-      check_slice_counters(s);
-      check_lane_counters(s);
-    end
-    check_timing_counters();
+    check_every_counter();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam realtime APB_PERIOD     = 10ns;
   localparam int      IDLE_CYCLES    = 8;
   localparam int      RESET_CYCLES   = 3;
-  // Power-up rule: rst_n rises 4 apb_clk cycles after apb_rst_n is sampled low
+  // rst_n rises 4 apb_clk cycles after apb_rst_n is sampled low
   localparam int      POWER_UP_APB_CYCLES = 4;
   localparam int      FRAME_PULSE_AT = 100;
 
@@ -309,7 +309,7 @@ module reset_x_tb;
 `ifdef GATE_EMUX
     // Both pins fall together for their minimum pulses, the APB domain is
     // reset first and the core reset follows, or both fall together and rst_n
-    // rises as late as the power-up rule allows at the earliest.
+    // rises after apb_rst_n.
     if (order == "together") begin
       fork
         core_reset();
