@@ -309,6 +309,79 @@ flat-self-test:
 	$(MAKE) --no-print-directory flat-timing flat-ir FLAT_ARGS=--self-test FLAT_SUFFIX=-faults
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The block's views for the integrator and the neighbor: GDS and LEF of the
+# top, its Liberty model of each corner, and each level's netlist, SPEF of
+# each corner and constraints of both modes. It needs the layouts and views of
+# every level and their sign-off runs under FLAT_SIGNOFF, which it reads but
+# does not start, and it fails if a level's sign-off run extracted another
+# layout. The constraints are written on the routed layout, so that their port
+# budgets find the mean clock arrival.
+
+HANDOFF_DIR    ?= $(BUILD_DIR)/handoff
+HANDOFF_LEVELS  = emux_slice emux_ingest emux
+HANDOFF_MODEL  ?= $(FLAT_DIR)/model
+
+.PHONY: handoff handoff-model handoff-sdc datasheet-figures
+
+handoff: handoff-model
+	rm -rf $(HANDOFF_DIR)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,\
+	  $(MAKE) --no-print-directory THREADS=4 LEVEL=$(level) handoff-sdc HANDOFF_MODE=$(mode) > /dev/null &&)) true
+	$(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def --list $(HANDOFF_DIR)/north_pins.txt
+	$(PYTHON) scripts/handoff.py --build $(BUILD_DIR) --out $(HANDOFF_DIR) --top emux \
+	  --partitions emux_slice emux_ingest --signoff $(FLAT_SIGNOFF) --model $(HANDOFF_MODEL)
+
+# The top's model is written from the flat design with the sign-off's
+# parasitics, as flat-timing links it, so that it times as sign-off does. The
+# partitions' views of 'make views' stay as they are, because the top's
+# layout reads them.
+handoff-model:
+	$(PYTHON) scripts/handoff_model.py --openroad "$(OPENROAD_EXE)" $(FLAT_LEVELS) \
+	  --sdc constraints/emux.sdc --lef $(BUILD_DIR)/emux/views/emux.lef --corners SS TT FF \
+	  --out $(HANDOFF_MODEL) --threads 4
+
+# The session's log is the level's logs/.../handoff_sdc_<mode>.log.
+handoff-sdc:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(HANDOFF_MODE) \
+	  SIGNOFF_MODE=$(HANDOFF_MODE) HANDOFF_CONSTRAINTS="$(abspath $(SDC))" \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(LEVEL)_$(HANDOFF_MODE).sdc
+
+# The figures of the integration datasheet, from the sign-off runs, the flat
+# checks and the view checks of the build. RUN names the run in the tables.
+datasheet-figures:
+	$(PYTHON) scripts/datasheet_figures.py --build $(BUILD_DIR) $(if $(RUN),--run "$(RUN)")
+
+# ----------------------------------------------------------------------------
+# View checks
+# ----------------------------------------------------------------------------
+# model-check times the top's port groups at every corner from the model of
+# handoff-model and flat from every level's netlist and SPEF, as flat-timing
+# links them. The tolerance is derived in the integration datasheet (section
+# 3.4). abstract-check holds the north edge of the top's LEF to the routed DEF
+# and to the neighbor's pin list.
+
+MODEL_TOLERANCE ?= 5
+VIEW_DIR        ?= $(BUILD_DIR)/view-checks
+
+.PHONY: model-check abstract-check view-self-test
+
+model-check:
+	$(PYTHON) scripts/model_check.py --openroad "$(OPENROAD_EXE)" $(FLAT_LEVELS) \
+	  --liberty $(HANDOFF_MODEL) --corners SS TT FF --tolerance $(MODEL_TOLERANCE) \
+	  --work $(VIEW_DIR)/model$(VIEW_SUFFIX) --threads 4 $(VIEW_ARGS)
+
+abstract-check:
+	$(PYTHON) scripts/abstract_check.py --lef $(BUILD_DIR)/emux/views/emux.lef \
+	  --def $(BUILD_DIR)/emux/final.def --list doc/north_pins.txt \
+	  --work $(VIEW_DIR)/abstract$(VIEW_SUFFIX) $(VIEW_ARGS)
+
+# Each check on planted faults, which must fail where the unchanged inputs did not.
+view-self-test:
+	$(MAKE) --no-print-directory model-check abstract-check VIEW_ARGS=--self-test VIEW_SUFFIX=-faults
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the partitions first because the top
@@ -354,8 +427,8 @@ signoff-partitions:
 	    signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
-# share and the north-edge pin order on the routed DEFs, then the gate-level
-# and flat checks.
+# share and the north-edge pin order on the routed DEFs, then the gate-level,
+# flat and view checks.
 own-checks:
 	$(foreach level,emux_slice emux_ingest emux,\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
@@ -369,6 +442,10 @@ own-checks:
 	$(SIGNOFF_STEP) --name flat-timing -- $(MAKE) --no-print-directory flat-timing
 	$(SIGNOFF_STEP) --name flat-ir -- $(MAKE) --no-print-directory flat-ir
 	$(SIGNOFF_STEP) --name flat-self-test -- $(MAKE) --no-print-directory flat-self-test
+	$(SIGNOFF_STEP) --name handoff-model -- $(MAKE) --no-print-directory handoff-model
+	$(SIGNOFF_STEP) --name model-check -- $(MAKE) --no-print-directory model-check
+	$(SIGNOFF_STEP) --name abstract-check -- $(MAKE) --no-print-directory abstract-check
+	$(SIGNOFF_STEP) --name view-self-test -- $(MAKE) --no-print-directory view-self-test
 
 # ----------------------------------------------------------------------------
 # CI

@@ -89,15 +89,40 @@ def lib_cells(lib):
 # Sessions
 # ----------------------------------------------------------------------------
 
-def run_session(args, design, mode, corner, folder, spef_override=None):
+def run_openroad(args, environment, folder):
+    """Run args.script in folder, logged to session.log; returns (seconds, error or None)."""
+    command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+               str(args.script.resolve())]
+    start = time.time()
+    with open(folder / "session.log", "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=folder)
+    seconds = time.time() - start
+    text = (folder / "session.log").read_text(errors="replace")
+    errors = [line for line in text.splitlines() if line.startswith(("[ERROR", "Error"))]
+    if result.returncode or errors:
+        return seconds, f"exit {result.returncode}: " + (errors[0] if errors else "see session.log")
+    return seconds, None
+
+
+def fresh_folder(folder):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*"):
         if stale.is_file():
             stale.unlink()
+
+
+def instance_spefs(design, corner, spef_override=None):
+    """Instance and SPEF pairs of the partitions, flat as read_spef -path takes them."""
     spefs = []
     for instance, level_folder in design["partitions"]:
         spef = (spef_override or {}).get(instance, level_folder / "parasitics" / f"{corner}.spef")
         spefs += [instance, str(spef)]
+    return spefs
+
+
+def run_session(args, design, mode, corner, folder, spef_override=None):
+    fresh_folder(folder)
+    spefs = instance_spefs(design, corner, spef_override)
     environment = dict(os.environ,
                        SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=ROLES[corner].lower(),
                        FLAT_LIBS=" ".join(design["libs"][corner]),
@@ -112,17 +137,9 @@ def run_session(args, design, mode, corner, folder, spef_override=None):
     for path in [environment["FLAT_SPEF"], *spefs[1::2], *design["netlists"]]:
         if not Path(path).exists():
             return {"error": f"{path} is missing"}
-    command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
-               str(args.script.resolve())]
-    start = time.time()
-    with open(folder / "session.log", "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=folder)
-    seconds = time.time() - start
-    text = (folder / "session.log").read_text(errors="replace")
-    errors = [line for line in text.splitlines() if line.startswith("[ERROR") or line.startswith("Error")]
-    if result.returncode or errors:
-        return {"error": f"exit {result.returncode}: " + (errors[0] if errors else "see session.log"),
-                "seconds": seconds}
+    seconds, error = run_openroad(args, environment, folder)
+    if error:
+        return {"error": error, "seconds": seconds}
     for name in ("setup.summary", "hold.summary", "setup.paths", "hold.paths", "unannotated.txt", "references.tsv"):
         if not (folder / name).exists():
             return {"error": f"{name} was not written", "seconds": seconds}
@@ -395,16 +412,21 @@ def self_test(args, design):
     return 0 if seen == 2 else 1
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def add_design_arguments(parser):
+    """Arguments that name the levels' sign-off runs and flow settings."""
     parser.add_argument("--openroad", required=True, help="the router's executable")
-    parser.add_argument("--script", type=Path, default=ROOT / "flow/scripts/flat_timing.tcl")
     parser.add_argument("--top", type=Path, required=True, help="the top's sign-off folder")
     parser.add_argument("--partition", action="append", required=True, metavar="INSTANCE=FOLDER",
                         help="a partition instance and its level's sign-off folder")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/emux.sdc")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow", help="folder of the levels' config.mk")
     parser.add_argument("--flow-home", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    add_design_arguments(parser)
+    parser.add_argument("--script", type=Path, default=ROOT / "flow/scripts/flat_timing.tcl")
+    parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/emux.sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(ROLES))
     parser.add_argument("--work", type=Path, required=True)

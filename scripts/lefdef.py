@@ -128,6 +128,15 @@ class Pin:
     status: str = "UNPLACED"
     use: str = "SIGNAL"
     layers: tuple = ()
+    rects: tuple = ()        # (layer, x0, y0, x1, y1) in the die, um
+
+    @property
+    def centre(self):
+        """Centre of the pin's first shape, or its placement point without shapes."""
+        if not self.rects:
+            return self.x, self.y
+        _, x0, y0, x1, y1 = self.rects[0]
+        return (x0 + x1) / 2, (y0 + y1) / 2
 
 
 @dataclass
@@ -140,6 +149,22 @@ class Design:
     nets: dict = field(default_factory=dict)        # name -> [(component, pin)]
     blockages: list = field(default_factory=list)   # (kind, x0, y0, x1, y1)
     rows: list = field(default_factory=list)        # (x, y, count, step)
+
+
+PIN_RECT = r"\+\s*LAYER\s+(\S+)[^(+]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+
+# DEF orientations as the images of the x and y unit vectors. A pin in FW or
+# FE gets no shapes, and its placement point stands for it.
+ORIENTATIONS = {"N": ((1, 0), (0, 1)), "W": ((0, 1), (-1, 0)), "S": ((-1, 0), (0, -1)),
+                "E": ((0, -1), (1, 0)), "FN": ((-1, 0), (0, 1)), "FS": ((1, 0), (0, -1))}
+
+
+def _placed_rect(turn, corners, x, y):
+    (xx, xy), (yx, yy) = turn
+    x0, y0, x1, y1 = corners
+    points = [(x + a * xx + b * yx, y + a * xy + b * yy) for a, b in ((x0, y0), (x1, y1))]
+    return (min(p[0] for p in points), min(p[1] for p in points),
+            max(p[0] for p in points), max(p[1] for p in points))
 
 
 def _statements(section):
@@ -196,6 +221,12 @@ def read_def(path):
         if where:
             pin.status = where.group(1)
             pin.x, pin.y = int(where.group(2)) * scale, int(where.group(3)) * scale
+            turn = ORIENTATIONS.get(where.group(4))
+            if turn:
+                origin = int(where.group(2)), int(where.group(3))
+                pin.rects = tuple(
+                    (layer,) + tuple(v * scale for v in _placed_rect(turn, [int(v) for v in corners], *origin))
+                    for layer, *corners in re.findall(PIN_RECT, statement))
         design.pins[name] = pin
 
     for statement in _statements(_section(text, "NETS")):

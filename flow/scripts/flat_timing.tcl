@@ -10,32 +10,7 @@ file mkdir $reports
 # Design
 # ----------------------------------------------------------------------------
 
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $::env(FLAT_TOP)
-
-# The SPEF goes in ahead of the SDC, because the SDC's port budgets measure
-# the clock arrival at the registers when it is read.
-read_spef $::env(FLAT_SPEF)
-foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
-  read_spef -path $instance $spef
-}
-
-# ----------------------------------------------------------------------------
-# Derates and constraints
-# ----------------------------------------------------------------------------
-
-# The memories have a typical view only, which serves every corner, so their
-# delays get 10% each way. The partitions' SDCs set this, the top's can't.
-foreach cell $::env(FLAT_TYPICAL_CELLS) {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$cell]
-  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$cell]
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
