@@ -72,14 +72,16 @@ R12   With feed pins on a side edge the two           minor     Feed, timing and
       mirrored middle slices face each other, and               north edge toward the ingest, so these feeds    sides, congestion map of
       518 feed wires drop through one 12 um                     cross the channel below the ingest.             the top's global route
       channel.
-S1    Nine back-to-back cells at the bound fill the   serious   The slice reserves a gap's words at once and    ``bursts`` (gaps at the
-      queue exactly. When the first follows a gap               writes the zero words in the background on      bound), ``errors``,
-      of 8, writing 448 zero bytes first holds                  spare bank cycles, so gaps of 1 to 8 never
-      ``feed_ready`` low for many cycles and later              hold ``feed_ready`` low, and reads never pass
-      cells are lost, which makes more gaps. A bank             an unwritten zero word. Cell writes always
-      wait behind reads can also hold the link.                 find a free write slot. Three gaps of one
-                                                                tributary within about 20 cycles still hold
-                                                                the link for up to 12 cycles (listed as open).
+S1    Nine back-to-back cells at the bound fill the   serious   The slice reserves a gap's words at once and    ``bursts`` (gaps of 1 to 8
+      queue exactly. When the first follows a gap of            its zero engine writes them in the background   at the bound, 52 gaps of 1
+      8, writing 448 zero bytes first holds                     in groups of four words, with one group of      behind a gap of 8, a
+      ``feed_ready`` low for many cycles and later              run-ahead in each bank, most waiting gaps       recentre with gaps pending
+      cells are lost, which makes more gaps. A bank             first. Eight gap entries per tributary hold     on four tributaries, and
+      wait behind reads can also hold the link. A               the worst case of the burst bound with a cycle  the bench's check that
+      later run found that a third gap of one                   of margin in every bank (specification,         ``feed_ready`` never
+      tributary within about 20 cycles, or a                    section 3.4), so within the bound               falls), ``errors``
+      recentre with zero words pending, still held              ``feed_ready`` never falls.
+      the link for up to 12 cycles.
 S2    A flywheel that only freewheels drifts from     serious   Every accepted pulse re-anchors the flywheel,   ``frame_pulse``
       the framer's pulses. The pulses then fall                 and the words of a frame are spread over
       outside the window, three strays resynchronize            ``CADENCE`` cycles, fewer than the period less
@@ -113,3 +115,59 @@ I1    At power-up both reset pins fall together for   serious   A core reset in 
       registers, so the lanes go unknown.                       from one source (section 9.4).                  all three orders
 ====  ==============================================  ========  ==============================================  ===========================
 
+
+Two later changes to the architecture were reviewed before their RTL, each by
+a reviewer who had only the specification's sections and the change, hunting
+faults with a failing case: the hold of the core reset for I1 (C1 to C4) and
+the faster zero engine for S1 (C5 to C10). The findings are listed in the
+following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+C1    Two sources at power-up: ``rst_n`` pulses       serious   The interface specification (section 9.4)       four-state reset simulation
+      while ``apb_rst_n`` stays high and pulses only            requires the two pulses to overlap at power-    of the top, orders
+      later. The hold count has never been loaded,              up, with ``apb_rst_n`` low at least 2 ``clk``   ``together``, ``apb_first``
+      so the core leaves reset while the APB domain             cycles before ``rst_n`` rises. One source       and ``power_up``
+      is unreset (unknown in four-state simulation).            meets this. No design can help a domain that
+                                                                has not been reset.
+C2    One source, minimum pulses: the core now        serious   Section 9.1 gives the held release in a table   ``core_reset`` (both resets
+      leaves reset about 50 cycles after the APB                of its own (internal reset after edge 50,       together), model test of
+      release, but the release table still gave                 partitions after 51, first cell at edge 52,     the release edge
+      edges 2 to 13, so a bench built from it counts            counted from the first edge that samples
+      ignored cells.                                            ``apb_rst_n`` high).
+C3    The proposed text put the release one edge      minor     The text follows the RTL: after edge 50.        model test of the release
+      late (edge 51).                                                                                           edge
+C4    The 48-cycle hold covers the APB reset only if  minor     Section 9.1 requires ``apb_clk`` of 40 MHz or   review only
+      ``apb_clk`` runs at about 40 MHz or more                  more during the APB reset.
+      during the reset, which was not stated.
+C5    Two tributaries reveal gaps of 8, then cells    serious   The force is set only when a read took the      bench check of every read's
+      of two others alternate at link rate with a               bank from a waiting zero or lead word, and      wait in each bank
+      word in the same bank as a reader's next word.            cell writes neither set nor clear it, so a
+      The zero word's force is set again after each             read waits at most 3 cycles.
+      aged cell write, so the reader gets no cycle
+      in that bank for about 28 cycles, against the
+      ring reserve of section 5.1.
+C6    Beyond the burst bound (gaps of 8 every two     serious   A gap cell whose tributary has all 8 entries    ``bursts`` (one and ten
+      cycles) a ninth gap finds the entries full.               in use waits with ``feed_ready`` low, the one   cells over the bound, exact
+      The plan had only an assertion, so the gap's              case left in interface section 4.4, and the     drops), bench check that
+      words would never be written and stale words              ingest counts what its queue then drops.        within the bound
+      would reach the lane.                                                                                     ``feed_ready`` never falls
+C7    The sizing charged one cycle per cell, but a    minor     A per-bank timeline model (lead and cell words  ``bursts``, read-wait check
+      cell's lead word and cell word can share a                per bank, 2-deep issue queues, registered
+      bank, which costs two.                                    pick) gives the busiest bank 3 to 15 cycles
+                                                                per gap of 1 to 8 against 4 to 18 allowed. The
+                                                                constructed worst pattern and 6,000 random
+                                                                patterns within the bound peak at 8 entries.
+                                                                This is a model, not a proof.
+C8    The new text called the registers residue       minor     They are called lead words.                     review only
+      words while section 5.2 used residue for the
+      bytes kept at a recentre.
+C9    After a recentre, pending zero words above the  minor     Section 5.2 says which words are stale and      review only
+      new write pointer are overwritten by later                which are written again.
+      cells, not stale as the text said.
+C10   The text did not define which gaps count as     minor     Entries are the working gap and the waiting     ``bursts``, lane checks
+      entries, and a registered pick could drop                 gaps. The state advances only at issue, so
+      ``hidden`` for one cycle before its words are             every unwritten word is covered by an entry,
+      issued.                                                   an issued word or a lead word.
+====  ==============================================  ========  ==============================================  ===========================

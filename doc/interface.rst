@@ -298,21 +298,15 @@ Within the bound no cell is dropped at a queue. Beyond it, the excess cells are
 dropped and each of them is counted in ``QUEUE_DROPS``.
 
 ``feed_ready`` is low while the slice is in reset. Outside reset it is low
-only while a cell waits for one of the following, and the cell is then taken
-once the condition clears:
+only while a cell that reveals a gap waits for room to hold the gap, that is
+while its tributary's eight gap entries, or for a gap that shares the 8-byte
+residue the slice's four lead word registers, are all in use (section 5.2).
+The cell is taken once a place frees. This cannot happen within the bound.
+Beyond it the held link fills the queue, and the cells that the queue then
+drops are counted in ``QUEUE_DROPS``.
 
-* a recentre of a tributary that still has zero words of an earlier gap to
-  write,
-* a third gap of a tributary that already has two gaps with zero words
-  pending,
-* a gap whose first word shares the tributary's 8-byte residue while the
-  slice's three registers for such words are all in use.
-
-Sequence gaps of 1 to 8 cells otherwise never hold ``feed_ready`` low (section
-5.2), so normal cells, fill cells, gaps and drops take no link time beyond
-their own two beats. Three gaps of one tributary revealed within about 20
-cycles can hold ``feed_ready`` low for up to 12 cycles and then lose cells at
-the ingest queue within the bound.
+Normal cells, fill cells, gaps of 1 to 8 cells, recentres and drops otherwise
+take no link time beyond their own two beats.
 
 4.5 Ingest cycle counts
 -----------------------
@@ -426,6 +420,15 @@ the slice's zero engine in bank cycles that no read and no cell write needs.
 has zero words to write it stays at the words ahead of the first of them, and
 then moves to the full count. The room check for ``DROP_FULL`` counts every
 reserved word, written or not.
+
+Each tributary has eight gap entries, and a gap holds its entry until its
+last zero words are issued to the banks. The design specification (section
+3.4) derives the eight entries from the worst pattern found within the burst
+bound. A recentre drops the zero words and lead words of the
+tributary that are still to be written. Words below the new write pointer then
+keep stale contents like the rest of the half region, words above it are
+written by later cells, and ``fill_words`` counts the whole half region from
+then on.
 
 5.3 Timing bus
 --------------
@@ -577,9 +580,10 @@ and their FIFO is emptied.
 The JC owner and the MSI of an overhead word follow the active set when the
 word is sent. No overhead word falls in the last groups of a multiframe, so
 every overhead byte of a multiframe at the lanes follows the set that the
-multiframe was written with. The slots of a tributary that stays enabled
-across an apply must not change. A tributary is moved to other slots by
-disabling it in one apply and enabling it with the new slots in a later one.
+multiframe was written with. The slots, base and size of a tributary that
+stays enabled across an apply must not change. A tributary is moved to other
+slots or another region by disabling it in one apply and enabling it with the
+new settings in a later one.
 
 A new tributary is configured in the following order: ``TS_MAP``, ``TRIB_CFG``
 and ``TRIB_CM`` of its slice, then ``APPLY``, then polling ``APPLY`` until

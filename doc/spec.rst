@@ -174,10 +174,9 @@ of S cycles, so any stall of more than a cycle or two loses cells that the
 bound allows, and the cells lost in the fabric give no link credit once the
 queue has run dry. The slice therefore reserves the gap's words at once and
 writes the whole zero words in the background (section 3.4). Normal cells,
-fill cells and gaps of 1 to 8 cells never hold ``feed_ready`` low, so the
-four-cell queue is enough. Only a third gap of one tributary within about 20
-cycles, or a recentre while zero words are pending, holds the link, for up to
-12 cycles.
+fill cells, gaps of 1 to 8 cells and recentres never hold ``feed_ready`` low
+within the bound, so the four-cell queue is enough. Section 3.4 sizes the zero
+engine for the gaps that can wait at once.
 
 3.3 Slice data flow
 -------------------
@@ -223,18 +222,63 @@ Each bank has one write slot. Reads take a bank first, but a write that has
 waited one cycle takes the bank in the next cycle whatever the reads want, so a
 write slot is free again at most two cycles after it was filled. A cell writes
 at most one word into each bank and the link brings at most one cell every two
-cycles, so cell writes never find a slot busy. A read waits at most one cycle
-for a write.
+cycles, so cell writes never find a slot busy.
 
-The zero words of a gap go to the slice's zero engine, which keeps a pending
-start and count for up to two gaps of each tributary and writes one region
-row (up to four words, one in each bank) at a time. A zero word takes a bank
-only in a cycle with no read and no slot write there, or, if it finds none,
-the next cycle that a read could have had, so it never delays a cell write.
-It stays with one tributary until that gap is written and then serves the
-tributaries in turn, a tributary whose next cell is waiting first. The zero
-word that completes the 8-byte residue of the earlier cells is held in one of
-three registers until written.
+Gap words take a bank only in a cycle with no read and no slot write there,
+unless a read took the bank from a waiting gap word. That word then takes the
+bank in the next cycle that no aged slot needs (the force), so it never delays
+a cell write. Slot writes neither set nor clear the force, and the gap word's
+own write clears it. A read therefore waits at most three cycles for writes (an aged slot, a forced gap word and a
+second aged slot).
+
+The zero words of a gap go to the slice's zero engine. Its entries hold up to
+eight gaps of each tributary, the one being issued and up to seven waiting in
+the order in which they arrived, and a gap leaves its entry when its last
+words are issued. The engine issues four consecutive zero words of one gap
+(a group) at a time, one to each bank, into a queue of two issued words per
+bank. A group is issued only while every bank has a free place, so a delayed
+bank holds up the others by at most one group. The tributary with the most
+entries is served first, ties in turn after the last one served. The choice
+is registered, and the entries and the issued words change only when a group
+is issued, so a tributary's words are always covered by its entries, its
+issued words or its lead words. Lead words (the residue of the earlier cells
+with the first zero bytes of the gap) are held in four registers and are
+written oldest first, ahead of the issued words in their bank.
+
+A bank spends at most two cycles on each zero or lead word (a read can take
+the first one) and one on each cell word. The lead word of a gap lies in a
+bank with the fewest of the gap's zero words. The following table gives the
+busiest bank's cycles for a gap of g cells and its cell, which is always less
+than the 2 (g + 1) cycles that they take of the burst bound.
+
+====  ====================  ==========
+g     Busiest bank, cycles  2 (g + 1)
+====  ====================  ==========
+1     3                     4
+2     5                     6
+3     7                     8
+4     9                     10
+5     11                    12
+6     13                    14
+7     15                    16
+8     15                    18
+====  ====================  ==========
+
+Every bank therefore gains at least one cycle per gap and drains any backlog.
+The backlog of one tributary is largest when a gap of 8, whose cells were lost
+before a pause, is followed by nine back-to-back cells with every other cell
+lost and then by every other cell lost at the bound. Counted cycle by cycle
+with a read asking in every bank in every cycle (so every slot waits for its
+aged cycle and every gap word for its force), with the two-word queues, the
+registered choice and the lead words in their banks, that pattern fills eight
+entries of the tributary, which sets their number. Random patterns at the
+bound over one to ten tributaries, each with a gap of 8 revealed at the start,
+need no more. A tributary's recentre or reset drops its entries, issued words
+and lead words. Words below the new write pointer are stale after a recentre
+in any case, and words above it are written by later cells.
+
+Beyond the bound a gap cell waits, with ``feed_ready`` low, while its
+tributary's eight entries or the four lead word registers are all in use.
 
 Each bank serves at most one read per cycle, so up to four reads are made in a
 cycle. A bank grants the asking tributary with the lowest number. A tributary

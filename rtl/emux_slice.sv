@@ -119,7 +119,6 @@ module emux_slice #(
   logic [4:0]       cell_skip;
   logic             cell_lead;
   logic [9:0][10:0] used_words;
-  logic [9:0]       hidden;
   logic [9:0]       gap_full;
   logic             lead_busy;
   logic [9:0][23:0] rate;
@@ -139,7 +138,6 @@ module emux_slice #(
     .deactivate          (deactivate),
     .next_cm             (next_cm),
     .used_words          (used_words),
-    .hidden              (hidden),
     .gap_full            (gap_full),
     .lead_busy           (lead_busy),
     .wr_valid            (wr_valid),
@@ -196,7 +194,6 @@ module emux_slice #(
     .read_return  (read_return),
     .fill_words   (fill_words),
     .used_words   (used_words),
-    .hidden       (hidden),
     .gap_full     (gap_full),
     .lead_busy    (lead_busy),
     .bank_ce      (bank_ce),

@@ -18,7 +18,6 @@ module slice_feed (
   input  logic [9:0]           deactivate,
   input  logic [9:0][13:0]     next_cm,
   input  logic [9:0][10:0]     used_words,
-  input  logic [9:0]           hidden,
   input  logic [9:0]           gap_full,
   input  logic                 lead_busy,
 
@@ -161,16 +160,14 @@ module slice_feed (
   end
 
   // The gap words of a tributary are written in the background after its
-  // cell. A recentre of that tributary waits until they are done, a third
-  // gap waits while two are pending, and a gap that needs a lead word waits
-  // while every lead word register is busy. Only then is feed_ready low
-  // outside reset.
+  // cell. A gap waits only while its tributary's gap entries or the lead word
+  // registers are all in use, which the burst bound never allows. Only then
+  // is feed_ready low outside reset.
   logic check;
   logic keep;
 
-  assign blocked = cell_valid & active
-                 & ((recentre & hidden[lookup])
-                  | (fill_gap & (gap_full[lookup] | (has_residue & lead_busy))));
+  assign blocked = cell_valid & active & fill_gap
+                 & (gap_full[lookup] | (has_residue & lead_busy));
   assign check   = cell_valid & active & ~blocked;
   assign keep    = check & fits;
 

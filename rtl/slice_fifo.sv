@@ -30,7 +30,6 @@ module slice_fifo (
   output logic [9:0]           read_return,
   output logic [9:0][10:0]     fill_words,
   output logic [9:0][10:0]     used_words,
-  output logic [9:0]           hidden,
   output logic [9:0]           gap_full,
   output logic                 lead_busy,
 
@@ -48,6 +47,7 @@ module slice_fifo (
   logic [TRIBS-1:0][7:0] rd_row;
   logic [TRIBS-1:0][1:0] rd_bank;
   logic [TRIBS-1:0]      reinit;
+  logic [TRIBS-1:0]      hidden;
 
   assign reinit = activate | deactivate;
 
@@ -69,6 +69,7 @@ module slice_fifo (
 
   logic [BANKS-1:0]        direct_steal;
   logic [BANKS-1:0]        slot_put;
+  logic [BANKS-1:0]        bank_read;
 
   assign slot_free = ~slot_valid | slot_aged | (~read_possible & ~direct_steal);
 
@@ -184,43 +185,51 @@ module slice_fifo (
 
   // The lead word (residue and first zero bytes) and the zero words of a gap
   // go straight to a bank in a cycle that has neither a read nor a slot
-  // write there. A word that found no such cycle takes the next one that a
-  // read could have taken, so a slot still waits at most one cycle and a
-  // cell's words always find their slots free. Zero words are written a row
-  // at a time. The tributary's readable fill stays still until every such
-  // word is written, so no read can reach them early.
-  logic [TRIBS-1:0]        zero_pending;
-  logic [TRIBS-1:0][9:0]   zero_next;
-  logic [TRIBS-1:0][4:0]   zero_left;
-  logic [TRIBS-1:0]        spare_valid;
-  logic [TRIBS-1:0][9:0]   spare_start;
-  logic [TRIBS-1:0][4:0]   spare_count;
-  logic [3:0]              engine_trib;
-  logic [BANKS-1:0]        engine_mask;
-  logic [7:0]              engine_row;
-  logic                    engine_last;
+  // write there. A word that a read kept from its bank takes the bank in the
+  // next cycle that no aged slot needs, so a slot still waits at most one
+  // cycle and a cell's words always find their slots free. The tributary's
+  // readable fill stays still until every such word is written, so no read
+  // can reach them early.
+  localparam int LEADS   = 4;
+  localparam int ENTRIES = 8;
+  localparam int WAITS   = ENTRIES - 1;
+  localparam int DEPTH   = 2;
 
-  localparam int LEADS = 3;
+  // A recentre or a reset of a tributary drops its gaps, issued words and
+  // lead words. A word written in the flush cycle itself lands before the
+  // recentre cell's slot writes, which start in the next cycle.
+  logic [TRIBS-1:0] flush;
 
-  // A row picked in the cycle its tributary was reset is dropped unwritten
-  logic [TRIBS-1:0] reinit_q;
-  logic             engine_stale;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reinit_q <= '0;
-    else
-      reinit_q <= reinit;
+  always_comb begin
+    for (int t = 0; t < TRIBS; t++)
+      flush[t] = reinit[t] | (wr_valid & wr_recentre & (target == 4'(t)));
   end
 
-  assign engine_stale = reinit_q[engine_trib];
+  // Gaps per tributary
+  logic [TRIBS-1:0]        work_valid;
+  logic [TRIBS-1:0][9:0]   zero_next;
+  logic [TRIBS-1:0][4:0]   zero_left;
+  logic [9:0]              wait_start [TRIBS][WAITS];
+  logic [4:0]              wait_count [TRIBS][WAITS];
+  logic [TRIBS-1:0][2:0]   wait_n;
+  logic [TRIBS-1:0][3:0]   entries;
 
+  // Issued words per bank, oldest in place 0
+  logic [BANKS-1:0][DEPTH-1:0]       queue_valid;
+  logic [BANKS-1:0][DEPTH-1:0][7:0]  queue_row;
+  logic [BANKS-1:0][DEPTH-1:0][3:0]  queue_trib;
+  logic [BANKS-1:0]                  queue_pop;
+  logic                              queue_room;
+
+  // Lead words, allocated in rotation and written oldest first per bank
   logic [LEADS-1:0][BANKS-1:0] lead_here;
   logic [LEADS-1:0][3:0]       lead_trib;
   logic [LEADS-1:0][7:0]       lead_row;
   logic [LEADS-1:0][63:0]      lead_data;
   logic [LEADS-1:0]            lead_valid;
+  logic [LEADS-1:0][BANKS-1:0] lead_first;
   logic [LEADS-1:0][BANKS-1:0] lead_take;
+  logic [1:0]                  lead_in;
   logic [BANKS-1:0]            lead_any;
 
   logic [BANKS-1:0]        direct_want;
@@ -229,167 +238,256 @@ module slice_fifo (
   logic [BANKS-1:0][7:0]   direct_row;
   logic [BANKS-1:0][127:0] direct_data;
 
-  assign lead_busy = &lead_valid;
+  assign lead_busy = lead_valid[lead_in];
 
   always_comb begin
+    queue_room = 1'b1;
+    for (int b = 0; b < BANKS; b++)
+      queue_room = queue_room & ~queue_valid[b][DEPTH-1];
     for (int i = 0; i < LEADS; i++)
       lead_valid[i] = lead_here[i] != '0;
     for (int t = 0; t < TRIBS; t++) begin
-      hidden[t]   = zero_pending[t] | spare_valid[t];
-      gap_full[t] = spare_valid[t];
+      entries[t]  = {3'd0, work_valid[t]} + {1'b0, wait_n[t]};
+      gap_full[t] = entries[t] == 4'(ENTRIES);
+      hidden[t]   = work_valid[t] | (wait_n[t] != '0);
+      for (int b = 0; b < BANKS; b++)
+        for (int d = 0; d < DEPTH; d++)
+          if (queue_valid[b][d] & (queue_trib[b][d] == 4'(t)))
+            hidden[t] = 1'b1;
       for (int i = 0; i < LEADS; i++)
         if (lead_valid[i] & (lead_trib[i] == 4'(t)))
           hidden[t] = 1'b1;
     end
+  end
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       lead_any[b]    = 1'b0;
-      direct_row[b]  = engine_row;
+      direct_row[b]  = queue_row[b][0];
       direct_data[b] = 128'd0;
-      for (int i = LEADS - 1; i >= 0; i--)
-        if (lead_here[i][b]) begin
-          direct_row[b]  = lead_row[i];
-          direct_data[b] = {64'd0, lead_data[i]};
+      for (int i = 0; i < LEADS; i++)
+        lead_first[i][b] = 1'b0;
+      for (int k = 0; k < LEADS; k++) begin
+        logic [1:0] i;
+        i = lead_in + 2'(k);
+        if (lead_here[i][b] & ~lead_any[b]) begin
+          direct_row[b]   = lead_row[i];
+          direct_data[b]  = {64'd0, lead_data[i]};
+          lead_first[i][b] = 1'b1;
         end
-      for (int i = 0; i < LEADS; i++) begin
-        lead_take[i][b] = direct_write[b] & lead_here[i][b] & ~lead_any[b];
-        lead_any[b]     = lead_any[b] | lead_here[i][b];
+        lead_any[b] = lead_any[b] | lead_here[i][b];
       end
-      direct_want[b]  = lead_any[b] | (engine_mask[b] & ~engine_stale);
+      direct_want[b]  = lead_any[b] | queue_valid[b][0];
       direct_steal[b] = direct_force[b] & direct_want[b] & ~(slot_valid[b] & slot_aged[b]);
     end
   end
 
-  // Next row of zero words. The engine stays with a tributary until its
-  // gap is written and then moves on in turn, except that a tributary whose
-  // next cell waits for its gap goes first.
-  logic                 pick_valid;
-  logic [3:0]           pick;
-  logic [9:0]           pick_start;
-  logic [4:0]           pick_left;
-  logic [2:0]           pick_count;
-  logic [BANKS-1:0]     pick_mask;
-  logic [7:0]           pick_row;
-  logic [9:0]           pick_after;
+  always_comb begin
+    for (int i = 0; i < LEADS; i++)
+      lead_take[i] = lead_first[i] & direct_write;
+    queue_pop = direct_write & ~lead_any;
+  end
+
+  // Group pick, registered
+  // The tributary with the most gaps goes first, ties in turn after the last
+  // one served. A tributary whose last group goes in this cycle is left out,
+  // so that the registered pick does not name it again.
+  logic             pick_valid;
+  logic [3:0]       pick;
+  logic [3:0]       engine_trib;
+  logic             issue;
+  logic             issue_last;
+  logic             pick_any;
+  logic [3:0]       pick_next;
 
   always_comb begin
     logic [TRIBS-1:0]   waiting;
+    logic [TRIBS-1:0]   longest;
+    logic [3:0]         most;
     logic [2*TRIBS-1:0] turn;
     logic [3:0]         step;
+    logic [4:0]         from;
     logic [4:0]         turn_trib;
-    logic [2:0]         room;
-    logic [10:0]        after;
 
+    most = '0;
+    for (int t = 0; t < TRIBS; t++) begin
+      waiting[t] = work_valid[t] & ~flush[t] & ~(issue_last & (pick == 4'(t)));
+      if (waiting[t] && (entries[t] > most))
+        most = entries[t];
+    end
     for (int t = 0; t < TRIBS; t++)
-      waiting[t] = zero_left[t] != '0;
-    turn = {waiting, waiting} >> engine_trib;
+      longest[t] = waiting[t] & (entries[t] == most);
+    from = (engine_trib == 4'd9) ? 5'd0 : {1'b0, engine_trib} + 5'd1;
+    turn = {longest, longest} >> from;
     step = 4'd0;
     for (int k = TRIBS - 1; k >= 0; k--)
       if (turn[k])
         step = 4'(k);
-    pick_valid = waiting != '0;
-    turn_trib  = {1'b0, engine_trib} + {1'b0, step};
-    pick       = (turn_trib >= 5'(TRIBS)) ? 4'(turn_trib - 5'(TRIBS)) : turn_trib[3:0];
-    if (cell_check & waiting[check_trib])
-      pick = check_trib;
-
-    pick_start = zero_next[pick];
-    pick_left  = zero_left[pick];
-    room       = 3'd4 - {1'b0, pick_start[1:0]};
-    pick_count = (pick_left < {2'd0, room}) ? pick_left[2:0] : room;
-    pick_row   = trib_base[pick] + pick_start[9:2];
-    after      = {1'b0, pick_start} + {8'd0, pick_count};
-    pick_after = (after == {trib_size[pick], 2'b00}) ? 10'd0 : after[9:0];
-
-    for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] word;
-      word         = {1'b0, 2'(b) - pick[1:0]};
-      pick_mask[b] = (word >= {1'b0, pick_start[1:0]})
-                   & (word < {1'b0, pick_start[1:0]} + pick_count);
-    end
-  end
-
-  logic [BANKS-1:0] engine_left_mask;
-  logic [1:0]       lead_entry;
-
-  assign engine_left_mask = engine_mask & ~(direct_write & ~lead_any);
-
-  always_comb begin
-    lead_entry = 2'd0;
-    for (int i = LEADS - 1; i >= 0; i--)
-      if (!lead_valid[i])
-        lead_entry = 2'(i);
+    turn_trib = from + {1'b0, step};
+    pick_any  = waiting != '0;
+    pick_next = (turn_trib >= 5'(TRIBS)) ? 4'(turn_trib - 5'(TRIBS)) : turn_trib[3:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      zero_pending <= '0;
-      zero_left    <= '0;
-      engine_mask  <= '0;
+      pick_valid <= 1'b0;
+      pick       <= '0;
+    end else begin
+      pick_valid <= pick_any;
+      pick       <= pick_next;
+    end
+  end
+
+  // Group of up to four consecutive words of the picked gap
+  logic [9:0]              group_start;
+  logic [4:0]              group_left;
+  logic [2:0]              group_count;
+  logic [BANKS-1:0]        group_mask;
+  logic [BANKS-1:0][7:0]   group_row;
+  logic [9:0]              group_after;
+
+  always_comb begin
+    logic [7:0]  last_row;
+    logic [7:0]  row_here;
+    logic [7:0]  row_on;
+    logic [10:0] after;
+    logic [10:0] region;
+
+    group_start = zero_next[pick];
+    group_left  = zero_left[pick];
+    group_count = (group_left < 5'd4) ? group_left[2:0] : 3'd4;
+    last_row    = 8'(trib_size[pick] - 9'd1);
+    row_here    = trib_base[pick] + group_start[9:2];
+    row_on      = trib_base[pick] + ((group_start[9:2] == last_row) ? 8'd0 : group_start[9:2] + 8'd1);
+    region      = {trib_size[pick], 2'b00};
+    after       = {1'b0, group_start} + {8'd0, group_count};
+    group_after = (after >= region) ? 10'(after - region) : after[9:0];
+
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] place;
+      logic [1:0] word;
+      place         = 2'(b) - pick[1:0];
+      word          = place - group_start[1:0];
+      group_mask[b] = {1'b0, word} < group_count;
+      group_row[b]  = (place < group_start[1:0]) ? row_on : row_here;
+    end
+
+    issue      = pick_valid & work_valid[pick] & queue_room;
+    issue_last = issue & (group_left <= 5'd4) & (wait_n[pick] == '0);
+  end
+
+  // Gap and issue state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_valid   <= '0;
+      wait_n       <= '0;
+      queue_valid  <= '0;
       lead_here    <= '0;
+      lead_in      <= '0;
       direct_force <= '0;
       engine_trib  <= '0;
-      lead_trib    <= '0;
-      spare_valid  <= '0;
     end else begin
-      direct_force <= direct_want & ~direct_write;
+      // A read that takes the bank from a waiting word forces that word in
+      // next. Slot writes neither set nor clear the force, which keeps a
+      // read's wait to one aged slot, one forced word and one more aged slot.
+      direct_force <= direct_want & (bank_read | (direct_force & ~direct_write));
 
-      if (engine_mask == '0) begin
-        if (pick_valid) begin
-          engine_mask     <= pick_mask;
-          engine_trib     <= pick;
-          engine_row      <= pick_row;
-          engine_last     <= pick_left == {2'd0, pick_count};
-          zero_next[pick] <= pick_after;
-          zero_left[pick] <= pick_left - {2'd0, pick_count};
-        end
-      end else begin
-        engine_mask <= engine_left_mask;
-        if ((engine_left_mask == '0) & engine_last)
-          zero_pending[engine_trib] <= 1'b0;
-      end
-      if (reinit[engine_trib] | engine_stale)
-        engine_mask <= '0;
+      if (issue)
+        engine_trib <= pick;
 
-      // A second gap of a tributary waits in its spare entry until the
-      // first one is written.
-      for (int t = 0; t < TRIBS; t++)
-        if (spare_valid[t] & ~zero_pending[t]) begin
-          spare_valid[t]  <= 1'b0;
-          zero_pending[t] <= 1'b1;
-          zero_next[t]    <= spare_start[t];
-          zero_left[t]    <= spare_count[t];
-        end
-
-      if (enqueue & (zero_count != '0)) begin
-        if (zero_pending[target]) begin
-          spare_valid[target] <= 1'b1;
-          spare_start[target] <= zero_start;
-          spare_count[target] <= zero_count;
+      for (int b = 0; b < BANKS; b++) begin
+        logic       keep_head;
+        logic       keep_next;
+        logic       add;
+        keep_head = queue_valid[b][0] & ~queue_pop[b] & ~flush[queue_trib[b][0]];
+        keep_next = queue_valid[b][1] & ~flush[queue_trib[b][1]];
+        add       = issue & group_mask[b] & ~flush[pick];
+        if (keep_head) begin
+          queue_valid[b][1] <= keep_next | add;
+          if (!keep_next) begin
+            queue_row[b][1]  <= group_row[b];
+            queue_trib[b][1] <= pick;
+          end
+        end else if (keep_next) begin
+          queue_valid[b][0] <= 1'b1;
+          queue_row[b][0]   <= queue_row[b][1];
+          queue_trib[b][0]  <= queue_trib[b][1];
+          queue_valid[b][1] <= add;
+          queue_row[b][1]   <= group_row[b];
+          queue_trib[b][1]  <= pick;
         end else begin
-          zero_pending[target] <= 1'b1;
-          zero_next[target]    <= zero_start;
-          zero_left[target]    <= zero_count;
+          queue_valid[b][0] <= add;
+          queue_row[b][0]   <= group_row[b];
+          queue_trib[b][0]  <= pick;
+          queue_valid[b][1] <= 1'b0;
+        end
+      end
+
+      for (int t = 0; t < TRIBS; t++) begin
+        logic       advance;
+        logic       finish;
+        logic       fresh;
+        logic       to_work;
+        logic       to_wait;
+        logic [2:0] held;
+
+        advance = issue & (pick == 4'(t));
+        finish  = advance & (group_left <= 5'd4);
+        fresh   = enqueue & (zero_count != '0) & (target == 4'(t));
+        held    = wait_n[t] - {2'd0, finish & (wait_n[t] != '0)};
+        to_work = fresh & (~work_valid[t] | (finish & (wait_n[t] == '0)));
+        to_wait = fresh & ~to_work;
+
+        if (advance) begin
+          zero_next[t] <= group_after;
+          zero_left[t] <= group_left - {2'd0, group_count};
+        end
+
+        // The head of the waiting gaps moves up in the cycle the working gap
+        // issues its last group.
+        if (finish) begin
+          if (wait_n[t] != '0) begin
+            zero_next[t] <= wait_start[t][0];
+            zero_left[t] <= wait_count[t][0];
+            for (int i = 0; i < WAITS - 1; i++) begin
+              wait_start[t][i] <= wait_start[t][i + 1];
+              wait_count[t][i] <= wait_count[t][i + 1];
+            end
+          end else if (!to_work) begin
+            work_valid[t] <= 1'b0;
+          end
+        end
+
+        if (to_work) begin
+          work_valid[t] <= 1'b1;
+          zero_next[t]  <= zero_start;
+          zero_left[t]  <= zero_count;
+        end
+        if (to_wait) begin
+          wait_start[t][held] <= zero_start;
+          wait_count[t][held] <= zero_count;
+        end
+        wait_n[t] <= held + {2'd0, to_wait};
+
+        if (flush[t]) begin
+          work_valid[t] <= 1'b0;
+          wait_n[t]     <= '0;
         end
       end
 
       for (int i = 0; i < LEADS; i++)
-        if ((lead_take[i] != '0) | reinit[lead_trib[i]])
+        if ((lead_take[i] != '0) | flush[lead_trib[i]])
           lead_here[i] <= '0;
       if (enqueue & wr_lead) begin
-        lead_here[lead_entry] <= 4'b0001 << lead_bank_check;
-        lead_trib[lead_entry] <= target;
-        lead_row[lead_entry]  <= lead_row_check;
-        lead_data[lead_entry] <= wr_lead_data;
+        lead_here[lead_in] <= 4'b0001 << lead_bank_check;
+        lead_trib[lead_in] <= target;
+        lead_row[lead_in]  <= lead_row_check;
+        lead_data[lead_in] <= wr_lead_data;
+        lead_in            <= lead_in + 2'd1;
       end
-
-      for (int t = 0; t < TRIBS; t++)
-        if (reinit[t]) begin
-          zero_pending[t] <= 1'b0;
-          zero_left[t]    <= '0;
-          spare_valid[t]  <= 1'b0;
-        end
     end
   end
+
 
   // ---------------------------------------------------------------------------
   // Read arbitration per bank
@@ -398,7 +496,6 @@ module slice_fifo (
   logic [BANKS-1:0][TRIBS-1:0] asking;
   logic [BANKS-1:0][TRIBS-1:0] candidate;
   logic [BANKS-1:0][TRIBS-1:0] grant;
-  logic [BANKS-1:0]            bank_read;
   logic [TRIBS-1:0]            read_grant;
   logic [TRIBS-1:0]            recentre_block;
 

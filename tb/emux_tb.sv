@@ -116,6 +116,29 @@ module emux_tb;
     if (cyc > watchdog_cycles)
       fail("watchdog expired");
 
+  // ----------------------------------------------------------------------------
+  // Feed ready
+  // ----------------------------------------------------------------------------
+
+  // Outside reset a slice holds feed_ready low only for a gap that finds its
+  // tributary's entries or the lead word registers full, which the bench's
+  // traffic, kept within the burst bound, must never cause. The check uses
+  // the slice's pins, so it holds for every build of the slice.
+  logic [3:0] slice_out_of_reset;
+
+  task automatic watch_feed(input int slice, input logic slice_rst_n, input logic ready);
+    if (slice_out_of_reset[slice] && slice_rst_n && !ready)
+      fail($sformatf("slice %0d held feed_ready low outside reset", slice));
+    slice_out_of_reset[slice] = slice_rst_n;
+  endtask
+
+  always @(negedge clk) begin
+    watch_feed(0, dut.u_slice0.rst_n, dut.u_slice0.feed_ready);
+    watch_feed(1, dut.u_slice1.rst_n, dut.u_slice1.feed_ready);
+    watch_feed(2, dut.u_slice2.rst_n, dut.u_slice2.feed_ready);
+    watch_feed(3, dut.u_slice3.rst_n, dut.u_slice3.feed_ready);
+  end
+
   task automatic wait_cycles(input longint count);
     repeat (count) @(negedge clk);
   endtask
@@ -1845,6 +1868,157 @@ module emux_tb;
     check_fill(slice, 0);
   endtask
 
+  // Cells of a tributary lost in the fabric where the scheduler places them,
+  // so they count against the bound like the cells around them.
+  task automatic push_lost_cells(input int slice, input int trib, input int count);
+    cell_request_t request;
+    for (int k = 0; k < count; k++) begin
+      if (pace_n[slice][trib] >= MAX_CELLS)
+        fail("bench stream table too short");
+      request      = trib_request(slice, trib, pace_n[slice][trib]);
+      request.kind = CELL_LOST;
+      queue_push(slice, request);
+      pace_n[slice][trib]++;
+    end
+  endtask
+
+  // Bench queues empty and the bound's burst allowance back
+  task automatic wait_quiet();
+    while (!queues_empty())
+      @(negedge clk);
+    wait_cycles(2 * BURST_EXCESS);
+  endtask
+
+  task automatic expect_no_queue_drops(input int slice, input string what);
+    longint drops;
+    read_counter(REG_QUEUE_DROPS0 + 4 * slice, drops);
+    if (drops != exp_queue_drops[slice])
+      fail($sformatf("slice %0d lost %0d cells at its queue within the bound (%s)",
+                     slice, drops - exp_queue_drops[slice], what));
+  endtask
+
+  // Runs of equal gaps on tributary 0, each run from a quiet link so that it
+  // opens with nine back-to-back cells, four of them kept to fill the queue.
+  // With every other cell lost, a gap comes with every cell on the link, and
+  // several gaps of the tributary wait for their zero words together.
+  task automatic gap_runs_at_bound(input int slice);
+    int     first;
+    longint gaps_before;
+    longint full_before;
+    longint gaps_sent;
+    first       = pace_n[slice][0];
+    gaps_before = exp_gap_cells[slice];
+    full_before = exp_drop_full[slice];
+    gaps_sent   = 0;
+    excess_peak[slice] = 0;
+    for (int gap = 1; gap <= GAP_FILL_LIMIT; gap++) begin
+      int runs;
+      runs = (gap == 1) ? 24 : (gap <= 4) ? 3 : 2;
+      for (int k = 0; k < 4; k++)
+        push_trib_cell(slice, 0, 1'b0);
+      for (int k = 0; k < runs; k++) begin
+        push_lost_cells(slice, 0, gap);
+        push_trib_cell(slice, 0, 1'b0);
+      end
+      gaps_sent += gap * runs;
+      wait_quiet();
+    end
+    wait_queues();
+    expect_no_queue_drops(slice, "runs of gaps of 1 to 8");
+    expect_bound_reached(slice);
+    expect_equal("gap cells in runs at the bound", exp_gap_cells[slice] - gaps_before, gaps_sent);
+    expect_equal("cells of the runs dropped for room", exp_drop_full[slice] - full_before, 0);
+    $display("NOTE bursts: slice %0d took runs of gaps of 1 to %0d at the bound, %0d cells sent",
+             slice, GAP_FILL_LIMIT, pace_n[slice][0] - first);
+    check_slice_counters(slice);
+    check_fill(slice, 0);
+  endtask
+
+  // A gap of 8 whose lost cells were sent before a pause, then from a quiet
+  // link two gaps of 1, eight cells and a long run with every other cell
+  // lost. The zero words of the large gap are still being written when the
+  // third gap arrives with the queue filling behind it, and in the long run
+  // the gaps come at the bound's steady rate of one every four cycles.
+  task automatic gaps_behind_large_gap(input int slice);
+    longint gaps_before;
+    longint full_before;
+    gaps_before = exp_gap_cells[slice];
+    full_before = exp_drop_full[slice];
+    push_lost_cells(slice, 0, GAP_FILL_LIMIT);
+    wait_quiet();
+    excess_peak[slice] = 0;
+    push_trib_cell(slice, 0, 1'b0);
+    for (int k = 0; k < 2; k++) begin
+      push_lost_cells(slice, 0, 1);
+      push_trib_cell(slice, 0, 1'b0);
+    end
+    for (int k = 0; k < 8; k++)
+      push_trib_cell(slice, 0, 1'b0);
+    for (int k = 0; k < 50; k++) begin
+      push_lost_cells(slice, 0, 1);
+      push_trib_cell(slice, 0, 1'b0);
+    end
+    wait_queues();
+    expect_no_queue_drops(slice, "gaps of 1 behind a gap of 8");
+    expect_bound_reached(slice);
+    expect_equal("gap cells behind a gap of 8", exp_gap_cells[slice] - gaps_before,
+                 GAP_FILL_LIMIT + 52);
+    expect_equal("cells behind a gap of 8 dropped for room", exp_drop_full[slice] - full_before, 0);
+    $display("NOTE bursts: slice %0d took 52 gaps of 1 behind a gap of %0d at the bound",
+             slice, GAP_FILL_LIMIT);
+    check_slice_counters(slice);
+    check_fill(slice, 0);
+  endtask
+
+  // Tributaries 1 to 3 of the slice and tributary 0 reveal gaps of 8 at once,
+  // so tributary 0 still has zero words to write when its recentre arrives,
+  // followed by eight cells at the bound. The recentre must not hold the link.
+  task automatic recentre_while_pending(input int slice);
+    logic [31:0] value;
+    longint      gaps_before;
+    longint      recentres_before;
+    longint      full_before;
+    longint      bytes;
+    for (int t = 1; t <= 3; t++)
+      push_trib_cell(slice, t, 1'b0);
+    for (int t = 0; t <= 3; t++)
+      push_lost_cells(slice, t, GAP_FILL_LIMIT);
+    wait_quiet();
+
+    gaps_before        = exp_gap_cells[slice];
+    recentres_before   = exp_recentres[slice];
+    full_before        = exp_drop_full[slice];
+    excess_peak[slice] = 0;
+    bytes = (mr_written[slice][0] + PAYLOAD_BYTES * (GAP_FILL_LIMIT + 1)) % 16 + PAYLOAD_BYTES * 9;
+    for (int t = 1; t <= 3; t++)
+      push_trib_cell(slice, t, 1'b0);
+    push_trib_cell(slice, 0, 1'b0);
+    push_lost_cells(slice, 0, GAP_FILL_LIMIT + 1);
+    push_trib_cell(slice, 0, 1'b0);
+    for (int k = 0; k < 8; k++)
+      push_trib_cell(slice, 0, 1'b0);
+    wait_queues();
+
+    expect_no_queue_drops(slice, "recentre with zero words pending");
+    expect_bound_reached(slice);
+    expect_equal("gap cells before the recentre", exp_gap_cells[slice] - gaps_before,
+                 4 * GAP_FILL_LIMIT);
+    expect_equal("recentres", exp_recentres[slice] - recentres_before, 1);
+    expect_equal("cells around the recentre dropped for room", exp_drop_full[slice] - full_before, 0);
+    $display("NOTE bursts: slice %0d took a recentre while gaps of 8 on 4 tributaries were pending",
+             slice);
+    check_slice_counters(slice);
+    for (int t = 1; t <= 3; t++)
+      check_fill(slice, t);
+
+    // The recentre counts half the region from the read pointer, so the
+    // prefetch words are not taken off. The residue kept and the nine cells
+    // follow.
+    apb_read(slice_reg(slice, SLICE_TRIB_STAT), value);
+    expect_equal("fill words after the recentre", value[26:16],
+                 2 * sh_size[slice][0] + bytes / 16);
+  endtask
+
   task automatic run_bursts();
     int     idle_flow [4];
     longint drops;
@@ -1853,8 +2027,12 @@ module emux_tb;
     longint drops_before;
     watchdog_cycles = 40000;
 
+    // Slice 3 also carries tributaries 1 to 3 for the recentre case
     for (int s = 0; s < 4; s++) begin
-      add_trib(s, 0, slot_range(1, 8, 1), RATE_ODU2, 255);
+      add_trib(s, 0, slot_range(1, 8, 1), RATE_ODU2, (s == 3) ? 208 : 255);
+      if (s == 3)
+        for (int t = 1; t <= 3; t++)
+          add_trib(s, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 16);
       configure_slice(s, 1'b1);
     end
     for (int s = 0; s < 4; s++) begin
@@ -1887,6 +2065,11 @@ module emux_tb;
     for (int s = 0; s < 4; s++)
       gaps_at_bound(s);
     check_ingest_counters();
+
+    // Several gaps of one tributary pending at once, and a recentre behind them
+    gap_runs_at_bound(1);
+    gaps_behind_large_gap(2);
+    recentre_while_pending(3);
 
     // Beyond the bound by one cell, into an inactive and a live tributary:
     // exactly one cell is dropped. The lost cell reaches the live tributary as
@@ -2947,3 +3130,43 @@ module emux_tb;
   end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Bank checks of the slice's FIFO, bound into every instance
+// ----------------------------------------------------------------------------
+
+// A bank denies an asking read for at most three cycles in a row (an aged
+// slot, a forced gap word and a second aged slot). The checker is bound to
+// the FIFO module, so builds that flatten the slice simply carry no copy.
+module slice_fifo_watch (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [3:0][9:0]  candidate,
+  input logic [3:0]       bank_read
+);
+
+  localparam int READ_WAIT_LIMIT = 3;
+
+  int read_wait [4];
+
+  always @(negedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n || (candidate[b] == '0) || bank_read[b])
+        read_wait[b] = 0;
+      else
+        read_wait[b]++;
+      if (read_wait[b] > READ_WAIT_LIMIT) begin
+        $display("BENCH FAIL %m bank %0d kept a read waiting for %0d cycles", b, read_wait[b]);
+        $fatal(1, "BENCH FAIL");
+      end
+    end
+  end
+
+endmodule
+
+bind slice_fifo slice_fifo_watch u_watch (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .candidate (candidate),
+  .bank_read (bank_read)
+);
