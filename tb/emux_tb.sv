@@ -154,8 +154,10 @@ module emux_tb;
 
   // One process drives the bus; callers post a request and wait for it.
   // Signals change at the falling edge and the slave samples at the rising
-  // edge. A request with a cut ends, bus still driven, after that many access
-  // cycles, so that a reset can hit the transfer.
+  // edge. A caller goes on as soon as the slave is ready, so that its next
+  // request follows back to back. A request with a cut ends, bus still
+  // driven, after that many access cycles, so that a reset can hit the
+  // transfer.
   bit          apb_request;
   bit          apb_request_write;
   logic [11:0] apb_request_address;
@@ -167,26 +169,38 @@ module emux_tb;
   int          apb_state;
   bit          apb_release;
 
+  function automatic void apb_setup();
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = apb_request_address;
+    apb_pwrite  = apb_request_write;
+    apb_pwdata  = apb_request_wdata;
+    apb_state   = 1;
+  endfunction
+
   always @(negedge apb_clk) begin
     if (apb_release) begin
       apb_rst_n   = 1'b1;
       apb_release = 1'b0;
     end
     case (apb_state)
-      0: if (apb_request) begin
-        apb_psel    = 1'b1;
-        apb_penable = 1'b0;
-        apb_paddr   = apb_request_address;
-        apb_pwrite  = apb_request_write;
-        apb_pwdata  = apb_request_wdata;
-        apb_state   = 1;
-      end
+      0: if (apb_request)
+        apb_setup();
       1: begin
         apb_penable       = 1'b1;
         apb_answer_cycles = 0;
         apb_state         = 2;
       end
-      default: apb_answer_cycles++;
+      2: apb_answer_cycles++;
+      default: begin
+        if (apb_request) begin
+          apb_setup();
+        end else begin
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+          apb_state   = 0;
+        end
+      end
     endcase
     if (apb_state == 2) begin
       if (apb_request_cut > 0 && apb_answer_cycles == apb_request_cut) begin
@@ -195,17 +209,15 @@ module emux_tb;
         apb_state   = 0;
         apb_request = 1'b0;
       end else if (apb_pready === 1'b1) begin
+        // The count includes the rising edge that completes the transfer
         apb_answer_data  = apb_prdata;
         apb_answer_error = apb_pslverr;
+        apb_answer_cycles++;
         apb_state        = 3;
+        apb_request      = 1'b0;
       end else if (apb_answer_cycles > 1000) begin
         fail($sformatf("APB access to 0x%03h not answered", apb_paddr));
       end
-    end else if (apb_state == 3) begin
-      apb_psel    = 1'b0;
-      apb_penable = 1'b0;
-      apb_state   = 0;
-      apb_request = 1'b0;
     end
   end
 
@@ -349,6 +361,7 @@ module emux_tb;
   endfunction
 
   logic [31:0] written_ts_map [4][10];
+  int          written_cm     [4][10];
 
   task automatic program_slice(input int slice);
     for (int word = 0; word < 10; word++) begin
@@ -362,8 +375,10 @@ module emux_tb;
     for (int trib = 0; trib < 10; trib++)
       if (sh_dirty[slice][trib]) begin
         apb_write(slice_reg(slice, SLICE_TRIB_CFG + 4 * trib), trib_cfg_word(slice, trib));
-        if (sh_enable[slice][trib])
+        if (sh_enable[slice][trib] && sh_cm[slice][trib] != written_cm[slice][trib]) begin
           apb_write(slice_reg(slice, SLICE_TRIB_CM + 4 * trib), sh_cm[slice][trib]);
+          written_cm[slice][trib] = sh_cm[slice][trib];
+        end
         sh_dirty[slice][trib] = 1'b0;
       end
   endtask
@@ -382,6 +397,7 @@ module emux_tb;
   longint line_extra [8];
 
   // Flywheel model, times in 1/256 cycle, in cycles of the bench's pulse drive
+  event   frame_begun;
   bit     fw_started;
   longint fw_expected;
   bit     fw_frame_started;
@@ -488,6 +504,7 @@ module emux_tb;
         fw_omfi = (fw_omfi + 1) % FRAMES_PER_MF;
       end
       fw_frames++;
+      -> frame_begun;
 
       // Reads of a new region may start within the last frame, so fills are
       // no longer known exactly from here on.
@@ -530,8 +547,11 @@ module emux_tb;
     flywheel_step(cyc, pulse);
   endtask
 
+  // All callers wait on one event. The simulator would evaluate a wait
+  // expression at every call site in every cycle.
   task automatic wait_frame(input longint frame);
-    wait (fw_frames >= frame);
+    while (fw_frames < frame)
+      @(frame_begun);
     @(negedge clk);
   endtask
 
@@ -928,8 +948,10 @@ module emux_tb;
   // ----------------------------------------------------------------------------
 
   // Configuration as the lane carries it, switched at the multiframe start
-  // after an APPLY.
+  // after an APPLY. A slice applied again before the first frame starts its
+  // tributaries at their programmed Cm.
   bit     apply_armed [4];
+  bit     apply_twice [4];
   int     ck_owner    [4][80];
   int     ck_jc_owner [4][81];
   bit     ck_enable   [4][10];
@@ -978,6 +1000,7 @@ module emux_tb;
       ln_first_fs[lane]    = -1;
       ln_valid[lane]       = 0;
       apply_armed[lane]    = 1'b0;
+      apply_twice[lane]    = 1'b0;
       for (int trib = 0; trib < 10; trib++)
         ck_enable[lane][trib] = 1'b0;
       for (int slot = 0; slot < 80; slot++)
@@ -1038,7 +1061,10 @@ module emux_tb;
     for (int trib = 0; trib < 10; trib++) begin
       if (!ck_enable[lane][trib])
         continue;
-      if (armed && tk_new[lane][trib]) begin
+      if (armed && tk_new[lane][trib] && apply_twice[lane]) begin
+        tk_cm[lane][trib]  = ck_cm[lane][trib];
+        tk_new[lane][trib] = 1'b0;
+      end else if (armed && tk_new[lane][trib]) begin
         tk_cm[lane][trib] = 0;
       end else begin
         if (tk_announced[lane][trib] < 0 && ln_data_check[lane])
@@ -1049,6 +1075,8 @@ module emux_tb;
       tk_announced[lane][trib] = -1;
       tk_acc[lane][trib]       = 0;
     end
+    if (armed)
+      apply_twice[lane] = 1'b0;
   endtask
 
   function automatic logic [7:0] psi_byte(input int lane, input int mfas);
@@ -1322,6 +1350,8 @@ module emux_tb;
         sh_owner[s][slot] = NONE;
       for (int word = 0; word < 10; word++)
         written_ts_map[s][word] = 32'hFFFF_FFFF;
+      for (int t = 0; t < 10; t++)
+        written_cm[s][t] = 0;
       for (int t = 0; t < 10; t++) begin
         sh_enable[s][t]   = 1'b0;
         sh_dirty[s][t]    = 1'b0;
@@ -1477,6 +1507,21 @@ module emux_tb;
           write_flow(slice, trib, 1'b1);
   endtask
 
+  // A second APPLY before the first frame makes the writer start a
+  // multiframe with the tributaries already active, so cm_cur takes the Cm
+  // that activation left in cm_next (interface specification, sections 5.5
+  // to 5.7). Cells must already wait in every region, because the writer
+  // stages its first data groups at once.
+  task automatic apply_again(input int slice);
+    if (fw_started)
+      fail("second APPLY after the first frame");
+    apb_write(slice_reg(slice, SLICE_APPLY), 32'd1);
+    wait_apply(slice);
+    apply_twice[slice] = 1'b1;
+    for (int t = 0; t < 10; t++)
+      mr_known[slice][t] = 1'b0;
+  endtask
+
   task automatic wait_apply(input int slice);
     logic [31:0] value;
     do begin
@@ -1517,7 +1562,7 @@ module emux_tb;
   task automatic pace_all(input longint data_cycle);
     for (int s = 0; s < 4; s++)
       for (int t = 0; t < 10; t++)
-        if (sh_enable[s][t] && !pace_on[s][t])
+        if (sh_enable[s][t] && !pace_on[s][t] && sh_rate[s][t] != 0)
           pace(s, t, half_fill_start(s, t, data_cycle));
   endtask
 
@@ -1678,7 +1723,13 @@ module emux_tb;
   longint first_pulse;
 
   task automatic start_frames(input longint period);
-    first_pulse = cyc + 50;
+    start_frames_at(cyc + 50, period);
+  endtask
+
+  task automatic start_frames_at(input longint first, input longint period);
+    if (first <= cyc)
+      fail("first frame pulse planned in the past");
+    first_pulse = first;
     line_start(first_pulse, period);
   endtask
 
@@ -1732,10 +1783,11 @@ module emux_tb;
 
   task automatic run_workload();
     longint data_cycle;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 50000;
 
-    // Ports here are the complement of those of the other runs, so that
-    // every MSI bit is seen both ways.
+    // Ports here are the complement of those of the other runs, as are those
+    // of the idle tributaries of reconfig, so that every MSI bit is seen both
+    // ways.
     port_flip = 1'b1;
     for (int t = 0; t < 6; t++)
       add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
@@ -1760,16 +1812,30 @@ module emux_tb;
 
     for (int s = 0; s < 4; s++)
       configure_slice(s, 1'b0);
-    start_frames(LINE_NOMINAL);
     write_all_flows();
-    data_cycle = multiframe_cycle(1);
+
+    // With a second APPLY every tributary carries data from the first frame,
+    // so all measured frames are in traffic. The first two cells of each go
+    // ahead of that APPLY, and the others follow so that each region is half
+    // full at the first frame.
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        if (sh_enable[s][t])
+          repeat (2)
+            push_trib_cell(s, t, 1'b0);
+    wait_queues();
+    data_cycle = cyc + 800;
     burst_hold = 12;
     pace_all(data_cycle);
+    for (int s = 0; s < 4; s++)
+      apply_again(s);
+    start_frames_at(data_cycle - LATENCY, LINE_NOMINAL);
 
-    wait_frame(FRAMES_PER_MF + 4);
+    wait_frame(5);
     for (int s = 0; s < 4; s++)
       for (int t = 0; t < 10; t++)
         check_trib_stat(s, t);
+    wait_frame(10);
     finish_traffic_run();
     $display("NOTE frame pulse to word 0 took %0d cycles on all four lanes in every frame", LATENCY);
     print_figures();
@@ -2191,61 +2257,8 @@ module emux_tb;
 
   // ----------------------------------------------------------------------------
   // equal_rates: ten ODU2 in lockstep on slice 0 with a full feed, gap
-  // patterns on the other slices, every entry of the flow table
+  // patterns on the other slices
   // ----------------------------------------------------------------------------
-
-  // Every entry of the flow table is written and then used by a cell with a
-  // bad header, a first cell and a cell after a gap of one. The flows go to
-  // tributaries 10 to 15, which every slice drops as inactive. A flow whose
-  // valid or primed bit misbehaves moves SEQ_GAPS or NO_FLOW_DROPS by one.
-  // Flow 0 goes last, so that cells of other flows come between its write
-  // and its first cell.
-  localparam int PASS_RATE = 24'h4C_0000;
-
-  function automatic int pass_flow(input int index);
-    return (index + 1) % 512;
-  endfunction
-
-  function automatic int pass_seq(input int flow);
-    return 1 + (flow * 5) % 120;
-  endfunction
-
-  task automatic flow_table_pass();
-    for (int index = 0; index < 512; index++) begin
-      int flow;
-      flow = pass_flow(index);
-      write_raw_flow(flow, flow % 4, 10 + (flow / 4) % 6, 1'b1);
-    end
-
-    // The bad header of a flow comes ahead of the cells of the flow before
-    // it. Idle cycles between the first cell and the next keep the second
-    // off the bypass, so that it sees the primed bit itself.
-    for (int index = 0; index <= 512; index++) begin
-      int flow;
-      while (queue_count(4) > QUEUE_SIZE - 16)
-        @(negedge clk);
-      if (index < 512) begin
-        flow = pass_flow(index);
-        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE, 1'b0, 1'b1);
-      end
-      if (index > 0) begin
-        flow = pass_flow(index - 1);
-        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE + flow, 1'b0, 1'b0);
-        idle_cells(6);
-        push_raw_cell(4, flow, pass_seq(flow) + 2, PASS_RATE + 512 + flow, 1'b0, 1'b0);
-      end
-    end
-    wait_queues();
-
-    // Entries as the last cell of each flow left them
-    for (int flow = 0; flow < 512; flow += 170) begin
-      apb_write(REG_FLOW_SELECT, flow);
-      apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'(10 + (flow / 4) % 6), 2'(flow % 4), 9'(flow)});
-      apb_expect(REG_FLOW_READ_STATE, pass_seq(flow) + 3);
-      apb_expect(REG_FLOW_READ_RATE, PASS_RATE + 512 + flow);
-    end
-    check_ingest_counters();
-  endtask
 
   // Gap patterns on slices 1 to 3, so that the lanes show the zero bytes in
   // the first data. A gap of one behind a single cell comes while the cells
@@ -2283,7 +2296,7 @@ module emux_tb;
 
   task automatic run_equal_rates();
     longint data_cycle;
-    watchdog_cycles = 130000;
+    watchdog_cycles = 50000;
     for (int t = 0; t < 10; t++)
       add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, 24);
 
@@ -2297,7 +2310,6 @@ module emux_tb;
 
     for (int s = 0; s < 4; s++)
       configure_slice(s, 1'b0);
-    start_frames(LINE_NOMINAL);
 
     // Cells lost on slice 0 while its banks are busiest, so that the zero
     // words and lead words of the gaps compete with reads and cell writes
@@ -2310,18 +2322,25 @@ module emux_tb;
     for (int n = 36; n < 39; n++)
       inject(0, 2, n, INJECT_LOST);
 
-    // The first multiframe carries no data, which leaves time for the flow
-    // table and the gap patterns before the paced cells begin.
-    flow_table_pass();
+    // The gap patterns wait in the regions before the first frame, and the
+    // first two cells of slice 0 go ahead of the second APPLY, after which
+    // the lanes carry data from the first frame.
     for (int s = 0; s < 4; s++)
       for (int t = 0; t < 10; t++)
         write_flow(s, t, 1'b1);
     gap_patterns();
+    for (int t = 0; t < 10; t++)
+      repeat (2)
+        push_trib_cell(0, t, 1'b0);
+    wait_queues();
 
-    data_cycle = multiframe_cycle(1);
+    data_cycle     = cyc + 800;
     burst_hold     = 40;
     fixed_priority = 1'b1;
     pace_all(data_cycle);
+    for (int s = 0; s < 4; s++)
+      apply_again(s);
+    start_frames_at(data_cycle - LATENCY, LINE_NOMINAL);
 
     // The stream of slice 1 tributary 8 ends after an even count of cells,
     // so its last data word takes exactly the last bytes of the FIFO and
@@ -2332,7 +2351,7 @@ module emux_tb;
       push_trib_cell(1, 8, 1'b0);
     sid_end[sh_sid[1][8]] = pace_n[1][8];
 
-    wait_frame(FRAMES_PER_MF + 3);
+    wait_frame(3);
     expect_bound_reached(0);
     if (exp_underruns[1] == 0)
       fail("the ended stream gave no underruns");
@@ -2585,7 +2604,7 @@ module emux_tb;
       idle_flow[s] = 130 + 100 * s;
       write_raw_flow(idle_flow[s], s, 9, 1'b1);
     end
-    for (int k = 0; k < 750; k++)
+    for (int k = 0; k < 300; k++)
       for (int s = 0; s < 4; s++)
         raw_cells(s, idle_flow[s], 1, 1'b0);
     wait_cycles(200);
@@ -2764,7 +2783,7 @@ module emux_tb;
 
     // The slow line runs alone, then three strays in one frame resynchronize
     // and the line follows the new phase.
-    wait_frame(21);
+    wait_frame(19);
     anchor = cyc;
     line_add_pulse(anchor + 200);
     line_add_pulse(anchor + 400);
@@ -2772,7 +2791,7 @@ module emux_tb;
     line_start(anchor + 600 + 1168, LINE_SLOW);
     for (int s = 0; s < 4; s++)
       exp_slips[s] = 1;
-    wait_frame(25);
+    wait_frame(22);
 
     if (exp_missing < 2 || exp_stray < 6 || exp_resyncs != 1)
       fail("bench pulse events not as planned");
@@ -2781,17 +2800,17 @@ module emux_tb;
     // A pulse in the last cycle of the late window is accepted after the
     // flywheel start, and the line follows its phase. One a cycle later is
     // stray and the frame counts as missing.
-    wait_frame(26);
+    wait_frame(23);
     missing_before = exp_missing;
     stray_before   = exp_stray;
     window_edge = (fw_expected + 256 * fw_window) / 256;
     line_add_pulse(window_edge);
     line_next = window_edge * 65536 + line_period;
-    wait_frame(28);
+    wait_frame(25);
     window_edge = (fw_expected + 256 * fw_window) / 256 + 1;
     line_skip = line_pulse_at(0);
     line_add_pulse(window_edge);
-    wait_frame(30);
+    wait_frame(27);
     expect_equal("missing pulses at the window edges", exp_missing - missing_before, 1);
     expect_equal("stray pulses at the window edges", exp_stray - stray_before, 1);
     check_timing_counters();
@@ -2803,10 +2822,10 @@ module emux_tb;
     apb_write(REG_WINDOW, 32'd1);
     fw_window = 1;
     line_period = 64'd1168 * 65536;
-    wait_frame(32);
+    wait_frame(29);
     line_skip = line_pulse_at(0);
     line_add_pulse(fw_expected / 256 + 1);
-    wait_frame(34);
+    wait_frame(31);
     expect_equal("missing pulses with a window of one", exp_missing - missing_before, 1);
     check_timing_counters();
     apb_write(REG_WINDOW, WINDOW_RESET);
@@ -2816,15 +2835,16 @@ module emux_tb;
 
     // A fast line for 7 frames. A flywheel that the pulses did not correct
     // would fall more than a cycle behind, and the latency checked on every
-    // frame would no longer be 8.
+    // frame would no longer be 8. No pulse moves the other counters, which
+    // are read meanwhile.
     line_period = LINE_FAST;
-    wait_frame(41);
-    check_timing_counters();
     check_ingest_counters();
     for (int s = 0; s < 4; s++) begin
       check_slice_counters(s);
       check_lane_counters(s);
     end
+    wait_frame(38);
+    check_timing_counters();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2954,8 +2974,87 @@ module emux_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // reconfig: APPLY in traffic, at two multiframe boundaries
+  // reconfig: APPLY in traffic, at two multiframe boundaries, every entry of
+  // the flow table
   // ----------------------------------------------------------------------------
+
+  // Every entry of the flow table is written and then used by a cell with a
+  // bad header, a first cell and a cell after a gap of one. The flows go to
+  // tributaries 10 to 15, which every slice drops as inactive. A flow whose
+  // valid or primed bit misbehaves moves SEQ_GAPS or NO_FLOW_DROPS by one.
+  // Flow 0 goes last, so that cells of other flows come between its write
+  // and its first cell.
+  localparam int PASS_RATE = 24'h4C_0000;
+
+  function automatic int pass_flow(input int index);
+    return (index + 1) % 512;
+  endfunction
+
+  function automatic int pass_seq(input int flow);
+    return 1 + (flow * 5) % 120;
+  endfunction
+
+  task automatic flow_table_pass();
+    for (int index = 0; index < 512; index++) begin
+      int flow;
+      flow = pass_flow(index);
+      write_raw_flow(flow, flow % 4, 10 + (flow / 4) % 6, 1'b1);
+    end
+
+    // The bad header of a flow comes ahead of the cells of the flow before
+    // it. Idle cycles between the first cell and the next keep the second
+    // off the bypass, so that it sees the primed bit itself.
+    for (int index = 0; index <= 512; index++) begin
+      int flow;
+      while (queue_count(4) > QUEUE_SIZE - 16)
+        @(negedge clk);
+      if (index < 512) begin
+        flow = pass_flow(index);
+        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE, 1'b0, 1'b1);
+      end
+      if (index > 0) begin
+        flow = pass_flow(index - 1);
+        push_raw_cell(4, flow, pass_seq(flow), PASS_RATE + flow, 1'b0, 1'b0);
+        idle_cells(6);
+        push_raw_cell(4, flow, pass_seq(flow) + 2, PASS_RATE + 512 + flow, 1'b0, 1'b0);
+      end
+    end
+    wait_queues();
+
+    // Entries as the last cell of each flow left them
+    for (int flow = 0; flow < 512; flow += 170) begin
+      apb_write(REG_FLOW_SELECT, flow);
+      apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'(10 + (flow / 4) % 6), 2'(flow % 4), 9'(flow)});
+      apb_expect(REG_FLOW_READ_STATE, pass_seq(flow) + 3);
+      apb_expect(REG_FLOW_READ_RATE, PASS_RATE + 512 + flow);
+    end
+    check_ingest_counters();
+  endtask
+
+  // Idle tributaries, without cells and with Cm 0, take every slot that the
+  // run leaves free, so that its first multiframe shows the MSI of all 80
+  // slots of every slice. Their ports are the complement, as in the
+  // workload, which shows the MSI of its first slots only. They take the
+  // stream numbers after tributaries 5 and 6, which join later.
+  task automatic add_idle_tribs();
+    int first_late;
+    first_late = next_sid;
+    next_sid   = first_late + 2;
+    port_flip  = 1'b1;
+    add_trib(0, 2, slot_range(17, 16, 1), 0, 4);
+    add_trib(0, 3, slot_range(33, 16, 1), 0, 4);
+    for (int t = 7; t < 10; t++)
+      add_trib(0, t, slot_range(8 * t - 7, 8, 1), 0, 4);
+    for (int t = 1; t < 10; t++) begin
+      add_trib(1, t, slot_range((t < 6) ? 8 * t - 7 : 8 * t + 1, 8, 1), 0, 4);
+      add_trib(2, t, slot_range((t < 5) ? 8 * t - 7 : 8 * t + 1, 8, 1), 0, 4);
+    end
+    for (int t = 2; t < 7; t++)
+      add_trib(3, t, slot_range(8 * t + 1, 8, 1), 0, 1);
+    add_trib(3, 7, slot_range(57, 24, 1), 0, 1);
+    port_flip = 1'b0;
+    next_sid  = first_late;
+  endtask
 
   task automatic expect_pending(input int slice);
     logic [31:0] value;
@@ -2979,8 +3078,9 @@ module emux_tb;
     add_trib(1, 0, slot_range(41, 8, 1), RATE_ODU2, 200);
     add_trib(3, 0, slot_range(1, 8, 1), RATE_ODU2, 150);
     add_trib(3, 1, slot_range(9, 8, 1), 15190 * 1024, 100);
+    add_idle_tribs();
     for (int s = 0; s < 4; s++)
-      configure_slice(s, 1'b1);
+      configure_slice(s, 1'b0);
 
     // Fill bytes for errors, seen at the lane early in the first data
     inject(2, 0, 3, INJECT_BAD_PAYLOAD);
@@ -2997,8 +3097,16 @@ module emux_tb;
     pace(3, 0, real'(mf1) - 30.0 * 16.0 / trib_bytes_per_cycle(3, 0));
     pace(3, 1, real'(mf1) - 300.0 * 16.0 / trib_bytes_per_cycle(3, 1));
 
+    // The first multiframe carries no data, and the first cells come late in
+    // it, which leaves time for the flow table before the tributaries' flows.
+    flow_table_pass();
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 10; t++)
+        if (sh_enable[s][t] && sh_rate[s][t] != 0)
+          write_flow(s, t, 1'b1);
+
     // Tributary 4 leaves, tributary 5 takes its slots with another port
-    wait_frame(40);
+    wait_frame(50);
     remove_trib(0, 4);
     add_trib(0, 5, slot_range(73, 8, 1), RATE_ODU2, 24);
     program_slice(0);
@@ -3026,7 +3134,7 @@ module emux_tb;
     expect_pending(0);
     wait_until(mf2 - LATENCY - 150);
     pace_on[0][1] = 1'b0;
-    wait_frame(2 * FRAMES_PER_MF + 2);
+    wait_frame(2 * FRAMES_PER_MF + 1);
     wait_apply(0);
     write_flow(0, 6, 1'b1);
     for (int k = 0; k < 2; k++)
@@ -3034,7 +3142,7 @@ module emux_tb;
     check_trib_stat(0, 1);
     check_trib_stat(0, 5);
 
-    wait_frame(2 * FRAMES_PER_MF + 3);
+    wait_frame(2 * FRAMES_PER_MF + 2);
     finish_traffic_run();
   endtask
 
