@@ -401,13 +401,17 @@ signoff:
 	$(MAKE) --no-print-directory layouts signoff-levels own-checks
 	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
 
+# The partitions side by side, then the top on their views.
 layouts:
-	$(SIGNOFF_STEP) --name layout-emux_slice -- $(LEVEL_MAKE) LEVEL=emux_slice final views
-	$(SIGNOFF_STEP) --name layout-emux_ingest -- $(LEVEL_MAKE) LEVEL=emux_ingest final views
-	$(SIGNOFF_STEP) --name layout-emux -- $(LEVEL_MAKE) LEVEL=emux final views
+	$(MAKE) --no-print-directory -j 2 layout-emux_slice layout-emux_ingest
+	$(MAKE) --no-print-directory layout-emux
 
-# One whole run at a time, each with every core: the partitions first,
-# because the top's levels check reads their reports when its run starts.
+layout-%:
+	$(SIGNOFF_STEP) --name layout-$* -- $(LEVEL_MAKE) LEVEL=$* final views
+
+# The partitions' runs side by side, since a partition's run spends most of
+# its time in a few long checks, then the top's run with every core, because
+# its levels check reads the partitions' reports when it starts.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures.
 SIGNOFF_CORES ?= 15
@@ -417,14 +421,14 @@ SIGNOFF_CORES ?= 15
 signoff-levels: signoff-partitions
 	$(MAKE) --no-print-directory signoff-top
 
-signoff-top:
-	$(SIGNOFF_STEP) --name signoff-emux --last 'SIGNOFF PASS' -- \
-	  signoff run signoff/emux.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/emux $(SIGNOFF_ARGS)
+signoff-top: signoff-level-emux
 
 signoff-partitions:
-	$(foreach level,emux_slice emux_ingest,\
-	  $(SIGNOFF_STEP) --name signoff-$(level) --last 'SIGNOFF PASS' -- \
-	    signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level) $(SIGNOFF_ARGS);)
+	$(MAKE) --no-print-directory -j 2 signoff-level-emux_slice signoff-level-emux_ingest
+
+signoff-level-%:
+	$(SIGNOFF_STEP) --name signoff-$* --last 'SIGNOFF PASS' -- \
+	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
 # Own checks of the routed layouts: floorplan and scan on the placement, SLVT
 # share and the north-edge pin order on the routed DEFs, then the gate-level,
