@@ -973,6 +973,11 @@ module emux_tb;
   int     tk_j         [4][10];
   longint tk_bytes     [4][10];
 
+  // Stale words read after a recentre, in bytes, and the stream byte they
+  // come before
+  longint tk_stale     [4][10];
+  longint tk_stale_at  [4][10];
+
   // Frame state per lane
   bit     ln_live       [4];
   bit     ln_data_check [4];
@@ -1031,6 +1036,7 @@ module emux_tb;
         tk_n[lane][trib]         = 0;
         tk_j[lane][trib]         = 0;
         tk_bytes[lane][trib]     = 0;
+        tk_stale[lane][trib]     = 0;
       end
     end
     for (int trib = 0; trib < 10; trib++)
@@ -1192,6 +1198,10 @@ module emux_tb;
     check = 1'b1;
     if (owner != NONE && tk_data[lane][owner] && tk_under[lane][owner]) begin
       check = ln_data_check[lane];
+    end else if (owner != NONE && tk_data[lane][owner] && tk_stale[lane][owner] > 0 &&
+                 tk_bytes[lane][owner] == tk_stale_at[lane][owner]) begin
+      tk_stale[lane][owner]--;
+      check = 1'b0;
     end else if (owner != NONE && tk_data[lane][owner]) begin
       sid = ck_sid[lane][owner];
       n   = tk_n[lane][owner];
@@ -1450,6 +1460,8 @@ module emux_tb;
         tk_n[s][t]         = 0;
         tk_j[s][t]         = 0;
         tk_bytes[s][t]     = 0;
+        tk_stale[s][t]     = 0;
+        tk_stale_at[s][t]  = 0;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -2186,6 +2198,7 @@ module emux_tb;
     for (int t = 0; t < 9; t++)
       add_trib(0, t, slot_range(8 * t + 1, 8, 1), RATE_ODU2, (t == 7) ? 4 : 24);
     add_trib(1, 0, slot_range(41, 8, 1), RATE_ODU2E, 24);
+    add_trib(1, 4, slot_range(1, 8, 1), RATE_ODU2, 160);
     sh_seq0[1][0] = 120;
     configure_slice(0, 1'b1);
     configure_slice(1, 1'b1);
@@ -2229,6 +2242,14 @@ module emux_tb;
       wait_cycles(50);
     end
 
+    // A region of 640 words filled to the brim, so that the fill and the
+    // room check count past 512 words before the last cells are dropped
+    cell_spacing = 1;
+    for (int k = 0; k < 186; k++)
+      push_trib_cell(1, 4, 1'b0);
+    wait_queues();
+    check_fill(1, 4);
+
     // A recentre of tributary 6 while the zero words of its gap of three are
     // still pending holds the feed, with the next cell waiting on the link.
     cell_spacing = 1;
@@ -2256,8 +2277,9 @@ module emux_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // equal_rates: ten ODU2 in lockstep on slice 0 with a full feed, gap
-  // patterns on the other slices
+  // equal_rates: ten ODU2 in lockstep on slice 0 with a full feed, then gaps
+  // and recentres with its reads at the write pointer, gap patterns on the
+  // other slices
   // ----------------------------------------------------------------------------
 
   // Gap patterns on slices 1 to 3, so that the lanes show the zero bytes in
@@ -2292,6 +2314,126 @@ module emux_tb;
       end
     for (int s = 1; s < 4; s++)
       check_slice_counters(s);
+  endtask
+
+  // Each tributary of the slice gets a cell only when its lane has taken all
+  // but CHASE_BYTES of its stream, so its reads wait at the write pointer and
+  // take a word in the cycle after the fill shows it. The cells carry the
+  // gaps of the plan, and every zero byte is compared at the lane. A
+  // recentre waits for CHASE_STARVED, so that every whole word written before
+  // it has been read, and comes right after a gap of another tributary.
+  localparam int CHASE_BYTES     = 112;
+  localparam int CHASE_STARVED   = 80;
+  localparam int CHASE_STEPS     = 24;
+  localparam int RECENTRE        = -1;
+  localparam int RECENTRE_SPACED = -2;
+  localparam int CHASE_PLAN [CHASE_STEPS] = '{0, 0, 1, 0, 2, RECENTRE, 3, 0, 4, 0, 5, 0, 6, 0, 7, 0,
+                                              8, 0, 1, RECENTRE_SPACED, 1, 2, 2, 0};
+  localparam int BACKLOG_TRIB    = 4;
+
+  // The tributary whose gap is pending when this one recentres. Its number
+  // differs in one bit, so that a flush that takes one for the other shows.
+  function automatic int chase_partner(input int trib);
+    return (trib < 8) ? trib ^ 2 : trib ^ 8;
+  endfunction
+
+  task automatic chase_gaps(input int slice);
+    int     step    [10];
+    int     absent  [10];
+    bit     renewed [10];
+    longint ahead;
+    longint written;
+    int     action;
+    int     partner;
+    int     gap;
+    int     sid;
+    bit     busy;
+
+    burst_hold = 1;
+    for (int t = 0; t < 10; t++) begin
+      pace_on[slice][t] = 1'b0;
+      step[t]    = 0;
+      absent[t]  = 0;
+      renewed[t] = 1'b0;
+    end
+
+    // Plans, each tributary at its own place in the common one
+    busy = 1'b1;
+    while (busy) begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int t = 0; t < 10; t++) begin
+        // The stale words of a recentre are modelled, so its stream stays checked
+        if (renewed[t])
+          sid_unchecked[sh_sid[slice][t]] = 1'b0;
+        written = longint'(pace_n[slice][t] - absent[t]) * PAYLOAD_BYTES;
+        ahead   = written + tk_stale[slice][t] - tk_bytes[slice][t];
+        action  = (step[t] < CHASE_STEPS) ? CHASE_PLAN[(step[t] + 3 * t) % CHASE_STEPS] : 0;
+        if (step[t] < CHASE_STEPS)
+          busy = 1'b1;
+        if (action >= 0 && ahead < CHASE_BYTES) begin
+          skip_trib_cells(slice, t, action);
+          push_trib_cell(slice, t, 1'b0);
+          step[t]++;
+        end else if (action < 0 && ahead < CHASE_STARVED) begin
+          // The partner's gap leaves a lead word and a four-word cell where
+          // it can, and the spaced form puts one more cell before the recentre.
+          partner = chase_partner(t);
+          gap = ((longint'(pace_n[slice][partner] - absent[partner]) * PAYLOAD_BYTES) % 16 == 8) ? 2 : 1;
+          skip_trib_cells(slice, partner, gap);
+          push_trib_cell(slice, partner, 1'b0);
+          if (action == RECENTRE_SPACED)
+            push_trib_cell(slice, partner, 1'b0);
+
+          // The lane reads half the region of stale words where the cells
+          // written so far end, then the residue and the new cell.
+          sid = sh_sid[slice][t];
+          tk_stale_at[slice][t] = written / 16 * 16;
+          tk_stale[slice][t]    = 32 * sh_size[slice][t];
+          for (int k = 0; k <= GAP_FILL_LIMIT; k++)
+            mark[sid][pace_n[slice][t] + k] = MARK_ABSENT;
+          skip_trib_cells(slice, t, GAP_FILL_LIMIT + 1);
+          absent[t] += GAP_FILL_LIMIT + 1;
+          push_trib_cell(slice, t, 1'b0);
+          renewed[t] = 1'b1;
+          step[t]++;
+        end
+      end
+    end
+    while (queue_count(slice) != 0)
+      @(negedge clk);
+    for (int t = 0; t < 10; t++)
+      if (renewed[t])
+        sid_unchecked[sh_sid[slice][t]] = 1'b0;
+
+    // Backlog: a gap of 8 on one tributary, then gaps of one cell between
+    // cells of the others, whose reads take the banks as the cells land.
+    // The gaps wait in up to six entries of the tributary.
+    skip_trib_cells(slice, BACKLOG_TRIB, GAP_FILL_LIMIT);
+    push_trib_cell(slice, BACKLOG_TRIB, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      skip_trib_cells(slice, BACKLOG_TRIB, 1);
+      push_trib_cell(slice, BACKLOG_TRIB, 1'b0);
+      push_trib_cell(slice, (k < BACKLOG_TRIB) ? k : k + 1, 1'b0);
+    end
+
+    // Back to half a region, one cell of each tributary in turn, and the
+    // paced rate until the lane has compared the backlog
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int t = 0; t < 10; t++) begin
+        ahead = longint'(pace_n[slice][t] - absent[t]) * PAYLOAD_BYTES + tk_stale[slice][t] - tk_bytes[slice][t];
+        if (ahead < 32 * sh_size[slice][t]) begin
+          push_trib_cell(slice, t, 1'b0);
+          busy = 1'b1;
+        end
+      end
+    end
+    for (int t = 0; t < 10; t++)
+      pace(slice, t, real'(cyc) + pace_interval[slice][t] * real'(1 - pace_n[slice][t]));
+    written = longint'(pace_n[slice][BACKLOG_TRIB] - absent[BACKLOG_TRIB]) * PAYLOAD_BYTES;
+    wait (tk_bytes[slice][BACKLOG_TRIB] >= written);
   endtask
 
   task automatic run_equal_rates();
@@ -2355,6 +2497,7 @@ module emux_tb;
     expect_bound_reached(0);
     if (exp_underruns[1] == 0)
       fail("the ended stream gave no underruns");
+    chase_gaps(0);
     finish_traffic_run();
   endtask
 
@@ -3063,6 +3206,25 @@ module emux_tb;
       fail($sformatf("APPLY of slice %0d reads %0d before the boundary", slice, value));
   endtask
 
+  // Gaps of one cell on tributaries 0 and 5, two cycles apart, sent so that
+  // their zero words are still being written when the apply resets
+  // tributaries 1 and 6. The writer's boundary comes APPLY_LEAD cycles before
+  // the lanes start the multiframe, and a cell is written FEED_DELAY cycles
+  // after the bench queues it, so the boundary falls among the six cells.
+  // The lanes compare the zero bytes later in the multiframe.
+  localparam int APPLY_LEAD = 24;
+  localparam int FEED_DELAY = 8;
+
+  task automatic gaps_across_apply(input longint lane_start);
+    wait_until(lane_start - APPLY_LEAD - FEED_DELAY - 6);
+    for (int k = 0; k < 3; k++) begin
+      skip_trib_cells(0, 0, 1);
+      push_trib_cell(0, 0, 1'b0);
+      skip_trib_cells(0, 5, 1);
+      push_trib_cell(0, 5, 1'b0);
+    end
+  endtask
+
   task automatic run_reconfig();
     longint mf1;
     longint mf2;
@@ -3134,6 +3296,7 @@ module emux_tb;
     expect_pending(0);
     wait_until(mf2 - LATENCY - 150);
     pace_on[0][1] = 1'b0;
+    gaps_across_apply(mf2);
     wait_frame(2 * FRAMES_PER_MF + 1);
     wait_apply(0);
     write_flow(0, 6, 1'b1);
