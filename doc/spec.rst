@@ -868,14 +868,16 @@ top station registers.
 11. Status
 ==========
 
-The RTL is frozen at commit 700c8b8 ("Slice: fill sequence gaps in the
-background, keep feed_ready high"), the last commit that changed ``rtl/``.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test, given in its commit. The outlines at the freeze are the die at
-596.16 x 304.56 um, the slice at 138.24 x 213.84 um and the ingest at
-281.664 x 58.32 um.
+The RTL was frozen at commit 700c8b8 ("Slice: fill sequence gaps in the
+background, keep feed_ready high"). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. Two
+changes followed, each reviewed before its RTL (design review, C1 to C10):
+the hold of a core reset in progress until the APB domain's reset has acted
+(commit d058af5, design review I1), and the zero engine that keeps up with
+the burst bound (commit b446793, design review S1). The outlines at the
+freeze are the die at 596.16 x 304.56 um, the slice at 138.24 x 213.84 um and
+the ingest at 281.664 x 58.32 um, and they are unchanged.
 
-Every level is routed to GDS from the frozen RTL and has been through the
-whole sign-off at its own level, with flat timing and flat static drop across
-the levels. The design is not signed off. The open items are listed in the
-README. Timing through the macros rests on their typical views only.
+Every level is routed to GDS and goes through the whole sign-off at its own
+level, with flat timing and flat static drop across the levels. The README
+gives the latest run and its verdicts. Timing through the macros rests on their typical views only.
