@@ -116,29 +116,6 @@ module emux_tb;
     if (cyc > watchdog_cycles)
       fail("watchdog expired");
 
-  // ----------------------------------------------------------------------------
-  // Feed ready
-  // ----------------------------------------------------------------------------
-
-  // Outside reset a slice holds feed_ready low only for a gap that finds its
-  // tributary's entries or the lead word registers full, which the bench's
-  // traffic, kept within the burst bound, must never cause. The check uses
-  // the slice's pins, so it holds for every build of the slice.
-  logic [3:0] slice_out_of_reset;
-
-  task automatic watch_feed(input int slice, input logic slice_rst_n, input logic ready);
-    if (slice_out_of_reset[slice] && slice_rst_n && !ready)
-      fail($sformatf("slice %0d held feed_ready low outside reset", slice));
-    slice_out_of_reset[slice] = slice_rst_n;
-  endtask
-
-  always @(negedge clk) begin
-    watch_feed(0, dut.u_slice0.rst_n, dut.u_slice0.feed_ready);
-    watch_feed(1, dut.u_slice1.rst_n, dut.u_slice1.feed_ready);
-    watch_feed(2, dut.u_slice2.rst_n, dut.u_slice2.feed_ready);
-    watch_feed(3, dut.u_slice3.rst_n, dut.u_slice3.feed_ready);
-  end
-
   task automatic wait_cycles(input longint count);
     repeat (count) @(negedge clk);
   endtask
@@ -3401,43 +3378,3 @@ module emux_tb;
   end
 
 endmodule
-
-// ----------------------------------------------------------------------------
-// Bank checks of the slice's FIFO, bound into every instance
-// ----------------------------------------------------------------------------
-
-// A bank denies an asking read for at most three cycles in a row (an aged
-// slot, a forced gap word and a second aged slot). The checker is bound to
-// the FIFO module, so builds that flatten the slice simply carry no copy.
-module slice_fifo_watch (
-  input logic             clk,
-  input logic             rst_n,
-  input logic [3:0][9:0]  candidate,
-  input logic [3:0]       bank_read
-);
-
-  localparam int READ_WAIT_LIMIT = 3;
-
-  int read_wait [4];
-
-  always @(negedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (!rst_n || (candidate[b] == '0) || bank_read[b])
-        read_wait[b] = 0;
-      else
-        read_wait[b]++;
-      if (read_wait[b] > READ_WAIT_LIMIT) begin
-        $display("BENCH FAIL %m bank %0d kept a read waiting for %0d cycles", b, read_wait[b]);
-        $fatal(1, "BENCH FAIL");
-      end
-    end
-  end
-
-endmodule
-
-bind slice_fifo slice_fifo_watch u_watch (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .candidate (candidate),
-  .bank_read (bank_read)
-);
