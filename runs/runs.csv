@@ -41,3 +41,5 @@ route-5,emux,sign-off,11673,136237.9,76.6,108.0,0.0,13.3,-,0,2.3,route_hier.rst
 signoff-1,emux_slice,sign-off,71034,16376.5,57.9,39.7,0.0,9.6,205,0,15.9,signoff_first.rst
 signoff-1,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff_first.rst
 signoff-1b,emux,sign-off,11673,136237.9,76.6,108.0,0.0,13.3,499,0,2.3,signoff_first.rst
+signoff-2,emux_slice,sign-off,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,signoff_closing.rst
+signoff-2,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff_closing.rst
