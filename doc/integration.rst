@@ -246,11 +246,14 @@ VSS    M9      29       1.60 um    20.736 um    as VDD, interleaved
 ---------------
 
 The static drop of each rail is limited to 2.5% of the supply, split between
-the levels as in the following table. The top's own drop check did not run in
-signoff-1 (its limits name the memories as macros of the top, while they sit
-in the partitions). The top's figure is therefore the top grid's part of the
-flat drop, which adds the top grid's drop at each partition's supply pins to
-the partition's own drop, at 0.7 V with the workload's power.
+the levels as in the following table. In signoff-1 the top's own drop check
+did not run, and the top's figure is the top grid's part of the flat drop,
+which adds the top grid's drop at each partition's supply pins to the
+partition's own drop, at 0.7 V with the workload's power. The top's own
+check of run signoff-2, which counts each partition with the current of its
+own run, found 3.39% (VDD) and 3.83% (VSS) at the ingest, above its limit of
+1.7%. The top's grid is to be strengthened before release, and the figures
+of this section will change with it.
 
 =================  ======  ==============================================  =========
 Part               Limit   Measured (run signoff-1)                        Source
