@@ -79,7 +79,8 @@ runs side by side on the machine.
 The top's run started after the partitions' and passed lock, size,
 placement, structure, design, equiv, parasitics, electrical, crossings, rtl,
 slack, corners, grid, clocks, exceptions, bench, constrained, sdc, power,
-gatesim, macros, coverage and routing. Its power check now counts each
+gatesim, macros, coverage, routing and mutants (two survivors of 30 and three
+of 20, against 27 of 30 and 16 of 20 caught in signoff-1b). Its power check now counts each
 partition copy with the power of its own run::
 
     note: each emux_slice counts with the 35.22 mW of its own run
@@ -102,7 +103,7 @@ partition farthest from the supply's straps along the north edge. The row
 the partitions' supply pins) and is judged by the top's drop check before
 the next whole run.
 
-The session ended while the top's DRC, LVS and mutant checks were still
+The session ended while the top's DRC and LVS checks were still
 running, so the top has no verdict of signoff-2, its figures were not
 recorded, and the own checks of ``make signoff``, which follow the top's
 run, did not run on this build.
@@ -128,7 +129,7 @@ F2          slice utilization, SLVT share                    57.9%, 15.9%       
 F3          bench simulation at the slice                    43.3 s, 558,622 cycles              33.1 s, about 377,000 cycles
 F3          mutants, slice                                   26/30, 15/20                        27/30, 16/20
 F3          mutants, ingest                                  29/30, 18/20                        26/30, 18/20
-F3          mutants, top                                     27/30, 16/20                        not run to its end
+F3          mutants, top                                     27/30, 16/20                        2 and 3 survivors of 30 and 20
 F4          planned cells, slice, ingest, top                24,000, 20,000, 10,000 (estimate)   62,372, 29,358, 5,088
 F5          changes reviewed before their RTL                none                                2 (C1 to C10 of the design review)
 ==========  ===============================================  ==================================  ===================================
@@ -205,8 +206,8 @@ run on this build.
 ================================
 
 * The top's sign-off run of signoff-2 did not finish: its drop check fails
-  (3.39% and 3.83% against 1.7%), and DRC, LVS, mutants, levels, goals and
-  record had not ended when the session ended.
+  (3.39% and 3.83% against 1.7%), and DRC, LVS, levels, goals and record
+  had not ended when the session ended.
 * The own checks of ``make signoff`` did not run on this build, and the
   hand-off (``make handoff``) and the release run were not made.
 * The ingest's mutants fell from 29 to 26 of 30 (section 3).
