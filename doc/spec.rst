@@ -24,8 +24,9 @@ interface specification, which this document does not repeat.
 
 The design has three levels. The slice and the ingest are hardened partitions,
 and the slice is one design placed four times. The planned sizes are those of
-the synthesis of commit 5c832e0 (slow corner, 1.0 GHz, registers kept), given
-in the following table. Cells and cell area are standard cells only, without
+the synthesis of commit 5c832e0 (slow corner, 1.0 GHz, registers kept), and
+for the slice that of commit b446793, whose zero engine (section 3.4) added
+6,046 cells and 1,088 registers. They are given in the following table. Cells and cell area are standard cells only, without
 the macros, and the top counts its own cells with the partitions as black
 boxes.
 
@@ -33,21 +34,21 @@ boxes.
 Level        Module           Instances           Cells   Registers   Cell area             Macros
 ===========  ===============  ==================  ======  ==========  ====================  ============================
 top          ``emux``         1                   5,088   2,120       816 um\ :sup:`2`      none of its own
-slice        ``emux_slice``   ``u_slice0`` to     56,326  12,966      8,682 um\ :sup:`2`    4 ``fakeram_256x128``
+slice        ``emux_slice``   ``u_slice0`` to     62,372  14,054      9,458 um\ :sup:`2`    4 ``fakeram_256x128``
                               ``u_slice3``                                                  (``u_bank0`` to ``u_bank3``)
 ingest       ``emux_ingest``  ``u_ingest``        29,358  13,080      5,474 um\ :sup:`2`    4 ``fakeregfile_128x64``
                                                                                             (``u_table0`` to ``u_table3``)
 ===========  ===============  ==================  ======  ==========  ====================  ============================
 
-The total is about 260,000 cells and 20 macros. ``STAGE_GROUPS``, the staging
+The total is about 284,000 cells and 20 macros. ``STAGE_GROUPS``, the staging
 depth of the slice in groups of 80 bytes, is 2 and may be set from 2 to 4
 (section 5.2). The floorplan of section 9 was sized from the first synthesis
 of an earlier version, with the slice at ``STAGE_GROUPS`` = 3.
 
 The requirements estimated about 24,000 cells for each slice, 20,000 for the
 ingest and 10,000 for the top. The top stays below its estimate. The slice and
-the ingest exceed theirs by about 32,300 and 9,400 cells, mainly because of the
-structures in the following table. Registers are counted by name in the
+the ingest exceed theirs by about 38,400 and 9,400 cells, mainly because of the
+structures in the following table and, in the slice, the zero engine. Registers are counted by name in the
 netlist of the synthesis of commit 5c832e0. Cells are counted in a synthesis of
 the same commit that keeps every module with its own ports, so that no logic
 crosses a border. It gives 56,525 cells for the slice and 31,248 for the
@@ -688,14 +689,19 @@ and the output retiming registers and timing stations lie in a strip along the
 north edge.
 
 The sizes are given in the following table, first as planned and then as
-derived from the first synthesis at the specified utilization (which counts
-cells and macros together).
+measured, derived from the first synthesis at the specified utilization (which counts
+cells and macros together). The outline was kept when the zero engine of
+commit b446793 added 6,046 cells to the slice: its utilization rose to 58.2%
+after placement (closing run signoff-2) and 59.0% after global placement
+alone (the continuous integration's run of commit 676811a). 59% is now the
+slice's planned figure, in the row below the first one.
 
 =================================  ====================  ====================
-Item                               Plan                  First synthesis
+Item                               Plan                  Measured
 =================================  ====================  ====================
 slice                              112 x 180 um          138.24 x 213.84 um
 slice utilization                  53%                   52.8%
+slice utilization, zero engine     59%                   58.2%
 ingest                             236 x 52 um           281.66 x 58.32 um
 ingest utilization                 54%                   53.7%
 channels beside the ingest         12 um at most         10.37 um

@@ -27,7 +27,7 @@ LEFS = [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL
     PLATFORM / "lef/fakeram_256x128.lef", PLATFORM / "lef/fakeregfile_128x64.lef"]
 
 LEVELS = ("emux_slice", "emux_ingest", "emux")
-TARGET_UTIL = {"emux_slice": 0.53, "emux_ingest": 0.54}
+TARGET_UTIL = {"emux_slice": 0.59, "emux_ingest": 0.54}   # specification, section 9.1
 UTIL_BELOW = 0.02             # placed utilization against the target; re-plan outside
 UTIL_ABOVE = 0.04             # (taps, port buffers and repair add a few points)
 HALO = 1.08
