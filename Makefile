@@ -30,7 +30,9 @@ endif
 ifeq ($(origin SDC),undefined)
 SDC := $(shell $(PYTHON) flow/design_files.py sdc $(LEVEL))
 endif
-FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl pdn_partition.tcl pdn_top.tcl)
+# Each level's floorplan stage depends on its own grid script only.
+FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl \
+                  $(if $(filter emux,$(LEVEL)),pdn_top.tcl,pdn_partition.tcl))
 
 .PHONY: synth floorplan gplace place abstract image plan gplace-check equiv check clean
 .PHONY: cts grt route final gds views image-routed pin-list
