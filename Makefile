@@ -19,7 +19,9 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage goals of one command line run in order (-j1), also under a
+# parallel make: side by side, fill cells would read a route not yet written.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
        WORK_HOME=$(WORK) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(THREADS)
 
@@ -408,8 +410,10 @@ layouts:
 	$(MAKE) --no-print-directory -j 2 layout-emux_slice layout-emux_ingest
 	$(MAKE) --no-print-directory layout-emux
 
+# A level's own make runs serially (-j1), so that no two flow steps of one
+# level share its results folder at once.
 layout-%:
-	$(SIGNOFF_STEP) --name layout-$* -- $(LEVEL_MAKE) LEVEL=$* final views
+	$(SIGNOFF_STEP) --name layout-$* -- $(LEVEL_MAKE) -j1 LEVEL=$* final views
 
 # The partitions' runs side by side, since a partition's run spends most of
 # its time in a few long checks, then the top's run with every core, because
