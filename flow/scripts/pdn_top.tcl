@@ -2,7 +2,12 @@
 # pdn_top.tcl : power grid of the top, M1 to M9
 # ----------------------------------------------------------------------------
 # M8 and M9 form the mesh that the supply points feed, and the M9 straps are
-# the top's supply pins. M7 strap pairs run over the whole die: over the
+# the top's supply pins. Both layers carry supply only, so their pitch costs
+# no signal track: M8 pairs every 5.76 um and M9 pairs every 10.368 um carry
+# each partition's current up from its M7 pairs over short runs. At 17.28 and
+# 20.736 um the ingest's 60 mA rose through three M8 straps, 14 mA each, and
+# the drop read 2.15% (VDD) against 1.7% even with an M7 pair on its centre
+# line (signoff-3). M7 strap pairs run over the whole die: over the
 # partitions they land on the partitions' M6 supply pins, and between them on
 # the top's own M6 straps, which share the partitions' pitch and rows
 # (origins on the 8.64 um grid).
@@ -28,8 +33,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184  -offset 1.296
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32   -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.368 -offset 2.592
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 17.28  -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 20.736 -offset 5.184
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.76   -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 10.368 -offset 5.184
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
