@@ -768,7 +768,11 @@ Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
 routes signals on M1 to M7, and M8 and M9 carry its power mesh, fed at points on
 M9. M8 runs in the same direction as M6 and cannot land on the partition pins,
 so the top adds M7 strap pairs over each partition and places the partition
-origins on a multiple of the M6 strap pitch.
+origins on a multiple of the M6 strap pitch. Over each partition one M7 pair
+stands on the partition's vertical centre line, where the sign-off's drop
+analysis draws the partition's whole current; M8 and M9 carry supply only,
+so they are dense at no cost in signal tracks (commits 1c7a206 and c0adc30,
+after the closing run signoff-3 read 3.39% and then 2.15% at the ingest).
 
 The grid layers are given in the following table. The M6 straps have the same
 pitch and rows in the partitions and in the top.
@@ -782,9 +786,11 @@ M5     2.592          partitions    straps, at half the top's pitch to keep the
                                     drop beside the memories within budget
 M5     5.184          top           straps
 M6     4.32           all           straps, the partitions' supply pins
-M7     10.368         top           strap pairs, also over every partition
-M8     17.28          top           power mesh
-M9     20.736         top           power mesh, the top's supply pins
+M7     10.368         top           strap pairs, also over every partition, one
+                                    pair on each partition's centre line
+M8     5.76           top           power mesh
+M9     10.368         top           power mesh, the top's supply pins (57 a
+                                    rail)
 =====  =============  ============  ============================================
 
 The static IR drop is limited to 2.5% per rail. The drops of the two levels
