@@ -1,19 +1,20 @@
 name,figure,value
 emux,bench_cells_accepted_pct,100
-emux,bench_cycles,114528
+emux,bench_cycles,26520
 emux,bench_lane_valid_pct,81.87
-emux,cell_area_um2,1566.27
+emux,cell_area_um2,1541.46
 emux,core_area_um2,178343
 emux,die_area_um2,181566
-emux,excepted_endpoints,336
+emux,excepted_endpoints,344
 emux,exceptions,8
-emux,hold_slack_ns,0.013282
+emux,hold_slack_ns,0.013702
 emux,max_delays_ns,1
 emux,period_ns,1
-emux,setup_slack_ns,0.108018
-emux,synth_cells,5106
-emux,timed_endpoints,13412
-emux,wire_length_um,222713
+emux,power_mw,188.931
+emux,setup_slack_ns,0.093815
+emux,synth_cells,5117
+emux,timed_endpoints,13444
+emux,wire_length_um,223690
 emux_ingest,bench_cells_accepted_pct,100
 emux_ingest,bench_cycles,26520
 emux_ingest,bench_lane_valid_pct,81.87
