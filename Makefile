@@ -346,6 +346,16 @@ handoff-model:
 	  --sdc constraints/emux.sdc --lef $(BUILD_DIR)/emux/views/emux.lef --corners SS TT FF \
 	  --out $(HANDOFF_MODEL) --threads 4
 
+# Global route of the level's placement with every routing layer's capacity
+# adjusted by GRT_ADJUSTMENT (0: full capacity; 0.25: the platform's), to
+# show whether the flow's overflow is only against the derated capacity. The
+# overflow per layer is in the log, logs/.../grt_capacity_<adjustment>.log.
+GRT_ADJUSTMENT ?= 0
+.PHONY: grt-capacity
+grt-capacity:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_capacity.tcl \
+	  RUN_LOG_NAME_STEM=grt_capacity_$(GRT_ADJUSTMENT) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)
+
 # The session's log is the level's logs/.../handoff_sdc_<mode>.log.
 handoff-sdc:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(HANDOFF_MODE) \
