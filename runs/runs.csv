@@ -43,3 +43,6 @@ signoff-1,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff
 signoff-1b,emux,sign-off,11673,136237.9,76.6,108.0,0.0,13.3,499,0,2.3,signoff_first.rst
 signoff-2,emux_slice,sign-off,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,signoff_closing.rst
 signoff-2,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff_closing.rst
+signoff-4,emux_slice,sign-off,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,signoff_4.rst
+signoff-4,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff_4.rst
+signoff-4,emux,sign-off,11472,136213.1,76.6,93.8,0.0,13.7,1017,0,3.3,signoff_4.rst
