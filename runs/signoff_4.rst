@@ -108,8 +108,8 @@ partitions' runs side by side.
 The top's mutant survivors are two of 30 (``slice_gmp.sv`` line 62, a bit of
 the window byte count; ``slice_scatter.sv`` line 118, an owner compare) and
 three of 20 control mutants (``slice_fifo.sv`` lines 248 and 405, and the
-multiframe counter's reset value in ``emux_timing.sv`` line 313); they are
-listed in the README with the partitions' survivors.
+multiframe counter's reset value in ``emux_timing.sv`` line 313); section 4
+lists every level's survivors.
 
 The top's global route leaves 1,017 tracks of overflow (325 on M7, 387 on
 M3, 287 on M5), against 499 in signoff-1b. Its router reports the tightest
@@ -193,7 +193,67 @@ at every level and in all three orders of the top's resets, ``together``
 included, and the scan flush traced and flushed all 23 chains at the top's
 pins and the four chains of each partition level.
 
-4. What failed or went unchecked
+4. Mutant survivors
+===================
+
+Every level's mutant check passed its bars. The following table lists each
+surviving mutant of this run, from the notes of the level's log (the
+sign-off command's own words, its tool's cell names left out). The top's
+mutants are drawn from the whole design, partitions included.
+
+===========  ====  ========  ======================  ============================================================
+Level        No.   Set       Line                    Mutation
+===========  ====  ========  ======================  ============================================================
+emux_slice   20    all       slice_fifo.sv:165       bit 3 of 'zero_sum - ({1'b0, check_last} + 11'd1)' stuck at
+                                                     0, in the logic of u_fifo.zero_sum
+emux_slice   25    all       slice_gmp.sv:143        bit 3 of the value after 'if (sequence_trib == 4'(t)) begin'
+                                                     inverted, in the logic of u_gmp.seq_fill
+emux_slice   29    all       slice_feed.sv:305       u_feed.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic
+                                                     of u_feed.primed
+emux_slice   97    control   slice_gmp.sv:192        u_scatter.mf_start stuck at 0 as the condition of 'cm_cur[t]
+                                                     <= cm_next[t];', in the logic of u_gmp.cm_next
+emux_slice   106   control   slice_fifo.sv:258       'lead_trib[i] == 4'(t)' stuck at 0, in the logic of
+                                                     u_fifo.hidden
+emux_slice   108   control   slice_fifo.sv:483       bit 2 of 'lead_trib[lead_in] <= target' stuck at 0 as the
+                                                     condition of 'lead_trib[lead_in] <= target', in the logic of
+                                                     u_fifo.lead_trib
+emux_slice   109   control   slice_fifo.sv:256       'queue_valid[b][d] & (queue_trib[b][d] == 4'(t))' stuck at 0
+                                                     in 'hidden[t] = 1'b1;', in the logic of u_fifo.hidden
+emux_ingest  2     all       ingest_queue.sv:126     u_steer.g_slice[0].u_queue.take stuck at 1 as the condition
+                                                     of 'end else if (take) begin', in the logic of
+                                                     u_steer.g_slice[0].u_queue.link_valid_next
+emux_ingest  4     all       sram_2p_128x64.sv:16    u_steer.g_slice[0].u_queue.g_slot[0].u_gate.clk inverted at
+                                                     pin wclk of u_table2.u_ram
+emux_ingest  5     all       clock_gate.sv:12        u_steer.g_slice[0].u_queue.g_slot[0].u_gate.test_enable
+                                                     stuck at 1 at pin SE of
+                                                     u_steer.g_slice[2].u_queue.u_gate_link.u_icg
+emux_ingest  26    all       ingest_regs.sv:120      u_regs.wr_slice[1] stuck at 0 in 'if (table_write) begin',
+                                                     in the logic of u_regs.wr_slice
+emux_ingest  96    control   ingest_lookup.sv:147    'wr_grant && wr_flow == 9'(flow)' inverted as the condition
+                                                     of 'if (wr_grant && wr_flow == 9'(flow)) begin', in the
+                                                     logic of u_lookup.valid_bits
+emux_ingest  104   control   ingest_lookup.sv:413    u_lookup.s2_read inverted as the condition of 'if (s2_read)
+                                                     begin', in the logic of u_lookup.rd_valid
+emux         10    all       slice_gmp.sv:62         bit 1 of 'window_valid ? {2'd0, window_bytes[t]} : 7'd0'
+                                                     stuck at 0 in 'need = group_bytes[t] + {3'd0,
+                                                     head_phase[t]}', in the logic of u_slice0.u_gmp.enough
+emux         29    all       slice_scatter.sv:118    u_slice2.u_scatter.owner[33] stuck at 0 in 'owner[q] ==
+                                                     owner[p]', in the logic of u_slice2.u_scatter.new_offset
+emux         90    control   slice_fifo.sv:248       u_slice1.u_fifo.lead_valid[0] stuck at 0
+emux         96    control   emux_timing.sv:313      bit 0 of a constant inverted in 'if (core_reset) begin', in
+                                                     the logic of u_timing.tim_mfs
+emux         108   control   slice_fifo.sv:405       'queue_valid[b][0] & ~queue_pop[b] &
+                                                     ~flush[queue_trib[b][0]]' stuck at 1 as the condition of 'if
+                                                     (keep_head) begin', in the logic of
+                                                     u_slice2.u_fifo.queue_trib
+===========  ====  ========  ======================  ============================================================
+
+The README (section 1) gives a cause for the four survivors of the ingest's
+whole set, read from the RTL and not shown by a run; the others have no
+cause given. No new test was
+added in this run, and each survivor needs a better test.
+
+5. What failed or went unchecked
 ================================
 
 * Nothing failed. The sign-off command's checks ``frozen``, ``antenna``,
@@ -210,6 +270,5 @@ pins and the four chains of each partition level.
 * The memories' power is the requirements' assumption, and their timing has
   a typical view only; every power and drop figure and every path through a
   memory is an estimate.
-* The partitions' mutant survivors (slice 3 of 30 and 4 of 20, ingest 4 of
-  30 and 2 of 20) and the top's stand as listed in the README; no new test
-  was added in this run.
+* The mutant survivors of section 4 (slice 3 of 30 and 4 of 20 control,
+  ingest 4 and 2, top 2 and 3) stand; no new test was added in this run.
