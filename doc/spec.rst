@@ -770,9 +770,11 @@ M9. M8 runs in the same direction as M6 and cannot land on the partition pins,
 so the top adds M7 strap pairs over each partition and places the partition
 origins on a multiple of the M6 strap pitch. Over each partition one M7 pair
 stands on the partition's vertical centre line, where the sign-off's drop
-analysis draws the partition's whole current; M8 and M9 carry supply only,
-so they are dense at no cost in signal tracks (commits 1c7a206 and c0adc30,
-after the closing run signoff-3 read 3.39% and then 2.15% at the ingest).
+analysis draws the partition's whole current. M8 and M9 carry supply only
+and no signal, so they can be dense; their via stacks to M7 take M7 tracks
+where they land (commits 1c7a206 and c0adc30,
+after the closing runs signoff-2 and signoff-3 read 3.39% and 2.15% at the
+ingest; signoff-4 reads 0.88%).
 
 The grid layers are given in the following table. The M6 straps have the same
 pitch and rows in the partitions and in the top.

@@ -99,8 +99,8 @@ M8 pairs every 5.76 um, M9 pairs every       0.88%        0.84%       drop check
 ===========================================  ===========  ==========  ==========================
 
 With the centre pair, the ingest's 60 mA rose through only three M8 straps,
-14 mA each, into M9 straps 20.7 um apart. M8 and M9 carry supply only, so the
-denser mesh costs no signal track.
+14 mA each, into M9 straps 20.7 um apart. M8 and M9 carry supply only and no
+signal.
 
 A first check of 1c7a206 in the working build read 0.54% and 0.75%, and the
 grid change was committed on it. That check had not found partition runs on
