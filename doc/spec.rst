@@ -26,14 +26,17 @@ The design has three levels. The slice and the ingest are hardened partitions,
 and the slice is one design placed four times. The planned sizes are those of
 the synthesis of commit 5c832e0 (slow corner, 1.0 GHz, registers kept), and
 for the slice that of commit b446793, whose zero engine (section 3.4) added
-6,046 cells and 1,088 registers. They are given in the following table. Cells and cell area are standard cells only, without
+6,046 cells and 1,088 registers, and for the top that of the closing run
+signoff-4 (commit ce57c37), whose hold of the core reset (finding F1 of the
+design review) added 29 cells and 8 registers. They are given in the
+following table. Cells and cell area are standard cells only, without
 the macros, and the top counts its own cells with the partitions as black
 boxes.
 
 ===========  ===============  ==================  ======  ==========  ====================  ============================
 Level        Module           Instances           Cells   Registers   Cell area             Macros
 ===========  ===============  ==================  ======  ==========  ====================  ============================
-top          ``emux``         1                   5,088   2,120       816 um\ :sup:`2`      none of its own
+top          ``emux``         1                   5,117   2,128       822 um\ :sup:`2`      none of its own
 slice        ``emux_slice``   ``u_slice0`` to     62,372  14,054      9,458 um\ :sup:`2`    4 ``fakeram_256x128``
                               ``u_slice3``                                                  (``u_bank0`` to ``u_bank3``)
 ingest       ``emux_ingest``  ``u_ingest``        29,358  13,080      5,474 um\ :sup:`2`    4 ``fakeregfile_128x64``
