@@ -51,6 +51,9 @@ File                                   Contents
 ``north_pins.txt``                     the neighbor's pin list (section 2)
 =====================================  ===========================================================
 
+The top's sign-off judged the GDS for DRC on a sample of 372 of its 1,860
+windows of 10 um, and for LVS by tracing its metal and vias to every cell's
+pin, since the kit has no LVS deck (run signoff-4).
 The memory macros are empty cells in the GDS, because the kit's
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have an abstract only. Each
 level's SPEF is the sign-off's extraction at that corner, and the timing
@@ -70,7 +73,7 @@ compares the LEF's north edge with the routed DEF and with the pin list.
 ===================
 
 The block is a rectangle of 596.16 x 304.56 um, placed in R0 with its long
-side north, facing the neighbor (run signoff-1). Its pins are on three edges,
+side north, facing the neighbor (run signoff-4). Its pins are on three edges,
 as the following table shows.
 
 =====  =====  ======  ===============================================================
@@ -112,7 +115,7 @@ Clock        ``func``          ``shift``       Registers
 ===========  ================  ==============  ===================================
 
 The block's clock trees start at the clock pins. Their insertion delay and
-skew are given in the following table (run signoff-1). The top's figures are
+skew are given in the following table (run signoff-4). The top's figures are
 those of its own sign-off run, which times the partitions on their models.
 The flat figure is the mean arrival over every register of all levels, from
 flat timing. Skew is the sign-off's figure of each level.
@@ -120,12 +123,12 @@ flat timing. Skew is the sign-off's figure of each level.
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-``clk``, top registers (ps)       457.6       351.0       290.6
-``clk``, all registers flat (ps)  462.0                   292.7
-``apb_clk``, top registers (ps)   188.2       147.7       125.0
-``apb_clk``, flat (ps)            188.3                   125.0
-``clk`` skew, top (ps)            52.1
-``clk`` skew, slice, ingest (ps)  33.8, 41.8
+``clk``, top registers (ps)       452.5       345.8       285.4
+``clk``, all registers flat (ps)  457.1                   287.6
+``apb_clk``, top registers (ps)   187.8       143.6       118.7
+``apb_clk``, flat (ps)            187.8                   118.7
+``clk`` skew, top (ps)            31.8
+``clk`` skew, slice, ingest (ps)  31.9, 41.8
 ================================  ==========  ==========  ==========
 
 3.2 Port budgets
@@ -134,7 +137,7 @@ Figure                            SS          TT          FF
 The block was closed against the port budgets of the following table in both
 modes. Each delay is counted from the mean clock arrival at the block's
 registers, so at the pins a budget lies later than the clock edge by the
-insertion delay of section 3.1 (the fabric's 400 ps is 862 ps after the edge
+insertion delay of section 3.1 (the fabric's 400 ps is 857 ps after the edge
 at ``clk`` at SS). All minimum delays are 0. The block assumes that every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and that every output drives
 5 fF.
@@ -171,26 +174,26 @@ clock pin, with no uncertainty, ideal input transitions and 5 fF on every
 output, in ``func``. Setup and hold are those of the worst port of each
 group, and a negative setup means data may change after the clock edge at
 the pin. The figures are those of flat timing with the sign-off's parasitics
-(run signoff-1, ``model-check``), and the Liberty model agrees with them
+(run signoff-4, ``model-check``), and the Liberty model agrees with them
 within the tolerance of section 3.4.
 
 =================  ===================  ==========  ==========  ==========
 Ports              Figure               SS          TT          FF
 =================  ===================  ==========  ==========  ==========
-``fab_*``          setup (ps)           -98.1       -98.2       -91.4
-``fab_*``          hold (ps)            349.9       278.8       239.7
-``frame_pulse``    setup (ps)           -176.0      -165.1      -151.5
-``frame_pulse``    hold (ps)            296.6       250.6       222.8
-``apb_p*``         setup (ps)           510.0       326.6       223.4
-``apb_p*``         hold (ps)            46.2        42.7        42.8
-``odu*``           clock to out (ps)    544.5 to    405.5 to    326.3 to
-                                        837.1       601.9       469.7
-``apb_prdata``     clock to out (ps)    459.5 to    332.4 to    259.9 to
-                                        682.2       475.4       362.2
-``apb_pready``     clock to out (ps)    554.6 to    398.2 to    305.4 to
-                                        652.6       459.1       352.2
-``apb_pslverr``    clock to out (ps)    521.5 to    376.5 to    290.3 to
-                                        624.3       436.2       332.8
+``fab_*``          setup (ps)           -94.3       -88.2       -80.9
+``fab_*``          hold (ps)            339.9       268.1       228.5
+``frame_pulse``    setup (ps)           -201.3      -183.2      -164.0
+``frame_pulse``    hold (ps)            314.5       262.2       232.7
+``apb_p*``         setup (ps)           453.3       292.4       201.2
+``apb_p*``         hold (ps)            72.7        60.2        55.3
+``odu*``           clock to out (ps)    557.0 to    412.6 to    330.8 to
+                                        809.5       584.2       457.0
+``apb_prdata``     clock to out (ps)    400.0 to    295.3 to    233.9 to
+                                        659.2       458.0       346.2
+``apb_pready``     clock to out (ps)    578.2 to    407.6 to    308.2 to
+                                        692.5       475.2       353.3
+``apb_pslverr``    clock to out (ps)    488.8 to    348.3 to    266.9 to
+                                        581.5       404.0       303.3
 =================  ===================  ==========  ==========  ==========
 
 3.4 Model tolerance
@@ -212,7 +215,8 @@ load index points. A reading is in error by less than a quarter of the change
 of slope from that step to the next times the step, at most 0.8 ps (SS). The
 model also lumps the wire of the output port into a capacitance, which the
 flat side times as a resistive net. The largest difference measured is
-0.9 ps (``odu1_data[55]`` at SS, run signoff-1).
+1.2 ps (``odu2_data[7]``, clock to output at SS, run signoff-4; 0.9 ps in
+signoff-1).
 
 The tolerance is kept at 5 ps, about 4 ps above these errors. It does not
 cover a difference of parasitics, so the model must be written from the
@@ -231,54 +235,63 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9.
 The partitions route on M1 to M6. The LEF obstructs every layer from M1 to
 M9 over the whole outline, so the chip routes nothing across the block. The
 supply pins are the block's M9 stripes, given in the following table (run
-signoff-1). The chip's supply connects onto them from above M9, along their
+signoff-4). The chip's supply connects onto them from above M9, along their
 length. M8 lies under M9 and is not a pin layer.
 
 =====  ======  =======  =========  ===========  ============================
 Net    Layer   Stripes  Width      Pitch        Extent
 =====  ======  =======  =========  ===========  ============================
-VDD    M9      29       1.60 um    20.736 um    north to south, y 2.151 to
-                                                302.409 um
-VSS    M9      29       1.60 um    20.736 um    as VDD, interleaved
+VDD    M9      57       1.60 um    10.368 um    north to south, y 2.151 to
+                                                302.409 um, x 5.464 to
+                                                587.672 um
+VSS    M9      57       1.60 um    10.368 um    as VDD, interleaved, x 8.064
+                                                to 590.272 um
 =====  ======  =======  =========  ===========  ============================
 
 4.2 Static drop
 ---------------
 
 The static drop of each rail is limited to 2.5% of the supply, split between
-the levels as in the following table. In signoff-1 the top's own drop check
-did not run, and the top's figure is the top grid's part of the flat drop,
-which adds the top grid's drop at each partition's supply pins to the
-partition's own drop, at 0.7 V with the workload's power. The top's own
-check of run signoff-2, which counts each partition with the current of its
-own run, found 3.39% (VDD) and 3.83% (VSS) at the ingest, above its limit of
-1.7%. The top's grid is to be strengthened before release, and the figures
-of this section will change with it.
+the levels as in the following table (run signoff-4). The top's own check is
+the sign-off's: it counts each partition with the current of its own run and
+draws that current at the partition's vertical centre line, on each of its
+M6 supply pins. The flat drop of ``make flat-ir`` adds the top grid's drop
+at each partition's supply pins to the partition's own drop, at 0.7 V with
+the workload's power, and lists the top grid's part separately. The top's
+grid has an M7 strap pair on each partition's centre line, M8 pairs every
+5.76 um and M9 pairs every 10.368 um; with the sparser grid of signoff-2 the
+top's own check read 3.39% (VDD) and 3.83% (VSS).
 
 =================  ======  ==============================================  =========
-Part               Limit   Measured (run signoff-1)                        Source
+Part               Limit   Measured (run signoff-4)                        Source
 =================  ======  ==============================================  =========
 partition own      0.8%    slice 0.31%, ingest 0.45%                       sign-off
-top grid           1.7%    VDD 4.19 mV (0.60%), VSS 5.21 mV (0.74%),       flat-ir
+top grid           1.7%    VDD 6.18 mV (0.88%), VSS 5.85 mV (0.84%),       sign-off
+                           both at the ingest's centre line
+top grid, flat     1.7%    VDD 3.56 mV (0.51%), VSS 4.00 mV (0.57%),       flat-ir
                            both at the top's cells
-flat               2.5%    VDD 7.30 mV (1.04%) at the ingest, VSS 5.21 mV  flat-ir
-                           (0.74%) at the top's cells
+flat               2.5%    VDD 3.76 mV (0.54%) at the ingest, VSS 4.00 mV  flat-ir
+                           (0.57%) at the top's cells
 =================  ======  ==============================================  =========
+
+The sign-off's figure for the top grid lies above the flat one because it
+draws each partition's whole current at one line; in the chip the current
+enters over all of a partition's M7 connections.
 
 4.3 Power
 ---------
 
 The power at the workload of the testbench is given in the following table
-(run signoff-1). The memories' share is an estimate (section 8), and so is
+(run signoff-4). The memories' share is an estimate (section 8), and so is
 every total that contains it.
 
 =============================  ===========  ==========================
 Part                           Power (mW)   Of which memories (mW)
 =============================  ===========  ==========================
-top cells                      4.71
-each slice                     31.34        23.32
-ingest                         37.57        30.04
-block                          167.6        123.3
+top cells                      5.57
+each slice                     35.22        23.57
+ingest                         42.47        30.04
+block                          188.9        124.3
 =============================  ===========  ==========================
 
 
@@ -335,16 +348,16 @@ level and one clock domain. The block has 23 chains at its pins,
 ``scan_en`` and ``test_mode`` at 1 (mode ``shift``). In ``func`` both pins
 must be 0. The scan pins are timed against a budget of 250 ps outside the
 block in both modes. The chains are given in the following table (run
-signoff-1, ``make scan-flush``). An inverting chain delivers at ``scan_out``
+signoff-4, ``make scan-flush``). An inverting chain delivers at ``scan_out``
 the complement of what was shifted in.
 
 =============  ========  ===========  ==============  ==============
 Chains         Level     Clock        Length (flops)  Out against in
 =============  ========  ===========  ==============  ==============
 0 to 3         ingest    ``clk``      3270            in phase
-4+4n, 5+4n     slice n   ``clk``      3241            inverting
-6+4n, 7+4n     slice n   ``clk``      3242            in phase
-20 and 21      top       ``clk``      996             in phase
+4+4n, 5+4n     slice n   ``clk``      3513            inverting
+6+4n, 7+4n     slice n   ``clk``      3514            in phase
+20 and 21      top       ``clk``      1000            in phase
 22             top       ``apb_clk``  128             in phase
 =============  ========  ===========  ==============  ==============
 
@@ -378,7 +391,7 @@ all four lanes 8 cycles after the pulse that started it.
 The memories have a typical view only, which serves every corner. The
 following figures rest on it and are estimates: timing through the memories,
 which carries a derate of 10% each way and does not reach the pins; the
-memories' power (23.32 mW in each slice, 30.04 mW in the ingest); the power
+memories' power (23.57 mW in each slice, 30.04 mW in the ingest); the power
 of the partitions and of the block; and the static drops, which are computed
 from that power.
 
@@ -386,8 +399,10 @@ from that power.
 9. Figures
 ==========
 
-The measured figures of sections 2 to 6 come from the sign-off runs under
+The measured figures of sections 2 to 6 come from the closing run
+signoff-4 (commit ce57c37, ``runs/signoff_4.rst``): its sign-off runs under
 ``build/signoff/<level>`` (``report.json``), the logs of the flat checks, the
-scan flush and ``model-check``. ``make datasheet-figures RUN=<run>`` prints
-them as tables from the build, so that they can be renewed from the closing
-run.
+scan flush and ``model-check``. The release runs of release 1.0 judged the
+same build (``runs/release_1_0.rst``). ``make datasheet-figures RUN=<run>``
+prints these figures as tables from the build, so that they can be renewed
+from a later run.

@@ -46,3 +46,6 @@ signoff-2,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff
 signoff-4,emux_slice,sign-off,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,signoff_4.rst
 signoff-4,emux_ingest,sign-off,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,signoff_4.rst
 signoff-4,emux,sign-off,11472,136213.1,76.6,93.8,0.0,13.7,1017,0,3.3,signoff_4.rst
+release-1.0,emux_slice,release,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,release_1_0.rst
+release-1.0,emux_ingest,release,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,release_1_0.rst
+release-1.0,emux,release,11472,136213.1,76.6,93.8,0.0,13.7,1017,0,3.3,release_1_0.rst

@@ -261,6 +261,10 @@ added in this run, and each survivor needs a better test.
   view, no antenna rules in the kit, no rebuilt view, no planted fault
   listed), and ``levels`` and ``record`` have nothing to judge at a
   partition.
+* The sign-off DRC checks a sample of each die: the top on 372 of its 1,860
+  windows of 10 um, the slice on 62 of 308 and the ingest on 36 of 174.
+  Markers of the rules that the kit's stock blocks break too are counted and
+  not judged (top: 392,359 markers in 13 rules).
 * The kit has no LVS deck: the LVS check traced the GDS's metal and vias to
   the cells' pins and extracted no device, and at the top it did not trace
   inside the partitions (their own runs did).
