@@ -96,3 +96,22 @@ faults (``make view-self-test``).
   cells' pins and extracted no device.
 * The memories have a typical view and an assumed power only, so every
   figure through them is an estimate.
+
+6. Further DRC draws
+====================
+
+After the release runs, the sign-off DRC was run again on the same build
+with other draws of windows (``signoff run signoff/<level>.toml --only drc
+--seed N``; a run with ``--only`` is no sign-off and ends SIGNOFF PARTIAL).
+Each draw checks as many windows as the sign-off's own; how many windows
+the draws share was not counted.
+
+=============  ====  ============================  ==========================
+Level          Seed  Windows checked               DRC
+=============  ====  ============================  ==========================
+emux           2     372 of 1,860                  PASS, 3 of 3 items
+emux           3     372 of 1,860                  PASS, 3 of 3 items
+=============  ====  ============================  ==========================
+
+The markers in rules that stock blocks break too, counted and not judged,
+were 398,562 (13 rules) and 395,097 (14 rules) in the two draws.
