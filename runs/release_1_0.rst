@@ -111,7 +111,10 @@ Level          Seed  Windows checked               DRC
 =============  ====  ============================  ==========================
 emux           2     372 of 1,860                  PASS, 3 of 3 items
 emux           3     372 of 1,860                  PASS, 3 of 3 items
+emux_slice     2     62 of 308                     PASS, 3 of 3 items
+emux_ingest    2     36 of 174                     PASS, 3 of 3 items
 =============  ====  ============================  ==========================
 
 The markers in rules that stock blocks break too, counted and not judged,
-were 398,562 (13 rules) and 395,097 (14 rules) in the two draws.
+were 398,562 (13 rules) and 395,097 (14 rules) in the top's two draws,
+51,588 (11 rules) at the slice and 26,566 (12 rules) at the ingest.
