@@ -22,14 +22,15 @@ from pathlib import Path
 import lefdef
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import floorplan  # noqa: E402
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 LEFS = [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")] + [
     PLATFORM / "lef/fakeram_256x128.lef", PLATFORM / "lef/fakeregfile_128x64.lef"]
 
 LEVELS = ("emux_slice", "emux_ingest", "emux")
-TARGET_UTIL = {"emux_slice": 0.59, "emux_ingest": 0.54}   # specification, section 9.1
-UTIL_BELOW = 0.02             # placed utilization against the target; re-plan outside
-UTIL_ABOVE = 0.04             # (taps, port buffers and repair add a few points)
+TARGET_UTIL = {"emux_slice": 0.53, "emux_ingest": 0.54}   # specification, section 9.1
+UTIL_BAND = 0.01              # synthesized cells after the scan swap, with macros
 HALO = 1.08
 CHANNEL_MAX = 12.0
 ORIGIN_GRID = 8.64
@@ -100,22 +101,29 @@ def check_settings(plan):
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-def check_outline(level, design, masters, plan):
+def check_outline(level, design, masters, plan, netlist):
     die = design.die
     expected = numbers(plan[f"{level.upper()}_DIE_AREA"])
     check("outline", all(abs(a - b) < 0.01 for a, b in zip(die, expected)),
           f"die {die[2]:.3f} x {die[3]:.3f} um, planned {expected[2]:.3f} x {expected[3]:.3f}")
     core = numbers(plan[f"{level.upper()}_CORE_AREA"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cells = sum(masters[c.master].area for c in design.components.values() if c.master in masters)
-    util = cells / core_area
-    if level in TARGET_UTIL:
-        target = TARGET_UTIL[level]
-        ok = target - UTIL_BELOW <= util <= target + UTIL_ABOVE
-        check("utilization", ok, f"{100 * util:.1f}% placed, target {100 * target:.0f}%"
-                                 f" (-{100 * UTIL_BELOW:.0f} to +{100 * UTIL_ABOVE:.0f} points)")
-    else:
-        check("utilization", True, f"{100 * util:.1f}% of the core, partitions included")
+    placed = sum(masters[c.master].area for c in design.components.values() if c.master in masters) / core_area
+    if level not in TARGET_UTIL:
+        check("utilization", True, f"{100 * placed:.1f}% of the core, partitions included")
+        return
+
+    # The plan's measure: synthesized cells with their scan twins, and the
+    # macros. Taps, buffers and repair come on top and are only reported.
+    if not netlist.exists():
+        check("utilization", False, f"{netlist} is missing")
+        return
+    figures = floorplan.level_figures(netlist, level, masters)
+    util = (figures["std_area"] + figures["scan_area"] + figures["macro_area"]) / core_area
+    target = TARGET_UTIL[level]
+    check("utilization", abs(util - target) <= UTIL_BAND,
+          f"{100 * util:.1f}% planned measure, target {100 * target:.0f}% "
+          f"(+-{100 * UTIL_BAND:.0f} point); {100 * placed:.1f}% of all placed cells")
 
 
 # ----------------------------------------------------------------------------
@@ -424,6 +432,7 @@ def main():
     parser.add_argument("--level", choices=LEVELS)
     parser.add_argument("--def", dest="def_file", type=Path)
     parser.add_argument("--floorplan", type=Path, default=ROOT / "flow/floorplan.mk")
+    parser.add_argument("--netlist", type=Path, help="synthesized netlist (default: synth.v beside the DEF)")
     parser.add_argument("--settings", action="store_true", help="check the flow settings only")
     args = parser.parse_args()
 
@@ -436,7 +445,7 @@ def main():
         print(f"# {args.level} ({args.def_file})")
         masters = lefdef.read_lef(LEFS + sorted((ROOT / "build").glob("*/views/*.lef")))
         design = lefdef.read_def(args.def_file)
-        check_outline(args.level, design, masters, plan)
+        check_outline(args.level, design, masters, plan, args.netlist or args.def_file.parent / "synth.v")
         check_macros(args.level, design, masters)
         if args.level == "emux":
             check_partitions(design, masters, plan)
