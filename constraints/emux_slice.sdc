@@ -53,6 +53,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
+if {$mode eq "flow"} {
+  # Both sign-off modes hold scan_en and test_mode constant, so no path
+  # starts at them there. Cut them here too, or the flow repairs paths that
+  # no mode has; the chains behind them keep their hold repair.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
