@@ -409,9 +409,12 @@ LEVEL_MAKE    = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff layouts signoff-levels own-checks
 
+# A missing package or command stops the run here, before any layout starts,
+# because a check that needs it would otherwise fail hours later.
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/steps.tsv
+	$(PYTHON) scripts/check_prereqs.py --flow-home $(FLOW_HOME)
 	$(MAKE) --no-print-directory layouts signoff-levels own-checks
 	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
 
