@@ -46,32 +46,44 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ----------------------------------------------------------------------------
 # Each partition gets its own M7 strap pairs, joined to its M6 pins below and
-# to the M8 mesh above. The sign-off's drop analysis draws a partition's whole
-# current at the partition's vertical centre line, on each of its M6 pins. So
-# one strap pair of each partition's grid stands on that line: with the pair
-# 2.8 um away, the current ran that far along each M6 pin, and the ingest read
-# 3.4% of drop, against 1.7%. The pitch stays 10.368 um; only the offset
-# follows each partition's width (pdngen counts it from the instance's lower
-# left corner to the first strap's centre, the pair's second strap lying
-# 0.672 um further).
+# to the M8 mesh above. A load anywhere on an M6 pin lies at most half a pitch
+# from a pair, and its current reaches the pairs on both sides, so the drop
+# along the pin is at most I r p / 4 for a pin current I and an M6 pin of r
+# ohms a micron. The pitch is sized for 5 mV there, with each partition's
+# current at its workload power plus a fifth (specification, section 9.3),
+# shared by its M6 pins; the rest of the top's 10.7 mV is left to the mesh.
+# pdngen counts the offset from the instance's lower left corner to the first
+# strap's centre; the pair's second strap lies 0.672 um further.
 
+set partition_current {emux_slice 0.060 emux_ingest 0.073}
+set m6_ohm_um [expr {0.38 / 0.288}]
+set pin_budget 0.005
 set pair_half 0.336
-set pitch 10.368
-set partitions {}
+
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch $partitions [$master getName]] < 0} {
-    lappend partitions [$master getName]
+  set name [$master getName]
+  if {![$master isBlock] || [info exists pitch_of($name)]} {
+    continue
   }
-}
-foreach name $partitions {
-  set master [[ord::get_db] findMaster $name]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set offset [format %.3f [expr {fmod($width / 2.0 - $pair_half, $pitch)}]]
-  puts "pdn_top: $name, $width um wide, M7 pairs from $offset um, one centred on [expr {$width / 2.0}] um"
+  set pins 0
+  foreach mpin [[$master findMTerm VDD] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6"} {
+        incr pins
+      }
+    }
+  }
+  set pin_current [expr {[dict get $partition_current $name] / $pins}]
+  set pitch_max [expr {4 * $pin_budget / ($pin_current * $m6_ohm_um)}]
+  set pitch [expr {min(10.368, floor($pitch_max / 0.432 + 1e-6) * 0.432)}]
+  set pitch_of($name) [format %.3f $pitch]
+  set offset [format %.3f [expr {$pitch / 2.0 - $pair_half}]]
+  puts "pdn_top: $name, $pins M6 pins a rail, [format %.2f [expr {$pin_current * 1e3}]] mA each,\
+        M7 pairs every $pitch_of($name) um (at most [format %.2f $pitch_max]) from $offset um"
   define_pdn_grid -name partition_$name -voltage_domains CORE -macro -cells $name \
     -halo {0 0 0 0} -grid_over_boundary
-  add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 0.128 -pitch $pitch -offset $offset
+  add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 0.128 -pitch $pitch_of($name) -offset $offset
   add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition_$name -layers {M7 M8}
 }
