@@ -43,7 +43,14 @@ CORE_INSET_Y = 2.16
 TARGET_UTIL = {"emux_slice": 0.53, "emux_ingest": 0.54}
 UTIL_TOLERANCE = 0.005
 CHANNEL_MAX = 12.0
-NORTH_STRIP = 12.0
+# Slice 1 turns its 131 lane outputs west below the ingest. At 6.48 um that
+# channel overflowed by up to 4 of 22 horizontal tracks a tile at its west end.
+BELOW_MIN = 8.0
+# Lane 1's outputs and the feed, timing and configuration of slice 0 (about
+# 490 wires) turn west in the strip over slice 0, and those of lane 2 and
+# slice 3 east. At 12.96 um its horizontal tracks overflowed there.
+NORTH_STRIP = 16.0
+M5_PITCH = 0.048
 ASPECT = 2.0
 
 # Scan flip-flops that the floorplan swaps in, by plain flip-flop.
@@ -113,9 +120,10 @@ def arrange(slice_area, ingest_area, bank_row_width, table_column_height):
     best = None
     margin_x = ORIGIN_Y_GRID
     slice_widths = [X_GRID * n for n in range(int(60 / X_GRID), int(200 / X_GRID))]
-    # The channels beside the ingest carry the outputs of slices 1 and 2 north,
-    # so they get at least 8.6 um; the one between slices 1 and 2 carries little.
-    side_channels = [X_GRID * n for n in range(5, int(CHANNEL_MAX / X_GRID) + 1)]
+    # The channels beside the ingest carry the outputs of slices 1 and 2 north
+    # and the ingest's side feeds across, so they keep release 1.0's 10.4 um;
+    # the one between slices 1 and 2 carries little.
+    side_channels = [X_GRID * n for n in range(6, int(CHANNEL_MAX / X_GRID) + 1)]
     mid_channels = [X_GRID * n for n in range(3, int(CHANNEL_MAX / X_GRID) + 1)]
     for slice_width in slice_widths:
         if slice_width < bank_row_width:
@@ -127,7 +135,7 @@ def arrange(slice_area, ingest_area, bank_row_width, table_column_height):
                 if ingest_height < table_column_height:
                     continue
                 slice1_y = ORIGIN_Y_GRID
-                ingest_y = snap_up(slice1_y + slice_height + 6.0, ORIGIN_Y_GRID)
+                ingest_y = snap_up(slice1_y + slice_height + BELOW_MIN, ORIGIN_Y_GRID)
                 gap = ingest_y - slice1_y - slice_height
                 if gap > CHANNEL_MAX:
                     continue
@@ -186,13 +194,18 @@ def segments(plan, slice_ports):
     }
     # Feeds 1 and 2 leave the ingest's south edge right above the slices' own
     # feed pins; the pin script takes their places from the slices' segment.
+    # Feeds 0 and 3 leave at the ends of the north edge, two M5 tracks a pin,
+    # and run along the north strip to the north edges of slices 0 and 3.
+    # From the side edges they climbed the channels beside the ingest, whose
+    # tops overflowed in global routing.
     slice2_x = plan["origins"]["u_slice2"][0] - plan["origins"]["u_ingest"][0]
+    feed_span = snap_up(feed * 2 * M5_PITCH, X_GRID)
     ingest_segments = {
-        "FAB": ("north", CORE_INSET_X, wi - CORE_INSET_X),
-        "FEED0": ("west", CORE_INSET_Y + hi / 3, hi - CORE_INSET_Y),
-        "CFG": ("west", CORE_INSET_Y, CORE_INSET_Y + hi / 3 - gap),
+        "FAB": ("north", CORE_INSET_X + feed_span + gap, wi - CORE_INSET_X - feed_span - gap),
+        "FEED0": ("north", CORE_INSET_X, CORE_INSET_X + feed_span),
+        "CFG": ("west", CORE_INSET_Y, hi - CORE_INSET_Y),
         "CTRL": ("south", ws, slice2_x),
-        "FEED3": ("east", CORE_INSET_Y, hi - CORE_INSET_Y),
+        "FEED3": ("north", wi - CORE_INSET_X - feed_span, wi - CORE_INSET_X),
     }
     return slice_segments, ingest_segments
 

@@ -24,6 +24,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export EMUX_SDC              := $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 
+# Repair aims 20 ps inside the clock, because a re-planned partition closed at
+# -5.4 ps on the flow's final figures after repair aimed at zero.
+export SETUP_SLACK_MARGIN     = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
