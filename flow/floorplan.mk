@@ -12,8 +12,8 @@ export EMUX_SLICE_DIE_AREA  = 0 0 145.152 216
 export EMUX_SLICE_CORE_AREA = 1.08 2.16 144.072 213.84
 export EMUX_INGEST_DIE_AREA  = 0 0 295.488 51.84
 export EMUX_INGEST_CORE_AREA = 1.08 2.16 294.408 49.68
-export EMUX_DIE_AREA  = 0 0 623.808 302.4
-export EMUX_CORE_AREA = 1.08 2.16 622.728 300.24
+export EMUX_DIE_AREA  = 0 0 623.808 300.24
+export EMUX_CORE_AREA = 1.08 2.16 622.728 298.08
 
 # Partition origins in the die, with orientation
 export EMUX_ORIGIN_SLICE0  = 8.64 69.12 R0
@@ -34,5 +34,5 @@ export EMUX_INGEST_PINS_CTRL   = south 145.152 150.336
 export EMUX_INGEST_PINS_FEED3  = north 268.488 294.408
 
 # Channels: 10.368 um beside the ingest, 5.184 um between slices 1 and 2, 8.64 um below the ingest.
-# North strip: 17.28 um over the ingest, 17.28 um over slices 0 and 3.
-# Die aspect 2.06.
+# North strip: 15.12 um over the ingest, 15.12 um over slices 0 and 3.
+# Die aspect 2.08.

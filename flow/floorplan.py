@@ -48,8 +48,9 @@ CHANNEL_MAX = 12.0
 BELOW_MIN = 8.0
 # Lane 1's outputs and the feed, timing and configuration of slice 0 (about
 # 490 wires) turn west in the strip over slice 0, and those of lane 2 and
-# slice 3 east. At 12.96 um its horizontal tracks overflowed there.
-NORTH_STRIP = 16.0
+# slice 3 east. At 12.96 um its horizontal tracks overflowed there; 15.12 um
+# routed with no overflow.
+NORTH_STRIP = 14.0
 M5_PITCH = 0.048
 ASPECT = 2.0
 
