@@ -135,6 +135,35 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 943 "cts_post.tcl: $buffered output ports buffered"
 
+# The port buffering before detailed placement can pass an input by: after
+# the re-plan, apb_rst_n reached its two synchronizer stages straight from
+# the pin. Every input that meets a standard cell other than a buffer, a hold
+# buffer or an inverter gets one; partition pins have their own.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location $location \
+    -buffer_name input_buffer -net_name input_net
+  incr buffered
+}
+utl::info FLW 944 "cts_post.tcl: $buffered input ports buffered"
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
