@@ -49,3 +49,12 @@ signoff-4,emux,sign-off,11472,136213.1,76.6,93.8,0.0,13.7,1017,0,3.3,signoff_4.r
 release-1.0,emux_slice,release,80560,17435.5,61.6,33.2,0.0,11.7,714,0,16.8,release_1_0.rst
 release-1.0,emux_ingest,release,46180,9015.9,60.1,41.7,0.0,5.3,1501,0,5.6,release_1_0.rst
 release-1.0,emux,release,11472,136213.1,76.6,93.8,0.0,13.7,1017,0,3.3,release_1_0.rst
+replan-2,emux_slice,final,76772,17371.4,57.4,6.8,0.0,12.5,321,0,7.6,replan_1_1.rst
+replan-2,emux_ingest,final,48055,9197.4,66.0,8.1,0.0,4.5,9777,0,4.3,replan_1_1.rst
+replan-2,emux,final,11557,142614.2,78.1,138.3,0.0,5.8,154,0,0.3,replan_1_1.rst
+replan-4,emux_ingest,final,49382,9277.8,66.6,-5.4,-6.0,5.9,8683,0,4.5,replan_1_1.rst
+replan-4,emux,final,11187,142595.0,77.0,142.3,0.0,6.7,59,0,0.5,replan_1_1.rst
+replan-5,emux_slice,final,76528,17366.4,57.4,43.2,0.0,10.8,367,0,7.9,replan_1_1.rst
+replan-5,emux_ingest,final,48416,9184.9,65.9,4.2,0.0,7.4,5798,0,3.3,replan_1_1.rst
+replan-5,emux,final,12737,142690.6,77.0,100.7,0.0,9.6,13,0,1.0,replan_1_1.rst
+replan-6,emux,final,11742,142601.6,77.5,80.1,0.0,4.6,1,0,1.2,replan_1_1.rst
