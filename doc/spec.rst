@@ -691,38 +691,51 @@ between them. The APB and configuration logic sits south-west below slice 0,
 and the output retiming registers and timing stations lie in a strip along the
 north edge.
 
-The sizes are given in the following table, first as planned and then as
-measured, derived from the first synthesis at the specified utilization (which counts
-cells and macros together). The outline was kept when the zero engine of
-commit b446793 added 6,046 cells to the slice: its utilization rose to 58.2%
-after placement (closing run signoff-2) and 59.0% after global placement
-alone (the continuous integration's run of commit 676811a). 59% is now the
-slice's planned figure, in the row below the first one.
+The sizes are derived by ``make plan`` from the synthesized netlists at the
+specified utilization, which counts the standard cells after the scan swap
+and the macros against the core area. The floorplan check holds each
+partition to its target within one point on this measure. Release 1.0 kept
+the first outline when the zero engine of commit b446793 added 6,046 cells to
+the slice, so its slice stood at 56.5% on this measure (59.0% of all cells
+after global placement). Release 1.1 re-plans every level around the size
+after the zero engine. The sizes are given in the following table, with the
+first plan and release 1.0 as history.
 
-=================================  ====================  ====================
-Item                               Plan                  Measured
-=================================  ====================  ====================
-slice                              112 x 180 um          138.24 x 213.84 um
-slice utilization                  53%                   52.8%
-slice utilization, zero engine     59%                   58.2%
-ingest                             236 x 52 um           281.66 x 58.32 um
-ingest utilization                 54%                   53.7%
-channels beside the ingest         12 um at most         10.37 um
-channel below the ingest           12 um at most         10.80 um
-channel between slices 1 and 2     12 um at most         5.18 um
-north strip of the top             about 12 um           12.96 um
-die                                about 500 x 265 um    596.16 x 304.56 um
-=================================  ====================  ====================
+=================================  ==================  ==================  ==================
+Item                               First plan          Release 1.0         Release 1.1
+=================================  ==================  ==================  ==================
+slice                              112 x 180 um        138.24 x 213.84 um  145.152 x 216 um
+slice utilization                  53%                 56.5%               53.2%
+ingest                             236 x 52 um         281.66 x 58.32 um   295.488 x 51.84 um
+ingest utilization                 54%                 50.0%               54.2%
+channels beside the ingest         12 um at most       10.37 um            10.368 um
+channel below the ingest           12 um at most       10.80 um            8.64 um
+channel between slices 1 and 2     12 um at most       5.18 um             5.184 um
+north strip of the top             about 12 um         12.96 um            15.12 um
+die                                about 500 x 265 um  596.16 x 304.56 um  623.808 x 300.24 um
+die aspect                         about 2:1           1.96                2.08
+=================================  ==================  ==================  ==================
 
 The sizes add up as follows. Across, two slices, the ingest, two channels and
-two margins of 8.64 um take 8.64 + 138.24 + 10.37 + 281.66 + 10.37 + 138.24 +
-8.64 = 596.16 um, and slices 1 and 2 with their channel take 138.24 + 5.18 +
-138.24 = 281.66 um under the ingest. Down, the margin, a slice, the channel,
-the ingest and the strip take 8.64 + 213.84 + 10.80 + 58.32 + 12.96 =
-304.56 um, which leaves 77.76 um under slices 0 and 3 for the APB and
-configuration logic and the stations. The utilization counts the standard
-cells after the scan swap and the macros against the core area. The
-partitions have not been resized for the smaller slice at ``STAGE_GROUPS`` = 2.
+two margins of 8.64 um take 8.64 + 145.152 + 10.368 + 295.488 + 10.368 +
+145.152 + 8.64 = 623.808 um, and slices 1 and 2 with their channel take
+145.152 + 5.184 + 145.152 = 295.488 um under the ingest. Down, the margin, a
+slice, the channel, the ingest and the strip take 8.64 + 216 + 8.64 + 51.84 +
+15.12 = 300.24 um, which leaves 69.12 um under slices 0 and 3 for the APB and
+configuration logic and the stations. The die is 187,292 um\ :sup:`2`.
+
+Two channel widths are set by what they carry. Slice 1 turns its 131 lane
+outputs west in the channel below the ingest, and at 6.48 um that channel
+overflowed in global routing by up to 4 of 22 horizontal tracks a tile at its
+west end, so it is at least 8 um wide. The channels beside the ingest carry
+the lane outputs of slices 1 and 2 north, and keep release 1.0's 10.37 um.
+The feeds of slices 0 and 3 leave the ingest at the ends of its north edge,
+two M5 tracks a pin, and run along the north strip to the slices' north
+edges. From the ingest's side edges they climbed the channels beside it, and
+the channels' tops overflowed. About 490 wires then turn west in the strip
+over slice 0 (lane 1's outputs, and the feed, timing and configuration of
+slice 0), and as many east over slice 3, so the strip is 15.12 um tall. At
+12.96 um its horizontal tracks overflowed there.
 
 The partitions are placed as in the following table. The origins are the
 lower left corners in the die, and the y origins lie on an 8.64 um grid, twice
@@ -731,11 +744,11 @@ the 4.32 um pitch of the M6 straps.
 ==========  ===================  ===========
 Instance    Origin (um)          Orientation
 ==========  ===================  ===========
-u_slice0    (8.640, 77.760)      R0
-u_slice1    (157.248, 8.640)     R0
-u_slice2    (300.672, 8.640)     MY
-u_slice3    (449.280, 77.760)    MY
-u_ingest    (157.248, 233.280)   R0
+u_slice0    (8.640, 69.120)      R0
+u_slice1    (164.160, 8.640)     R0
+u_slice2    (314.496, 8.640)     MY
+u_slice3    (470.016, 69.120)    MY
+u_ingest    (164.160, 233.280)   R0
 ==========  ===================  ===========
 
 The banks of a slice stand in two facing pairs (MY and R0) on its south edge,
@@ -771,13 +784,32 @@ Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
 routes signals on M1 to M7, and M8 and M9 carry its power mesh, fed at points on
 M9. M8 runs in the same direction as M6 and cannot land on the partition pins,
 so the top adds M7 strap pairs over each partition and places the partition
-origins on a multiple of the M6 strap pitch. Over each partition one M7 pair
-stands on the partition's vertical centre line, where the sign-off's drop
-analysis draws the partition's whole current. M8 and M9 carry supply only
-and no signal, so they can be dense; their via stacks to M7 take M7 tracks
-where they land (commits 1c7a206 and c0adc30,
-after the closing runs signoff-2 and signoff-3 read 3.39% and 2.15% at the
-ingest; signoff-4 reads 0.88%).
+origins on a multiple of the M6 strap pitch. M8 and M9 carry supply only and
+no signal, so they can be dense; their via stacks to M7 take M7 tracks where
+they land.
+
+The pitch of a partition's M7 pairs follows from its current and its M6 pins.
+A load anywhere on an M6 pin lies at most half a pitch p from a pair, and its
+current reaches the pairs on both sides, so the drop along the pin is at most
+I r p / 4 for a pin current I and a pin resistance r of 1.32 ohm/um (0.38 ohm
+a square at 0.288 um). The pitch is sized for 5 mV there, with each
+partition's current at its power in the workload of release 1.0 plus a fifth,
+shared by its M6 pins on each rail. The rest of the top's 10.7 mV is left to
+the mesh. The pairs start half a pitch from each partition's edge, whatever
+the partition's width, as given in the following table.
+
+=========  ========  =======  ===========  ===========  ==========
+Partition  Current   M6 pins  Pin current  Pitch limit  M7 pitch
+=========  ========  =======  ===========  ===========  ==========
+slice      60 mA     49       1.22 mA      12.38 um     10.368 um
+ingest     73 mA     11       6.64 mA      2.28 um      2.160 um
+=========  ========  =======  ===========  ===========  ==========
+
+Release 1.0 put one pair of each partition on its vertical centre line,
+where the sign-off's drop analysis draws a partition's whole current (commits
+1c7a206 and c0adc30, after the closing runs signoff-2 and signoff-3 read
+3.39% and 2.15% at the ingest). That grid was shaped to the analysis rather
+than to the partitions, and release 1.1 replaces it.
 
 The grid layers are given in the following table. The M6 straps have the same
 pitch and rows in the partitions and in the top.
@@ -791,8 +823,8 @@ M5     2.592          partitions    straps, at half the top's pitch to keep the
                                     drop beside the memories within budget
 M5     5.184          top           straps
 M6     4.32           all           straps, the partitions' supply pins
-M7     10.368         top           strap pairs, also over every partition, one
-                                    pair on each partition's centre line
+M7     10.368         top           strap pairs, and over each partition at
+                                    the pitch of its own current
 M8     5.76           top           power mesh
 M9     10.368         top           power mesh, the top's supply pins (57 a
                                     rail)
@@ -892,8 +924,11 @@ changes followed, each reviewed before its RTL (design review, C1 to C10):
 the hold of a core reset in progress until the APB domain's reset has acted
 (commit d058af5, design review I1), and the zero engine that keeps up with
 the burst bound (commit b446793, design review S1). The outlines at the
-freeze are the die at 596.16 x 304.56 um, the slice at 138.24 x 213.84 um and
-the ingest at 281.664 x 58.32 um, and they are unchanged.
+freeze were the die at 596.16 x 304.56 um, the slice at 138.24 x 213.84 um and
+the ingest at 281.664 x 58.32 um. Release 1.1 re-planned them around the
+slice's size after the zero engine (section 9.1), within the outline goals of
+33,300 um\ :sup:`2` for the slice, 16,450 um\ :sup:`2` for the ingest and
+198,000 um\ :sup:`2` for the top.
 
 Every level is routed to GDS and goes through the whole sign-off at its own
 level, with flat timing and flat static drop across the levels. The README
