@@ -35,18 +35,28 @@ read_sdc $::env(SDC_FILE)
 check_setup -unconstrained_endpoints -verbose
 log_end
 
+# The flow cuts the paths from scan_en, so the scan enable pins (SE) of the
+# scan flip-flops and clock gates are left out of the count. Both sign-off
+# modes hold scan_en constant, where those pins are no endpoints either.
 set input [open $sdc_log]
 set unmatched {}
 set unconstrained 0
+set scan_enables 0
 foreach line [split [read $input] "\n"] {
   if {[regexp {STA-036[3-9]|STA-0473|not found|does nothing} $line]} {
     lappend unmatched [string trim $line]
   }
-  regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match */SE $pin]} {
+      incr scan_enables
+    } else {
+      incr unconstrained
+    }
+  }
 }
 close $input
 verdict unmatched_constraints [llength $unmatched] [lrange $unmatched 0 2]
-verdict unconstrained_ends $unconstrained "see $sdc_log"
+verdict unconstrained_ends $unconstrained "$scan_enables scan enable pins aside, see $sdc_log"
 
 # ----------------------------------------------------------------------------
 # Macros
