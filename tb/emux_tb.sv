@@ -145,6 +145,7 @@ module emux_tb;
   int          apb_answer_cycles;
   int          apb_state;
   bit          apb_release;
+  longint      apb_setup_cycle;
 
   function automatic void apb_setup();
     apb_psel    = 1'b1;
@@ -153,6 +154,7 @@ module emux_tb;
     apb_pwrite  = apb_request_write;
     apb_pwdata  = apb_request_wdata;
     apb_state   = 1;
+    apb_setup_cycle = cyc;
   endfunction
 
   always @(negedge apb_clk) begin
@@ -814,6 +816,16 @@ module emux_tb;
     return 1'b1;
   endfunction
 
+  // Send cycles of probe cells, for the cases that must fall at a place
+  // measured in the run: the cells of one tributary of one slice, or with
+  // probe_slice negative the cells of the flow probe_trib
+  localparam int PROBE_SIZE = 64;
+  bit     probe_on;
+  int     probe_slice;
+  int     probe_trib;
+  int     probe_count;
+  longint probe_sent [PROBE_SIZE];
+
   longint mirror_on_at = -1;
   longint core_release_at;
   longint release_cells_at;
@@ -891,6 +903,11 @@ module emux_tb;
                                 stream_payload(sid, request.n),
                                 request.bad_header, request.bad_payload);
         fab_valid  = 1'b1;
+        if (probe_on && slice == probe_slice && request.trib == 4'(probe_trib) &&
+            probe_count < PROBE_SIZE) begin
+          probe_sent[probe_count] = cyc;
+          probe_count++;
+        end
         mirror_cell(request.flow, request.seq, request.rate, request.bad_header,
                     request.bad_payload, sid, request.n);
       end else if (request.kind == CELL_RAW) begin
@@ -898,6 +915,11 @@ module emux_tb;
                                 stream_payload(63, int'(cyc & 16'hFFFF)),
                                 request.bad_header, request.bad_payload);
         fab_valid  = 1'b1;
+        if (probe_on && probe_slice < 0 && int'(request.flow) == probe_trib &&
+            probe_count < PROBE_SIZE) begin
+          probe_sent[probe_count] = cyc;
+          probe_count++;
+        end
         mirror_cell(request.flow, request.seq, request.rate, request.bad_header,
                     request.bad_payload, NONE, 0);
       end
@@ -941,6 +963,8 @@ module emux_tb;
 
   // Demapper state per tributary
   int     tk_cm        [4][10];
+  int     exact_cm     [4][10];
+  int     exact_cm_seen;
   int     tk_announced [4][10];
   bit     tk_new       [4][10];
   int     tk_acc       [4][10];
@@ -1110,6 +1134,12 @@ module emux_tb;
       if (cm < low || cm > high)
         fail($sformatf("lane %0d tributary %0d announces Cm %0d outside %0d..%0d",
                        lane, owner, cm, low, high));
+    end
+    if (exact_cm[lane][owner] >= 0) begin
+      expect_equal($sformatf("lane %0d tributary %0d Cm from the fill at the boundary", lane, owner),
+                   cm, exact_cm[lane][owner]);
+      exact_cm[lane][owner] = -1;
+      exact_cm_seen++;
     end
     tk_announced[lane][owner] = cm;
   endtask
@@ -1382,6 +1412,14 @@ module emux_tb;
     round_robin       = 0;
     lane_ignore_until = 30;
     bytes_checked     = 0;
+    probe_on          = 1'b0;
+    exact_cm_seen     = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int trib = 0; trib < 10; trib++)
+        exact_cm[lane][trib] = -1;
+    probe_slice       = 0;
+    probe_trib        = 0;
+    probe_count       = 0;
     for (int index = 0; index < 32; index++) begin
       ring_fs[index]      = 1'b0;
       ring_restart[index] = 1'b0;
@@ -2074,6 +2112,80 @@ module emux_tb;
                  2 * sh_size[slice][0] + bytes / 16);
   endtask
 
+  // A recentre of tributary 0 from a quiet link, which leaves half the
+  // region filled, so that the cases after it find room
+  task automatic recentre_for_room(input int slice);
+    longint recentres_before;
+    recentres_before = exp_recentres[slice];
+    wait_quiet();
+    push_lost_cells(slice, 0, GAP_FILL_LIMIT + 1);
+    push_trib_cell(slice, 0, 1'b0);
+    wait_quiet();
+    expect_equal("recentres for room", exp_recentres[slice] - recentres_before, 1);
+  endtask
+
+  // The worst pattern of the specification (section 3.4) for one tributary:
+  // a gap of 8 whose cells were lost before a pause, then from a quiet link
+  // nine back-to-back cells of which every other one is lost, then every
+  // other cell lost at the bound. No cell may be lost and every gap is
+  // filled.
+  task automatic constructed_worst(input int slice);
+    longint gaps_before;
+    longint full_before;
+    recentre_for_room(slice);
+    gaps_before = exp_gap_cells[slice];
+    full_before = exp_drop_full[slice];
+    push_lost_cells(slice, 0, GAP_FILL_LIMIT);
+    wait_quiet();
+    excess_peak[slice] = 0;
+    for (int k = 0; k < 9; k++)
+      if (k % 2 == 0)
+        push_trib_cell(slice, 0, 1'b0);
+      else
+        push_lost_cells(slice, 0, 1);
+    for (int k = 0; k < 50; k++) begin
+      push_lost_cells(slice, 0, 1);
+      push_trib_cell(slice, 0, 1'b0);
+    end
+    wait_queues();
+    expect_no_queue_drops(slice, "the specification's worst pattern");
+    expect_bound_reached(slice);
+    expect_equal("gap cells of the worst pattern", exp_gap_cells[slice] - gaps_before,
+                 GAP_FILL_LIMIT + 4 + 50);
+    expect_equal("cells of the worst pattern dropped for room", exp_drop_full[slice] - full_before, 0);
+    $display("NOTE bursts: slice %0d took the specification's worst pattern at the bound", slice);
+    check_slice_counters(slice);
+  endtask
+
+  // Beyond the bound (design review C6): cells of tributary 0, one every two
+  // cycles on the link and each after a gap of 8, until the tributary's eight
+  // gap entries are full and the slice holds feed_ready low with the next
+  // cell on its link. The cells wait in the ingest's queue and none is lost:
+  // every cell and every gap is counted. A recentre first makes room.
+  task automatic gaps_beyond_entries(input int slice, input int count);
+    longint gaps_before;
+    longint cells_before;
+    recentre_for_room(slice);
+    gaps_before  = exp_gap_cells[slice];
+    cells_before = exp_cells[slice];
+    cell_spacing = 2;
+    for (int k = 0; k < count; k++) begin
+      skip_trib_cells(slice, 0, GAP_FILL_LIMIT);
+      push_trib_cell(slice, 0, 1'b0);
+    end
+    wait_queues();
+    cell_spacing = 1;
+    expect_no_queue_drops(slice, "gaps of 8 beyond the entries");
+    expect_equal("gap cells beyond the entries", exp_gap_cells[slice] - gaps_before,
+                 GAP_FILL_LIMIT * count);
+    expect_equal("cells beyond the entries", exp_cells[slice] - cells_before, count);
+    $display("NOTE bursts: slice %0d took %0d cells each after a gap of %0d, one every two cycles",
+             slice, count, GAP_FILL_LIMIT);
+    check_slice_counters(slice);
+  endtask
+
+  localparam int STALL_CELLS = 12;
+
   task automatic run_bursts();
     int     idle_flow [4];
     longint drops;
@@ -2123,6 +2235,7 @@ module emux_tb;
 
     // Several gaps of one tributary pending at once, and a recentre behind them
     gap_runs_at_bound(1);
+    constructed_worst(1);
     gaps_behind_large_gap(2);
     recentre_while_pending(3);
 
@@ -2160,6 +2273,10 @@ module emux_tb;
     if (drops - drops_before < 1)
       fail("14 back-to-back cells to one slice lost none");
     check_fill(0, 0);
+
+    // Gaps of 8 at link rate until the entries are full, on slices 0 and 2
+    gaps_beyond_entries(0, STALL_CELLS);
+    gaps_beyond_entries(2, STALL_CELLS);
 
     check_every_counter();
   endtask
@@ -2744,7 +2861,9 @@ module emux_tb;
     apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd8, 2'd2, 9'(idle_flow[2])});
     check_ingest_counters();
 
+    measure_write_grant();
     held_write_backs();
+    held_grant_wait(idle_flow);
     check_every_counter();
   endtask
 
@@ -2780,11 +2899,72 @@ module emux_tb;
   localparam int FLOW_ONE   = 291;
   localparam int FLOW_TWO   = 382;
 
+  // Flows of the held write-back cases: HELD_FLOWS flows from HELD_FIRST that
+  // each get one cell, the flow whose write waits, and a flow that no write
+  // makes valid. The first write of the S4 case is granted about held_lead
+  // cycles after its cells start.
+  localparam int HELD_FLOWS     = 24;
+  localparam int HELD_FIRST     = 440;
+  localparam int HELD_RUN       = 160;
+  localparam int WAITING_FLOW   = 470;
+  localparam int UNCONFIGURED   = 8;
+
+  int held_lead = 29;
+
+  // Cycles from the APB setup of a flow write to its grant, counted at the
+  // fabric: cells of PROBE_FLOW every other cycle to an inactive tributary of
+  // slice 0 while a write moves the flow to slice 1. The inactive drops of
+  // the two slices show the first cell that took the new entry.
+  localparam int PROBE_FLOW = 480;
+
+  longint write_grant_lead;
+
+  task automatic measure_write_grant();
+    longint drops_before [2];
+    longint drops_after  [2];
+    longint posted;
+    int     moved;
+    write_raw_flow(PROBE_FLOW, 0, 12, 1'b1);
+    wait_queues();
+    read_counter(slice_reg(0, SLICE_DROP_INACTIVE), drops_before[0]);
+    read_counter(slice_reg(1, SLICE_DROP_INACTIVE), drops_before[1]);
+    probe_slice = -1;
+    probe_trib  = PROBE_FLOW;
+    probe_count = 0;
+    probe_on    = 1'b1;
+    for (int k = 0; k < PROBE_SIZE; k++) begin
+      raw_cells(4, PROBE_FLOW, 1, 1'b0);
+      idle_cells(1);
+    end
+    wait_cycles(4);
+    write_raw_flow(PROBE_FLOW, 1, 12, 1'b1);
+    posted = apb_setup_cycle;
+    wait_queues();
+    probe_on = 1'b0;
+    read_counter(slice_reg(0, SLICE_DROP_INACTIVE), drops_after[0]);
+    read_counter(slice_reg(1, SLICE_DROP_INACTIVE), drops_after[1]);
+    moved = int'(drops_after[1] - drops_before[1]);
+    if (probe_count != PROBE_SIZE || drops_after[0] - drops_before[0] + moved != PROBE_SIZE ||
+        moved == 0 || moved == PROBE_SIZE)
+      fail($sformatf("write probe: %0d and %0d of %0d cells at slices 0 and 1",
+                     drops_after[0] - drops_before[0], moved, probe_count));
+    exp_drop_inactive[0] = drops_after[0];
+    exp_drop_inactive[1] = drops_after[1];
+    write_grant_lead = probe_sent[PROBE_SIZE - moved] - posted;
+    $display("NOTE flow_config: the first cell after a flow write's grant leaves the fabric %0d cycles after its APB setup",
+             write_grant_lead);
+  endtask
+
   task automatic held_write_backs();
     int     delay       [11] = '{39, 38, 37, 36, 35, 33, 0, 0, 0, 0, 0};
     int     held_cells  [11] = '{240, 240, 240, 240, 240, 240, 240, 37, 38, 39, 41};
     int     after_cells [11] = '{40, 40, 40, 40, 40, 40, 40, 200, 200, 200, 200};
     int     pause       [11] = '{1, 2, 3, 4, 5, 6, 8, 1, 2, 3, 4};
+    // Where the first write must land, counted in cells of the held flow from
+    // its first one: its first cells, its middle, around its last cell
+    int     land_first  [11] = '{1, 1, 1, 1, 1, 1, 8, 33, 34, 35, 37};
+    int     land_last   [11] = '{8, 8, 8, 8, 8, 8, 232, 41, 42, 43, 45};
+    longint grant_at;
     longint burst_start;
     longint first_done;
     longint second_done;
@@ -2816,6 +2996,13 @@ module emux_tb;
       valid_two = round[0];
       write_raw_flow(FLOW_ONE, slice_one, trib_one, 1'b1);
       first_done = cyc;
+      // The write must be granted while the held flow's cells run
+      grant_at = apb_setup_cycle + write_grant_lead - burst_start;
+      $display("NOTE flow_config: round %0d: the first flow write took the cells from cell %0d of the held flow's %0d",
+               round, grant_at, held_cells[round]);
+      if (grant_at < land_first[round] || grant_at > land_last[round])
+        fail($sformatf("round %0d: the first flow write met cell %0d of the held flow's %0d, planned %0d to %0d",
+                       round, grant_at, held_cells[round], land_first[round], land_last[round]));
       if (first_done <= burst_start || queues_empty())
         fail($sformatf("flow write done %0d cycles after the held flow's cells began, %0d cells left",
                        first_done - burst_start, queue_count(4)));
@@ -2848,7 +3035,83 @@ module emux_tb;
     wait_queues();
     expect_counter("SEQ_GAPS", REG_SEQ_GAPS, exp_seq_gaps);
     expect_flow(FLOW_AFTER, 1'b1, 1'b1, 3, 9);
+
+    // Reads of an entry granted in the free cycle right after a cell of
+    // another flow, so the check stage in the cycle before the read holds
+    // that cell's entry: FLOW_TWO, left invalid by the last round, behind
+    // cells of the valid FLOW_AFTER, then FLOW_AFTER behind cells of flow
+    // UNCONFIGURED, which no write has made valid.
+    for (int k = 0; k < 400; k++) begin
+      raw_cells(4, FLOW_AFTER, 1, 1'b0);
+      idle_cells(1);
+    end
+    expect_flow(FLOW_TWO, 1'b0, 1'b0, 3, 2);
+    expect_flow(FLOW_TWO, 1'b0, 1'b0, 3, 2);
+    if (queues_empty())
+      fail("the cells ended before the reads of FLOW_TWO");
+    wait_queues();
+    for (int k = 0; k < 400; k++) begin
+      raw_cells(4, UNCONFIGURED, 1, 1'b0);
+      idle_cells(1);
+    end
+    apb_write(REG_FLOW_SELECT, FLOW_AFTER);
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd9, 2'd3, 9'(FLOW_AFTER)});
+    apb_expect(REG_FLOW_READ_CFG, {1'b1, 1'b1, 15'd0, 4'd9, 2'd3, 9'(FLOW_AFTER)});
+    if (queues_empty())
+      fail("the cells ended before the reads of FLOW_AFTER");
+    wait_queues();
+    expect_counter("NO_FLOW_DROPS", REG_NO_FLOW_DROPS, exp_no_flow);
     settle_inactive_slice(3);
+  endtask
+
+  // A configuration write waits while the holding register is occupied, and
+  // during an unbroken run of kept cells of other flows that lasts until the
+  // run breaks (design review S4). The first write lands in a run of cells of
+  // HELD_FLOWS flows that each come once, so the write-back it displaces is
+  // never cancelled, and cells of the four idle flows keep the run going. The
+  // second write, to a flow of slice 2, comes while the first one's displaced
+  // write-back is held, waits for the end of the run and must still carry its
+  // own fields; cells of that flow follow it.
+  task automatic held_grant_wait(input int idle_flow [4]);
+    longint run_start;
+    longint first_done;
+    longint second_done;
+    longint grant_at;
+    int     pre;
+    for (int k = 0; k < HELD_FLOWS; k++)
+      write_raw_flow(HELD_FIRST + k, k % 4, 10 + k % 6, 1'b1);
+    wait_queues();
+
+    // The first write is granted about held_lead cycles after it is posted,
+    // in the middle of the cells that come once.
+    pre       = held_lead - HELD_FLOWS / 2;
+    run_start = cyc + 1;
+    for (int k = 0; k < pre; k++)
+      raw_cells(4, idle_flow[k % 4], 1, 1'b0);
+    for (int k = 0; k < HELD_FLOWS; k++)
+      raw_cells(4, HELD_FIRST + k, 1, 1'b0);
+    for (int k = 0; k < HELD_RUN; k++)
+      raw_cells(4, idle_flow[k % 4], 1, 1'b0);
+    write_raw_flow(FLOW_ONE, 1, 7, 1'b1);
+    first_done = cyc;
+    grant_at   = apb_setup_cycle + write_grant_lead - run_start;
+    if (grant_at < pre || grant_at >= pre + HELD_FLOWS)
+      fail($sformatf("the first flow write met cell %0d of the run, not one of cells %0d to %0d that come once",
+                     grant_at, pre, pre + HELD_FLOWS - 1));
+    write_raw_flow(WAITING_FLOW, 2, 3, 1'b1);
+    second_done = cyc;
+    $display("NOTE flow_config: flow writes in a run of kept cells done %0d and %0d cycles after it began, %0d cells left",
+             first_done - run_start, second_done - run_start, queue_count(4));
+    if (!queues_empty())
+      fail($sformatf("the second flow write did not wait for the end of the run (done %0d cycles after it began)",
+                     second_done - run_start));
+    raw_cells(4, WAITING_FLOW, 4, 1'b0);
+    wait_queues();
+    expect_flow(WAITING_FLOW, 1'b1, 1'b1, 2, 3);
+    expect_flow(FLOW_ONE, 1'b1, 1'b0, 1, 7);
+    check_ingest_counters();
+    for (int s = 0; s < 4; s++)
+      check_slice_counters(s);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3189,17 +3452,125 @@ module emux_tb;
   // the lanes start the multiframe, and a cell is written FEED_DELAY cycles
   // after the bench queues it, so the boundary falls among the six cells.
   // The lanes compare the zero bytes later in the multiframe.
-  localparam int APPLY_LEAD = 24;
-  localparam int FEED_DELAY = 8;
+  //
+  // The lead of the boundary before the lanes' multiframe start, at the
+  // fabric, is measured at the first APPLY with cells of the leaving
+  // tributary 4 sent every two cycles across the expected boundary: those
+  // written before it count as cells, those after it as inactive drops. The
+  // gap cells of the second APPLY are placed with the measured lead, and a
+  // cell of the leaving tributary 1 goes right before and right after them.
+  // The first must be written and the second dropped, or the boundary did not
+  // fall among the gap cells and the run fails.
+  localparam int APPLY_LEAD  = 24;
+  localparam int FEED_DELAY  = 8;
+  localparam int LEAD_PROBES = 6;
+
+  longint apply_lead;
+
+  task automatic probe_start(input int slice, input int trib);
+    probe_slice = slice;
+    probe_trib  = trib;
+    probe_count = 0;
+    probe_on    = 1'b1;
+  endtask
+
+  // After the APPLY has completed: the probe cells that the slice dropped as
+  // inactive, moved from the cells to the inactive drops in the mirror
+  task automatic probe_settle(input int slice, output int written);
+    longint inactive;
+    longint dropped;
+    probe_on = 1'b0;
+    read_counter(slice_reg(slice, SLICE_DROP_INACTIVE), inactive);
+    dropped = inactive - exp_drop_inactive[slice];
+    if (dropped < 0 || dropped > probe_count)
+      fail($sformatf("slice %0d dropped %0d inactive cells around the APPLY, %0d probe cells sent",
+                     slice, dropped, probe_count));
+    exp_cells[slice]         -= dropped;
+    exp_drop_inactive[slice] += dropped;
+    written = probe_count - int'(dropped);
+  endtask
+
+  task automatic measure_apply_lead(input longint lane_start);
+    longint first;
+    int     written;
+    first = lane_start - APPLY_LEAD - FEED_DELAY - LEAD_PROBES + 1;
+    probe_start(0, 4);
+    for (int k = 0; k < LEAD_PROBES; k++) begin
+      wait_until(first + 2 * k);
+      push_trib_cell(0, 4, 1'b0);
+    end
+    wait_cycles(8);
+    if (probe_count != LEAD_PROBES)
+      fail("probe cells of the first APPLY not all sent");
+    probe_on = 1'b0;
+  endtask
+
+  task automatic settle_apply_lead(input longint lane_start);
+    int written;
+    probe_count = LEAD_PROBES;
+    probe_settle(0, written);
+    if (written == 0 || written == LEAD_PROBES)
+      fail($sformatf("APPLY boundary not within the probe cells: %0d of %0d written, sent at %0d to %0d, lanes' multiframe at %0d",
+                     written, LEAD_PROBES, probe_sent[0], probe_sent[LEAD_PROBES - 1], lane_start));
+    apply_lead = lane_start - probe_sent[written];
+    $display("NOTE reconfig: the APPLY boundary is %0d cycles before the lanes' multiframe at the fabric (%0d of %0d probe cells written)",
+             apply_lead, written, LEAD_PROBES);
+  endtask
 
   task automatic gaps_across_apply(input longint lane_start);
-    wait_until(lane_start - APPLY_LEAD - FEED_DELAY - 6);
+    wait_until(lane_start - apply_lead - 8);
+    probe_start(0, 1);
+    push_trib_cell(0, 1, 1'b0);
     for (int k = 0; k < 3; k++) begin
       skip_trib_cells(0, 0, 1);
       push_trib_cell(0, 0, 1'b0);
       skip_trib_cells(0, 5, 1);
       push_trib_cell(0, 5, 1'b0);
     end
+    push_trib_cell(0, 1, 1'b0);
+  endtask
+
+  task automatic settle_gaps_across_apply();
+    int written;
+    if (probe_count != 2)
+      fail("cells of tributary 1 around the gap cells not both sent");
+    probe_settle(0, written);
+    if (written != 1)
+      fail($sformatf("APPLY boundary not among the gap cells: %0d of the cells of tributary 1 before and after them written",
+                     written));
+    $display("NOTE reconfig: the APPLY boundary fell among the gap cells");
+  endtask
+
+  // Cm that the writer works out at a multiframe start from the rate of the
+  // last cell, the fill and the region size (interface specification,
+  // section 5.5): the nominal Cm plus a quarter of the fill's distance from
+  // half the region, within -64 to 63, when a cell has been written.
+  function automatic int cm_from_fill(input int rate, input int fill, input int size);
+    int rate_high;
+    int nominal;
+    int quarter;
+    int total;
+    rate_high = (rate >> 9) & 32'h7FFF;
+    nominal   = (rate_high >> 1) + (rate_high & 1);
+    quarter   = fill - 2 * size;
+    quarter   = (quarter >= 0) ? quarter / 4 : -((-quarter + 3) / 4);
+    quarter   = (quarter < -64) ? -64 : (quarter > 63) ? 63 : quarter;
+    total     = nominal + quarter;
+    return (total < 0) ? 0 : (total > GROUPS) ? GROUPS : total;
+  endfunction
+
+  // A tributary whose lane carries no data yet keeps its fill still at the
+  // multiframe start if no cell comes near it, so the Cm that its JC bytes
+  // announce in the next multiframe is known exactly.
+  task automatic expect_cm_from_fill(input int slice, input int trib, input longint lane_start);
+    int fill;
+    if (prefetch_words < 0)
+      fail("bench works out a Cm before it knows the prefetch depth");
+    fill = int'(mr_written[slice][trib] / 16) - prefetch_words;
+    wait_until(lane_start + 1);
+    exact_cm[slice][trib] = cm_from_fill(sh_rate[slice][trib], fill, sh_size[slice][trib]);
+    $display("NOTE reconfig: slice %0d tributary %0d fill %0d words at the multiframe start, Cm %0d expected",
+             slice, trib, fill, exact_cm[slice][trib]);
   endtask
 
   task automatic run_reconfig();
@@ -3254,8 +3625,20 @@ module emux_tb;
     expect_pending(0);
     wait_frame(78);
     pace_on[0][4] = 1'b0;
+    wait_until(mf1 - 300);
+    pace_on[0][0] = 1'b0;
+    pace_on[2][0] = 1'b0;
+    wait_cycles(16);
+    check_fill(0, 0);
+    check_fill(2, 0);
+    measure_apply_lead(mf1);
+    expect_cm_from_fill(0, 0, mf1);
+    exact_cm[2][0] = cm_from_fill(sh_rate[2][0], int'(mr_written[2][0] / 16) - prefetch_words, sh_size[2][0]);
+    pace_on[0][0] = 1'b1;
+    pace_on[2][0] = 1'b1;
     wait_frame(FRAMES_PER_MF + 2);
     wait_apply(0);
+    settle_apply_lead(mf1);
     write_flow(0, 5, 1'b1);
     pace(0, 5, half_fill_start(0, 5, mf2));
     for (int k = 0; k < 3; k++)
@@ -3276,6 +3659,7 @@ module emux_tb;
     gaps_across_apply(mf2);
     wait_frame(2 * FRAMES_PER_MF + 1);
     wait_apply(0);
+    settle_gaps_across_apply();
     write_flow(0, 6, 1'b1);
     for (int k = 0; k < 2; k++)
       push_trib_cell(0, 1, 1'b0);
@@ -3283,6 +3667,8 @@ module emux_tb;
     check_trib_stat(0, 5);
 
     wait_frame(2 * FRAMES_PER_MF + 2);
+    if (exact_cm_seen != 2)
+      fail($sformatf("%0d of 2 Cm values from the fill compared", exact_cm_seen));
     finish_traffic_run();
   endtask
 
