@@ -171,3 +171,77 @@ C10   The text did not define which gaps count as     minor     Entries are the 
       ``hidden`` for one cycle before its words are             every unwritten word is covered by an entry,
       issued.                                                   an issued word or a lead word.
 ====  ==============================================  ========  ==============================================  ===========================
+
+The review of release 1.0 found seven faults (G1 to G7), each from the
+closing run of release 1.0, its records or the weaknesses listed in the
+README. They are given in the following table. The run records of the
+release 1.1 floorplan and bench give the runs, and for G2 the mutants before
+and after and every mutant left.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+G1    The slice's utilization on the plan's own       major     The slice is re-planned at 53% of its size      floorplan check, every
+      measure (synthesized cells after the scan                 after the zero engine and the top around it     level; run replan-1 to
+      swap and the memories against the core) was               (specification, section 9.1). The floorplan     replan-6
+      56.5% against 53% (59.0% of all cells after               check takes that measure from the synthesized
+      global placement), because the outline was                netlist and holds each partition within one
+      kept when the zero engine added 6,046 cells,              point of its target; on release 1.0's outline
+      and the check's target was moved to the                   it reads 56.5% and fails.
+      measurement.
+G2    The closing run signoff-4 left mutants that no  minor     Directed cases: gaps of 8 at link rate on       ``bursts``,
+      run caught: 3 of 30 and 4 of 20 control                   slices 0 and 2 until a tributary's eight        ``flow_config``,
+      mutants in the slice, 4 and 2 in the ingest, 2            entries are full and ``feed_ready`` falls,      ``reconfig``, the sign-off
+      and 3 at the top. The ingest's 26 of 30 lay               with every cell and gap counted; a flow write   mutant check at every level
+      below signoff-1's 29 of 30. Two of the                    to slice 2 that waits during an unbroken run
+      ingest's act only while a slice holds                     of kept cells of other flows (S4), with its
+      ``feed_ready`` low, which no run did, and one             cells after it; reads of a flow entry right
+      only when a flow write's grant waits.                     behind a cell of another flow; cells of a flow
+                                                                that no write made valid; the Cm that a
+                                                                tributary's JC bytes announce, worked out from
+                                                                its fill at the multiframe start. The mutants
+                                                                left and why are listed in the run record of
+                                                                the release 1.1 bench.
+G3    The case of an APPLY with zero words pending    minor     The run measures each offset at the ports and   ``reconfig``,
+      reached the writer's boundary by a measured               fails when a case misses. Cells of the leaving  ``flow_config``
+      offset (24 cycles before the lanes start the              tributary 4 sent every two cycles across the
+      multiframe, 8 cycles of feed), and the first              first APPLY's boundary give its lead; the gap
+      flow write of each held write-back round                  cells of the second APPLY are placed with it
+      landed on the held flow's cells by measured               between two cells of the leaving tributary 1,
+      idle cycles. A change of the slice's staging              the first of which must be written and the
+      or of the configuration path made either case             second dropped. Cells of a probe flow moved
+      miss without failing.                                     between slices give a flow write's grant, and
+                                                                each round's first write must meet the held
+                                                                flow's cells at its planned place, as must the
+                                                                first write of the S4 case meet the cells that
+                                                                come once.
+G4    The eight gap entries per tributary rest on a   minor     The specification's worst pattern (section      ``bursts``
+      per-bank cycle model (S1, C7), but the bench              3.4) runs at the bound from a quiet link with
+      reached six entries at most, so the bound was             no cell lost and every gap filled. Its peak,
+      never met on the RTL. The cycle model is not              seen by a monitor bound into the slice outside
+      in the repository: the model folder holds the             the bench (the bench sees the ports only), is
+      reference model of cells, ingest, slice and               six entries: the model assumes a read in every
+      lanes only.                                               bank in every cycle, but ``bursts`` has no
+                                                                lane reads, and a slice's reads follow its one
+                                                                lane, under one word a cycle on average.
+                                                                Beyond the bound the same monitor sees all
+                                                                eight entries in use and ``feed_ready`` low,
+                                                                and no cell is lost. No peak is compared with
+                                                                the model's, since the model is missing.
+G5    The flow's constraints left ``scan_en`` free    minor     In the flow's own mode the paths from           flow's top reports of
+      with a core-clock input delay, so its repair              ``scan_en`` and ``test_mode`` are false; both   replan-2 to replan-6; the
+      and its reports worked on paths into the APB              sign-off modes hold them by case analysis.      placement check (SE pins
+      domain that no sign-off mode has (-65.8 ps in             The chains behind them stay timed for hold      aside, fails on a missing
+      the flow's top report of signoff-4).                      repair.                                         output delay)
+G6    The top's first global route overflowed by      minor     Traced by the nets in each overflowing tile:    runs replan-2 to replan-6,
+      1,017 tracks in signoff-4 (499 in signoff-1b),            the ingest's feeds 0 and 3 move to the ends     ``make grt-capacity``
+      untraced.                                                 of its north edge, the north strip grows to
+                                                                15.12 um and the channel below the ingest is
+                                                                at least 8 um. The overflow falls to 1 (0 at
+                                                                full capacity).
+G7    ``make signoff`` from a clean clone with the    minor     The README names every package that ``make      prerequisite check, seen
+      virtual environment of the continuous                     signoff`` imports, and ``make signoff`` checks  failing without numpy
+      integration failed ``flat-ir`` and                        them and the commands before its first step.
+      ``flat-self-test`` after hours, on a missing
+      numpy.
+====  ==============================================  ========  ==============================================  ===========================
