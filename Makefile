@@ -241,7 +241,8 @@ equiv: $(RESULTS)/3_3_place_gp.v
 
 # Floorplan, scan, Vt and pin order of the last placement.
 check:
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(WORK)/placed.def --floorplan $(FLOORPLAN_MK)
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(WORK)/placed.def --floorplan $(FLOORPLAN_MK) \
+	  --netlist $(RESULTS)/1_2_yosys.v
 	$(PYTHON) scripts/check_vt.py $(WORK)/placed.def
 	$(if $(filter emux,$(LEVEL)),$(PYTHON) scripts/check_pin_order.py $(WORK)/placed.def)
 
