@@ -13,7 +13,7 @@ KINDS = (
     ("latch", re.compile(r"^D[HL]Lx")),
     ("clock_gate", re.compile(r"^ICGx")),
     ("buffer", re.compile(r"^(BUF|HB)\w*x")),
-    ("inverter", re.compile(r"^INVx")),
+    ("inverter", re.compile(r"^(INV|CKINVDC)x")),
     ("tie", re.compile(r"^TIE(HI|LO)x")),
 )
 
