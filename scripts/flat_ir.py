@@ -329,17 +329,19 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--self-test", action="store_true",
-                        help="run with the partitions' power fifty times over, which must fail")
+                        help="run with the partitions' power 200 times over, which must fail")
     args = parser.parse_args()
     if not args.openroad or not shutil.which(args.openroad):
         raise SystemExit(f"error: no router executable '{args.openroad}'")
     args.work.mkdir(parents=True, exist_ok=True)
     args.work = args.work.resolve()
 
+    # Release 1.1's grid kept fifty times the power within the limit (2.11%),
+    # so the planted fault is four times that.
     if args.self_test:
-        failed, text = run(args, args.work / "selftest", power_scale=50.0)
+        failed, text = run(args, args.work / "selftest", power_scale=200.0)
         verdict = "seen to fail" if failed else "NOT seen to fail"
-        record = f"Self-test: the partitions' power fifty times over\n\n{text}\nself-test {verdict}\n"
+        record = f"Self-test: the partitions' power 200 times over\n\n{text}\nself-test {verdict}\n"
         (args.work / "selftest" / "record.txt").write_text(record)
         print(record)
         return 0 if failed else 1
