@@ -45,8 +45,10 @@ ingest       ``emux_ingest``  ``u_ingest``        29,358  13,080      5,474 um\ 
 
 The total is about 284,000 cells and 20 macros. ``STAGE_GROUPS``, the staging
 depth of the slice in groups of 80 bytes, is 2 and may be set from 2 to 4
-(section 5.2). The floorplan of section 9 was sized from the first synthesis
-of an earlier version, with the slice at ``STAGE_GROUPS`` = 3.
+(section 5.2). The floorplan of section 9 is sized from the synthesis of
+release 1.1, with the slice at ``STAGE_GROUPS`` = 2 (62,372 cells at the
+slice, 29,339 at the ingest, whose count moved by 19 cells with the flow's
+cut of the paths from ``scan_en``).
 
 The requirements estimated about 24,000 cells for each slice, 20,000 for the
 ingest and 10,000 for the top. The top stays below its estimate. The slice and
