@@ -58,3 +58,9 @@ replan-5,emux_slice,final,76528,17366.4,57.4,43.2,0.0,10.8,367,0,7.9,replan_1_1.
 replan-5,emux_ingest,final,48416,9184.9,65.9,4.2,0.0,7.4,5798,0,3.3,replan_1_1.rst
 replan-5,emux,final,12737,142690.6,77.0,100.7,0.0,9.6,13,0,1.0,replan_1_1.rst
 replan-6,emux,final,11742,142601.6,77.5,80.1,0.0,4.6,1,0,1.2,replan_1_1.rst
+signoff-5,emux_slice,sign-off,76209,17333.8,57.3,54.5,0.0,9.7,305,0,9.3,signoff_7.rst
+signoff-5,emux_ingest,sign-off,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,signoff_7.rst
+signoff-5,emux,sign-off,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,signoff_7.rst
+signoff-7,emux_slice,sign-off,76209,17333.8,57.3,54.5,0.0,9.7,305,0,9.3,signoff_7.rst
+signoff-7,emux_ingest,sign-off,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,signoff_7.rst
+signoff-7,emux,sign-off,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,signoff_7.rst
