@@ -51,9 +51,9 @@ File                                   Contents
 ``north_pins.txt``                     the neighbor's pin list (section 2)
 =====================================  ===========================================================
 
-The top's sign-off judged the GDS for DRC on a sample of 372 of its 1,860
+The top's sign-off judged the GDS for DRC on a sample of 391 of its 1,953
 windows of 10 um, and for LVS by tracing its metal and vias to every cell's
-pin, since the kit has no LVS deck (run signoff-4).
+pin, since the kit has no LVS deck (run signoff-7).
 The memory macros are empty cells in the GDS, because the kit's
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have an abstract only. Each
 level's SPEF is the sign-off's extraction at that corner, and the timing
@@ -72,8 +72,8 @@ compares the LEF's north edge with the routed DEF and with the pin list.
 2. Outline and pins
 ===================
 
-The block is a rectangle of 596.16 x 304.56 um, placed in R0 with its long
-side north, facing the neighbor (run signoff-4). Its pins are on three edges,
+The block is a rectangle of 623.81 x 300.24 um, placed in R0 with its long
+side north, facing the neighbor (run signoff-7). Its pins are on three edges,
 as the following table shows.
 
 =====  =====  ======  ===============================================================
@@ -115,7 +115,7 @@ Clock        ``func``          ``shift``       Registers
 ===========  ================  ==============  ===================================
 
 The block's clock trees start at the clock pins. Their insertion delay and
-skew are given in the following table (run signoff-4). The top's figures are
+skew are given in the following table (run signoff-7). The top's figures are
 those of its own sign-off run, which times the partitions on their models.
 The flat figure is the mean arrival over every register of all levels, from
 flat timing. Skew is the sign-off's figure of each level.
@@ -123,12 +123,12 @@ flat timing. Skew is the sign-off's figure of each level.
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-``clk``, top registers (ps)       452.5       345.8       285.4
-``clk``, all registers flat (ps)  457.1                   287.6
-``apb_clk``, top registers (ps)   187.8       143.6       118.7
-``apb_clk``, flat (ps)            187.8                   118.7
-``clk`` skew, top (ps)            31.8
-``clk`` skew, slice, ingest (ps)  31.9, 41.8
+``clk``, top registers (ps)       435.0       332.0       273.8
+``clk``, all registers flat (ps)  441.9                   279.3
+``apb_clk``, top registers (ps)   202.5       153.4       125.7
+``apb_clk``, flat (ps)            202.6                   125.8
+``clk`` skew, top (ps)            38.4
+``clk`` skew, slice, ingest (ps)  37.0, 43.3
 ================================  ==========  ==========  ==========
 
 3.2 Port budgets
@@ -137,7 +137,7 @@ Figure                            SS          TT          FF
 The block was closed against the port budgets of the following table in both
 modes. Each delay is counted from the mean clock arrival at the block's
 registers, so at the pins a budget lies later than the clock edge by the
-insertion delay of section 3.1 (the fabric's 400 ps is 857 ps after the edge
+insertion delay of section 3.1 (the fabric's 400 ps is 835 ps after the edge
 at ``clk`` at SS). All minimum delays are 0. The block assumes that every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and that every output drives
 5 fF.
@@ -174,26 +174,26 @@ clock pin, with no uncertainty, ideal input transitions and 5 fF on every
 output, in ``func``. Setup and hold are those of the worst port of each
 group, and a negative setup means data may change after the clock edge at
 the pin. The figures are those of flat timing with the sign-off's parasitics
-(run signoff-4, ``model-check``), and the Liberty model agrees with them
+(run signoff-7, ``model-check``), and the Liberty model agrees with them
 within the tolerance of section 3.4.
 
 =================  ===================  ==========  ==========  ==========
 Ports              Figure               SS          TT          FF
 =================  ===================  ==========  ==========  ==========
-``fab_*``          setup (ps)           -94.3       -88.2       -80.9
-``fab_*``          hold (ps)            339.9       268.1       228.5
-``frame_pulse``    setup (ps)           -201.3      -183.2      -164.0
-``frame_pulse``    hold (ps)            314.5       262.2       232.7
-``apb_p*``         setup (ps)           453.3       292.4       201.2
-``apb_p*``         hold (ps)            72.7        60.2        55.3
-``odu*``           clock to out (ps)    557.0 to    412.6 to    330.8 to
-                                        809.5       584.2       457.0
-``apb_prdata``     clock to out (ps)    400.0 to    295.3 to    233.9 to
-                                        659.2       458.0       346.2
-``apb_pready``     clock to out (ps)    578.2 to    407.6 to    308.2 to
-                                        692.5       475.2       353.3
-``apb_pslverr``    clock to out (ps)    488.8 to    348.3 to    266.9 to
-                                        581.5       404.0       303.3
+``fab_*``          setup (ps)           -6.6        -3.1        3.1
+``fab_*``          hold (ps)            354.9       274.1       231.6
+``frame_pulse``    setup (ps)           -246.1      -202.0      -175.9
+``frame_pulse``    hold (ps)            350.3       277.7       236.6
+``apb_p*``         setup (ps)           524.9       334.7       225.7
+``apb_p*``         hold (ps)            148.9       114.2       97.6
+``odu*``           clock to out (ps)    534.2 to    396.7 to    318.9 to
+                                        704.5       511.8       402.4
+``apb_prdata``     clock to out (ps)    440.2 to    318.6 to    249.5 to
+                                        708.8       487.1       362.1
+``apb_pready``     clock to out (ps)    578.4 to    412.5 to    314.2 to
+                                        680.4       474.7       360.2
+``apb_pslverr``    clock to out (ps)    517.2 to    372.7 to    288.0 to
+                                        615.4       431.0       327.7
 =================  ===================  ==========  ==========  ==========
 
 3.4 Model tolerance
@@ -215,8 +215,8 @@ load index points. A reading is in error by less than a quarter of the change
 of slope from that step to the next times the step, at most 0.8 ps (SS). The
 model also lumps the wire of the output port into a capacitance, which the
 flat side times as a resistive net. The largest difference measured is
-1.2 ps (``odu2_data[7]``, clock to output at SS, run signoff-4; 0.9 ps in
-signoff-1).
+0.9 ps (``apb_prdata[13]``, clock to output at SS, run signoff-7; 1.2 ps in
+signoff-4).
 
 The tolerance is kept at 5 ps, about 4 ps above these errors. It does not
 cover a difference of parasitics, so the model must be written from the
@@ -235,43 +235,43 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9.
 The partitions route on M1 to M6. The LEF obstructs every layer from M1 to
 M9 over the whole outline, so the chip routes nothing across the block. The
 supply pins are the block's M9 stripes, given in the following table (run
-signoff-4). The chip's supply connects onto them from above M9, along their
+signoff-7). The chip's supply connects onto them from above M9, along their
 length. M8 lies under M9 and is not a pin layer.
 
 =====  ======  =======  =========  ===========  ============================
 Net    Layer   Stripes  Width      Pitch        Extent
 =====  ======  =======  =========  ===========  ============================
-VDD    M9      57       1.60 um    10.368 um    north to south, y 2.151 to
-                                                302.409 um, x 5.464 to
-                                                587.672 um
-VSS    M9      57       1.60 um    10.368 um    as VDD, interleaved, x 8.064
-                                                to 590.272 um
+VDD    M9      60       1.60 um    10.368 um    north to south, y 2.151 to
+                                                298.089 um, x 5.464 to
+                                                618.776 um
+VSS    M9      60       1.60 um    10.368 um    as VDD, interleaved, x 8.064
+                                                to 621.376 um
 =====  ======  =======  =========  ===========  ============================
 
 4.2 Static drop
 ---------------
 
 The static drop of each rail is limited to 2.5% of the supply, split between
-the levels as in the following table (run signoff-4). The top's own check is
+the levels as in the following table (run signoff-7). The top's own check is
 the sign-off's: it counts each partition with the current of its own run and
 draws that current at the partition's vertical centre line, on each of its
 M6 supply pins. The flat drop of ``make flat-ir`` adds the top grid's drop
 at each partition's supply pins to the partition's own drop, at 0.7 V with
 the workload's power, and lists the top grid's part separately. The top's
-grid has an M7 strap pair on each partition's centre line, M8 pairs every
-5.76 um and M9 pairs every 10.368 um; with the sparser grid of signoff-2 the
-top's own check read 3.39% (VDD) and 3.83% (VSS).
+grid has M7 strap pairs over each partition at a pitch sized for a load
+anywhere on the partition's M6 pins (10.368 um over a slice, 2.16 um over the
+ingest), M8 pairs every 5.76 um and M9 pairs every 10.368 um.
 
 =================  ======  ==============================================  =========
-Part               Limit   Measured (run signoff-4)                        Source
+Part               Limit   Measured (run signoff-7)                        Source
 =================  ======  ==============================================  =========
-partition own      0.8%    slice 0.31%, ingest 0.45%                       sign-off
-top grid           1.7%    VDD 6.18 mV (0.88%), VSS 5.85 mV (0.84%),       sign-off
-                           both at the ingest's centre line
-top grid, flat     1.7%    VDD 3.56 mV (0.51%), VSS 4.00 mV (0.57%),       flat-ir
+partition own      0.8%    slice 0.18%, ingest 0.59%                       sign-off
+top grid           1.7%    VDD 7.13 mV (1.02%) at the ingest, VSS 4.26 mV  sign-off
+                           (0.61%) at ``u_slice1``
+top grid, flat     1.7%    VDD 2.98 mV (0.43%), VSS 3.59 mV (0.51%),       flat-ir
                            both at the top's cells
-flat               2.5%    VDD 3.76 mV (0.54%) at the ingest, VSS 4.00 mV  flat-ir
-                           (0.57%) at the top's cells
+flat               2.5%    VDD 3.37 mV (0.48%), VSS 4.29 mV (0.61%),       flat-ir
+                           both at the ingest
 =================  ======  ==============================================  =========
 
 The sign-off's figure for the top grid lies above the flat one because it
@@ -282,16 +282,16 @@ enters over all of a partition's M7 connections.
 ---------
 
 The power at the workload of the testbench is given in the following table
-(run signoff-4). The memories' share is an estimate (section 8), and so is
+(run signoff-7). The memories' share is an estimate (section 8), and so is
 every total that contains it.
 
 =============================  ===========  ==========================
 Part                           Power (mW)   Of which memories (mW)
 =============================  ===========  ==========================
-top cells                      5.57
-each slice                     35.22        23.57
-ingest                         42.47        30.04
-block                          188.9        124.3
+top cells                      5.70
+each slice                     35.33        23.55
+ingest                         42.35        30.04
+block                          189.4        124.2
 =============================  ===========  ==========================
 
 
@@ -348,7 +348,7 @@ level and one clock domain. The block has 23 chains at its pins,
 ``scan_en`` and ``test_mode`` at 1 (mode ``shift``). In ``func`` both pins
 must be 0. The scan pins are timed against a budget of 250 ps outside the
 block in both modes. The chains are given in the following table (run
-signoff-4, ``make scan-flush``). An inverting chain delivers at ``scan_out``
+signoff-7, ``make scan-flush``). An inverting chain delivers at ``scan_out``
 the complement of what was shifted in.
 
 =============  ========  ===========  ==============  ==============
@@ -361,7 +361,7 @@ Chains         Level     Clock        Length (flops)  Out against in
 22             top       ``apb_clk``  128             in phase
 =============  ========  ===========  ==============  ==============
 
-A pattern needs 3270 shift cycles for the longest chain, 32.7 us at 100 MHz.
+A pattern needs 3514 shift cycles for the longest chain, 35.1 us at 100 MHz.
 
 
 7. Obligations of the neighbor
@@ -391,7 +391,7 @@ all four lanes 8 cycles after the pulse that started it.
 The memories have a typical view only, which serves every corner. The
 following figures rest on it and are estimates: timing through the memories,
 which carries a derate of 10% each way and does not reach the pins; the
-memories' power (23.57 mW in each slice, 30.04 mW in the ingest); the power
+memories' power (23.55 mW in each slice, 30.04 mW in the ingest); the power
 of the partitions and of the block; and the static drops, which are computed
 from that power.
 
@@ -400,9 +400,34 @@ from that power.
 ==========
 
 The measured figures of sections 2 to 6 come from the closing run
-signoff-4 (commit ce57c37, ``runs/signoff_4.rst``): its sign-off runs under
+signoff-7 (commit 4e09b63, ``runs/signoff_7.rst``): its sign-off runs under
 ``build/signoff/<level>`` (``report.json``), the logs of the flat checks, the
-scan flush and ``model-check``. The release runs of release 1.0 judged the
-same build (``runs/release_1_0.rst``). ``make datasheet-figures RUN=<run>``
+scan flush and ``model-check``. The release runs of release 1.1 judged the
+same build (``runs/release_1_1.rst``). ``make datasheet-figures RUN=<run>``
 prints these figures as tables from the build, so that they can be renewed
 from a later run.
+
+
+10. Revisions
+=============
+
+The changes since release 1.0 that the integrator and the neighbor see are
+given in the following table. The RTL, the ports, the registers, the port
+budgets and the order of the north pins are unchanged.
+
+===========================  ==============================  ==============================
+Item                         Release 1.0 (signoff-4)         Release 1.1 (signoff-7)
+===========================  ==============================  ==============================
+outline                      596.16 x 304.56 um              623.81 x 300.24 um
+north pins                   1038 at y 304.518 um            1038 at y 300.198 um, spread
+                                                             over the new width; each x in
+                                                             ``north_pins.txt``
+west pins (APB)              y 2.16 to 77.76 um              y 2.16 to 69.12 um
+south pins                   under the partitions of the     re-placed under the same
+                             old outline                     partitions in the new outline
+supply pins                  57 M9 stripes a rail            60 M9 stripes a rail
+timing model                 section 3.3 of release 1.0      section 3.3; the fabric's
+                                                             setup at the pins is now -6.6
+                                                             ps at SS (was -94.3 ps)
+power at the workload        188.9 mW                        189.4 mW
+===========================  ==============================  ==============================
