@@ -64,3 +64,6 @@ signoff-5,emux,sign-off,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,signoff_7.rst
 signoff-7,emux_slice,sign-off,76209,17333.8,57.3,54.5,0.0,9.7,305,0,9.3,signoff_7.rst
 signoff-7,emux_ingest,sign-off,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,signoff_7.rst
 signoff-7,emux,sign-off,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,signoff_7.rst
+release-1.1,emux_slice,release,76209,17333.8,57.3,54.5,0.0,9.7,305,0,9.3,release_1_1.rst
+release-1.1,emux_ingest,release,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,release_1_1.rst
+release-1.1,emux,release,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,release_1_1.rst
