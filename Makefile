@@ -11,10 +11,22 @@ IMAGE_DIR        ?= $(CURDIR)/doc/images
 IMAGE_RESOLUTION ?= $(if $(filter emux,$(LEVEL)),0.6,0.25)
 export FLOORPLAN_MK
 
+# Release 1.2 is release 1.1's ingest with the AIS ECO on the slice and the
+# top. The gate-level, flat, hand-off and view checks take these levels;
+# TOP_LEVEL=emux SLICE_LEVEL=emux_slice gives release 1.1's.
+
+TOP_LEVEL    ?= emux_ais
+SLICE_LEVEL  ?= emux_slice_ais
+INGEST_LEVEL ?= emux_ingest
+TOP_DESIGN    = $(patsubst %_ais,%,$(TOP_LEVEL))
+
+# An ECO level (NAME_ais) builds the module NAME under a name of its own.
 WORK    := $(BUILD_DIR)/$(LEVEL)
+DESIGN  := $(patsubst %_ais,%,$(LEVEL))
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
 
 include tools/tools.mk
+include tools/eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -49,10 +61,11 @@ FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl \
 
 # The top reads the partitions' views where 'make place abstract' has made
 # them; without them its synthesis takes the partitions as bare black boxes.
-PARTITIONS      = $(if $(filter emux,$(LEVEL)),emux_slice emux_ingest)
-PARTITION_VIEWS = $(wildcard $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
-                    $(foreach corner,slow typical fast,$(BUILD_DIR)/$(p)/views/$(p)_$(corner).lib)))
-PARTITION_GDS   = $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).gds)
+# The ECO'd top reads the ECO'd slice's views.
+PARTITIONS      = $(if $(filter emux,$(LEVEL)),emux_slice emux_ingest)$(if $(filter emux_ais,$(LEVEL)),emux_slice_ais emux_ingest)
+PARTITION_VIEWS = $(wildcard $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_ais=).lef \
+                    $(foreach corner,slow typical fast,$(BUILD_DIR)/$(p)/views/$(p:_ais=)_$(corner).lib)))
+PARTITION_GDS   = $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_ais=).gds)
 
 INPUTS := $(WORK)/inputs
 LEVEL_SETTINGS = flow/$(LEVEL)/config.mk flow/common.mk tools/tools.mk
@@ -157,8 +170,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(INPUTS)/grt.sha1
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(INPUTS)/route.sha1
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# An ECO level finishes from its own stage (section ECO below).
+ifeq ($(filter %_ais,$(LEVEL)),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(INPUTS)/final.sha1
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+endif
 
 # The GDS is streamed by KLayout, at the top with the partitions' GDS.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(INPUTS)/gds.sha1
@@ -194,10 +210,10 @@ $(VIEWS)/routed.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(INPUTS)/vi
 	for corner in slow typical fast; do \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl CORNERS=$$corner || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(LEVEL).spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(LEVEL).sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
 	touch $@
 
 image-routed: $(WORK)/final.def
@@ -207,6 +223,111 @@ image-routed: $(WORK)/final.def
 	  IMAGE_FILE=$(IMAGE_DIR)/$(LEVEL)_routed.png
 	if command -v convert > /dev/null; then \
 	  convert $(IMAGE_DIR)/$(LEVEL)_routed.png -colors 16 $(IMAGE_DIR)/$(LEVEL)_routed.png; fi
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# A change to a released design is a patch of the RTL, model and bench in
+# eco/, applied to a copy under build/eco/src; the released sources stay as
+# they are, so that make rebuilds the released databases. A level NAME_ais
+# synthesizes the patched RTL with NAME's settings, and its eco target works
+# on NAME's routed database.
+
+ECO_PATCH ?= eco/ais.patch
+ECO_SRC   := $(BUILD_DIR)/eco/src
+
+.PHONY: eco-src eco
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCH) $(shell git ls-files rtl tb model 2> /dev/null)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	touch $@
+
+ifneq ($(filter %_ais,$(LEVEL)),)
+ECO_BASE     := $(patsubst %_ais,%,$(LEVEL))
+BASE_RESULTS := $(BUILD_DIR)/$(ECO_BASE)/results/asap7/$(ECO_BASE)/base
+ECO_WORK     := $(WORK)/eco
+ECO_CLOCKS    = clk $(if $(filter emux,$(ECO_BASE)),apb_clk)
+ECO_LIBS      = $(shell $(FLOW) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
+
+$(INPUTS)/synth.sha1: $(ECO_SRC)/applied
+$(eval $(call stage_inputs,eco,flow/scripts/eco_layout.tcl scripts/eco_cones.py))
+$(eval $(call stage_inputs,eco_repair,flow/scripts/eco_repair.tcl))
+
+eco: $(RESULTS)/6_1_fill.odb
+
+# Registers whose next state the patch changes, and their cones as edits
+$(ECO_WORK)/points.txt: $(RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v
+	mkdir -p $(ECO_WORK)
+	$(ECO_POINTS_CMD) --golden $(BASE_RESULTS)/1_2_yosys.v --revised $(RESULTS)/1_2_yosys.v \
+	  --top $(ECO_BASE) --lib $(ECO_LIBS) --clocks $(ECO_CLOCKS) --threads $(THREADS) \
+	  --work $(ECO_WORK)/points --out $@
+
+$(ECO_WORK)/edits.tcl: $(ECO_WORK)/points.txt scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --netlist $(RESULTS)/1_2_yosys.v --top $(ECO_BASE) \
+	  --points $< --out $@
+
+# The frozen check's exceptions, from the stage's record of what it changed.
+# eco-frozen renews the committed table; eco-frozen-check fails where the
+# build's differs from it.
+ECO_KEEP = ports pins pin_order outline placement clock_tree
+
+.PHONY: eco-frozen eco-frozen-check
+$(ECO_WORK)/frozen.toml: $(RESULTS)/6_final.odb
+	$(PYTHON) scripts/eco_frozen.py --start build/$(ECO_BASE)/final.def \
+	  --changes $(ECO_WORK)/layout.txt $(wildcard $(ECO_WORK)/repair.txt) \
+	  --points $(ECO_WORK)/points.txt --keep $(ECO_KEEP) --out $@ --name $(LEVEL).frozen.toml
+
+eco-frozen: $(ECO_WORK)/frozen.toml
+	cp $< signoff/$(LEVEL).frozen.toml
+
+eco-frozen-check: $(ECO_WORK)/frozen.toml
+	diff $< signoff/$(LEVEL).frozen.toml
+
+# Where the ECO's new cells lie, drawn alone with the macros
+.PHONY: eco-image
+eco-image: $(WORK)/final.def
+	mkdir -p $(IMAGE_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_image.tcl OPENROAD_EXE=$(VIEWER_EXE) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) ECO_EDITS=$(ECO_WORK)/edits.tcl \
+	  IMAGE_FILE=$(IMAGE_DIR)/$(LEVEL)_eco.png
+	if command -v convert > /dev/null; then \
+	  convert $(IMAGE_DIR)/$(LEVEL)_eco.png -colors 16 $(IMAGE_DIR)/$(LEVEL)_eco.png; fi
+
+# The GDS stream merges the ECO'd partitions' GDS
+$(RESULTS)/6_final.gds: $(PARTITION_GDS)
+
+# The released routed database is the start
+$(RESULTS)/7_0_eco_start.odb: $(BASE_RESULTS)/6_final.odb
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/7_0_eco_start.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $< $@
+
+$(RESULTS)/7_3_eco_route.odb: $(RESULTS)/7_0_eco_start.odb $(ECO_WORK)/edits.tcl $(INPUTS)/eco.sha1
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=7_eco_layout \
+	  ECO_EDITS=$(ECO_WORK)/edits.tcl ECO_RECORD=$(ECO_WORK)/layout.txt
+
+$(RESULTS)/7_4_eco_repair.odb: $(RESULTS)/7_3_eco_route.odb $(INPUTS)/eco_repair.sha1
+	rm -f $(ECO_WORK)/repair.txt
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=7_eco_repair \
+	  ECO_RECORD=$(ECO_WORK)/repair.txt
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/7_4_eco_repair.odb
+	cp $(RESULTS)/7_0_eco_start.sdc $(RESULTS)/6_1_fill.sdc
+	cp $< $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_final.sdc do-6_report
+
+$(RESULTS)/3_place.def: $(RESULTS)/7_3_eco_route.odb
+	$(FLOW) 7_2_eco_place.odb.def
+	mv $(RESULTS)/7_2_eco_place.odb.def $@
+endif
 
 # ----------------------------------------------------------------------------
 # Floorplan plan
@@ -247,7 +368,7 @@ check:
 	$(if $(filter emux,$(LEVEL)),$(PYTHON) scripts/check_pin_order.py $(WORK)/placed.def)
 
 # North-edge pin list for the neighbor, from the routed top.
-pin-list: $(BUILD_DIR)/emux/final.def
+pin-list: $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	$(PYTHON) scripts/check_pin_order.py $< --list doc/north_pins.txt
 
 # ----------------------------------------------------------------------------
@@ -258,8 +379,8 @@ pin-list: $(BUILD_DIR)/emux/final.def
 # it; reset-x runs from all-X state and holds the control outputs known after
 # reset, with the top's resets in both orders.
 
-GATE_LEVELS = --top $(BUILD_DIR)/emux/final.v --slice $(BUILD_DIR)/emux_slice/final.v \
-              --ingest $(BUILD_DIR)/emux_ingest/final.v
+GATE_LEVELS = --top $(BUILD_DIR)/$(TOP_LEVEL)/final.v --slice $(BUILD_DIR)/$(SLICE_LEVEL)/final.v \
+              --ingest $(BUILD_DIR)/$(INGEST_LEVEL)/final.v
 
 .PHONY: scan-flush reset-x gate-self-test latency
 
@@ -270,16 +391,43 @@ reset-x:
 	$(PYTHON) scripts/reset_outputs.py $(GATE_LEVELS) --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/reset
 
 # Frame pulse to lane word, from the workload on the RTL in the simulator.
-latency:
-	$(PYTHON) scripts/check_latency.py --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/latency
+LATENCY_DESIGN = $(if $(filter emux,$(TOP_LEVEL)),design.json,designs/$(TOP_LEVEL).json)
+
+latency: $(if $(filter %_ais,$(TOP_LEVEL)),eco-src)
+	$(PYTHON) scripts/check_latency.py --design $(LATENCY_DESIGN) --simulator "$(GATE_SIM)" \
+	  --work $(BUILD_DIR)/gate/latency
 
 # Each check against a netlist or log with a planted fault, which it must fail.
 gate-self-test:
-	$(PYTHON) scripts/scan_chains.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
+	$(PYTHON) scripts/scan_chains.py --slice $(BUILD_DIR)/$(SLICE_LEVEL)/final.v --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/scan-faults --self-test
-	$(PYTHON) scripts/reset_outputs.py --slice $(BUILD_DIR)/emux_slice/final.v --simulator "$(GATE_SIM)" \
+	$(PYTHON) scripts/reset_outputs.py --slice $(BUILD_DIR)/$(SLICE_LEVEL)/final.v --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/reset-faults --self-test
-	$(PYTHON) scripts/check_latency.py --simulator "$(GATE_SIM)" --work $(BUILD_DIR)/gate/latency-faults --self-test
+	$(PYTHON) scripts/check_latency.py --design $(LATENCY_DESIGN) --simulator "$(GATE_SIM)" \
+	  --work $(BUILD_DIR)/gate/latency-faults --self-test
+
+# Peak gap entries of the zero engine on the RTL, seen by a monitor bound
+# into every slice: the bench's bursts as it is and with reads asking in
+# every bank of slice 1, then the worst pattern behind 0, 1 and 5 gaps of 8
+# of other tributaries on a lone slice. The cycle model's figures come from
+# model/zero_engine.py.
+ZERO_DIR     = $(BUILD_DIR)/zero-peak
+ZERO_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+               tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+               tb/monitors/zero_entries.sv tests/cases/zero_peak_tb.sv tests/cases/zero_ahead_tb.sv
+ZERO_SIM     = $(GATE_SIM) --threads 4 --timeout 900 $(addprefix --source ,$(ZERO_SOURCES))
+
+.PHONY: zero-peak
+zero-peak:
+	$(ZERO_SIM) --top zero_peak_tb --work $(ZERO_DIR)/bench --log $(ZERO_DIR)/bench.log \
+	  --plusarg test=bursts --plusarg period_ns=1.0
+	$(ZERO_SIM) --top zero_peak_tb --work $(ZERO_DIR)/reads --log $(ZERO_DIR)/reads.log \
+	  --plusarg test=bursts --plusarg period_ns=1.0 --plusarg zero_reads
+	for n in 0 1 5; do \
+	  $(ZERO_SIM) --top zero_ahead_tb --work $(ZERO_DIR)/ahead$$n --log $(ZERO_DIR)/ahead$$n.log \
+	    --plusarg others=$$n || exit 1; \
+	done
+	grep -H '^ZERO\|^BENCH\|^NOTE zero' $(ZERO_DIR)/*.log
 
 # ----------------------------------------------------------------------------
 # Flat checks across the levels
@@ -291,11 +439,11 @@ gate-self-test:
 
 FLAT_SIGNOFF ?= $(BUILD_DIR)/signoff
 FLAT_DIR     ?= $(BUILD_DIR)/flat
-FLAT_TOP_DB  ?= $(BUILD_DIR)/emux/results/asap7/emux/base/6_final.odb
-FLAT_TOP_DEF ?= $(BUILD_DIR)/emux/final.def
-FLAT_LEVELS   = --top $(FLAT_SIGNOFF)/emux \
-                $(foreach n,0 1 2 3,--partition u_slice$(n)=$(FLAT_SIGNOFF)/emux_slice) \
-                --partition u_ingest=$(FLAT_SIGNOFF)/emux_ingest
+FLAT_TOP_DB  ?= $(BUILD_DIR)/$(TOP_LEVEL)/results/asap7/$(TOP_LEVEL)/base/6_final.odb
+FLAT_TOP_DEF ?= $(BUILD_DIR)/$(TOP_LEVEL)/final.def
+FLAT_LEVELS   = --top $(FLAT_SIGNOFF)/$(TOP_LEVEL) \
+                $(foreach n,0 1 2 3,--partition u_slice$(n)=$(FLAT_SIGNOFF)/$(SLICE_LEVEL)) \
+                --partition u_ingest=$(FLAT_SIGNOFF)/$(INGEST_LEVEL)
 
 .PHONY: flat-timing flat-ir flat-self-test
 
@@ -325,7 +473,7 @@ flat-self-test:
 # budgets find the mean clock arrival.
 
 HANDOFF_DIR    ?= $(BUILD_DIR)/handoff
-HANDOFF_LEVELS  = emux_slice emux_ingest emux
+HANDOFF_LEVELS  = $(SLICE_LEVEL) $(INGEST_LEVEL) $(TOP_LEVEL)
 HANDOFF_MODEL  ?= $(FLAT_DIR)/model
 
 .PHONY: handoff handoff-model handoff-sdc datasheet-figures
@@ -334,9 +482,9 @@ handoff: handoff-model
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,\
 	  $(MAKE) --no-print-directory THREADS=4 LEVEL=$(level) handoff-sdc HANDOFF_MODE=$(mode) > /dev/null &&)) true
-	$(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def --list $(HANDOFF_DIR)/north_pins.txt
-	$(PYTHON) scripts/handoff.py --build $(BUILD_DIR) --out $(HANDOFF_DIR) --top emux \
-	  --partitions emux_slice emux_ingest --signoff $(FLAT_SIGNOFF) --model $(HANDOFF_MODEL)
+	$(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/$(TOP_LEVEL)/final.def --list $(HANDOFF_DIR)/north_pins.txt
+	$(PYTHON) scripts/handoff.py --build $(BUILD_DIR) --out $(HANDOFF_DIR) --top $(TOP_LEVEL) \
+	  --partitions $(SLICE_LEVEL) $(INGEST_LEVEL) --signoff $(FLAT_SIGNOFF) --model $(HANDOFF_MODEL)
 
 # The top's model is written from the flat design with the sign-off's
 # parasitics, as flat-timing links it, so that it times as sign-off does. The
@@ -344,7 +492,7 @@ handoff: handoff-model
 # layout reads them.
 handoff-model:
 	$(PYTHON) scripts/handoff_model.py --openroad "$(OPENROAD_EXE)" $(FLAT_LEVELS) \
-	  --sdc constraints/emux.sdc --lef $(BUILD_DIR)/emux/views/emux.lef --corners SS TT FF \
+	  --sdc constraints/emux.sdc --lef $(BUILD_DIR)/$(TOP_LEVEL)/views/$(TOP_DESIGN).lef --corners SS TT FF \
 	  --out $(HANDOFF_MODEL) --threads 4
 
 # Global route of the level's placement with every routing layer's capacity
@@ -361,7 +509,7 @@ grt-capacity:
 handoff-sdc:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(HANDOFF_MODE) \
 	  SIGNOFF_MODE=$(HANDOFF_MODE) HANDOFF_CONSTRAINTS="$(abspath $(SDC))" \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(LEVEL)_$(HANDOFF_MODE).sdc
+	  HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(HANDOFF_MODE).sdc
 
 # The figures of the integration datasheet, from the sign-off runs, the flat
 # checks and the view checks of the build. RUN names the run in the tables.
@@ -388,8 +536,8 @@ model-check:
 	  --work $(VIEW_DIR)/model$(VIEW_SUFFIX) --threads 4 $(VIEW_ARGS)
 
 abstract-check:
-	$(PYTHON) scripts/abstract_check.py --lef $(BUILD_DIR)/emux/views/emux.lef \
-	  --def $(BUILD_DIR)/emux/final.def --list doc/north_pins.txt \
+	$(PYTHON) scripts/abstract_check.py --lef $(BUILD_DIR)/$(TOP_LEVEL)/views/$(TOP_DESIGN).lef \
+	  --def $(BUILD_DIR)/$(TOP_LEVEL)/final.def --list doc/north_pins.txt \
 	  --work $(VIEW_DIR)/abstract$(VIEW_SUFFIX) $(VIEW_ARGS)
 
 # Each check on planted faults, which must fail where the unchanged inputs did not.
@@ -399,10 +547,12 @@ view-self-test:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from its sources to GDS, the partitions first because the top
-# reads their views, then the sign-off command at every level and the own
-# checks across the levels. Every step runs and writes a line to
-# build/signoff/steps.tsv, and only a last line of SIGNOFF PASS passes a level.
+# Release 1.1's levels from their sources to GDS, the partitions first because
+# the top reads their views, then the ECO on release 1.1's routed slice and
+# top. The sign-off command runs on release 1.1's configurations, which are
+# the ECO's start, and on the ECO's, then the own checks on the released
+# design. Every step runs and writes a line to build/signoff/steps.tsv, and
+# only a last line of SIGNOFF PASS passes a level.
 
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 SIGNOFF_STEP  = $(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv
@@ -419,10 +569,15 @@ signoff:
 	$(MAKE) --no-print-directory layouts signoff-levels own-checks
 	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
 
-# The partitions side by side, then the top on their views.
+# The partitions side by side, then the top on their views and the slice's
+# ECO, then the top's ECO on the ECO'd slice's views. Each ECO's frozen table
+# is then written again and must equal the committed one.
 layouts:
 	$(MAKE) --no-print-directory -j 2 layout-emux_slice layout-emux_ingest
-	$(MAKE) --no-print-directory layout-emux
+	$(MAKE) --no-print-directory -j 2 layout-emux layout-emux_slice_ais
+	$(MAKE) --no-print-directory layout-emux_ais
+	$(SIGNOFF_STEP) --name frozen-table-emux_slice_ais -- $(LEVEL_MAKE) LEVEL=emux_slice_ais eco-frozen-check
+	$(SIGNOFF_STEP) --name frozen-table-emux_ais -- $(LEVEL_MAKE) LEVEL=emux_ais eco-frozen-check
 
 # A level's own make runs serially (-j1), so that no two flow steps of one
 # level share its results folder at once.
@@ -430,35 +585,38 @@ layout-%:
 	$(SIGNOFF_STEP) --name layout-$* -- $(LEVEL_MAKE) -j1 LEVEL=$* final views
 
 # The partitions' runs side by side, since a partition's run spends most of
-# its time in a few long checks, then the top's run with every core, because
-# its levels check reads the partitions' reports when it starts.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# figures.
+# its time in a few long checks; then release 1.1's top beside the ECO'd
+# slice, and last the ECO'd top, whose levels check reads the ECO'd slice's
+# report. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
 SIGNOFF_CORES ?= 15
+SIDE_CORES    ?= 8
 
-.PHONY: signoff-top signoff-partitions
+.PHONY: signoff-top signoff-partitions signoff-eco
 
 signoff-levels: signoff-partitions
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-level-emux_slice_ais SIGNOFF_CORES=$(SIDE_CORES)
+	$(MAKE) --no-print-directory signoff-level-emux_ais
 
 signoff-top: signoff-level-emux
 
 signoff-partitions:
-	$(MAKE) --no-print-directory -j 2 signoff-level-emux_slice signoff-level-emux_ingest
+	$(MAKE) --no-print-directory -j 2 signoff-level-emux_slice signoff-level-emux_ingest \
+	  SIGNOFF_CORES=$(SIDE_CORES)
 
 signoff-level-%:
 	$(SIGNOFF_STEP) --name signoff-$* --last 'SIGNOFF PASS' -- \
 	  signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
-# Own checks of the routed layouts: floorplan and scan on the placement, SLVT
-# share and the north-edge pin order on the routed DEFs, then the gate-level,
-# flat and view checks.
+# Own checks of the released design's routed layouts: floorplan and scan on
+# the placement, SLVT share and the north-edge pin order on the routed DEFs,
+# then the gate-level, flat and view checks.
 own-checks:
-	$(foreach level,emux_slice emux_ingest emux,\
+	$(foreach level,$(SLICE_LEVEL) $(INGEST_LEVEL) $(TOP_LEVEL),\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
-	    --level $(level) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
+	    --level $(patsubst %_ais,%,$(level)) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
 	  $(SIGNOFF_STEP) --name vt-$(level) -- $(PYTHON) scripts/check_vt.py $(BUILD_DIR)/$(level)/final.def;)
-	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/emux/final.def
+	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
 	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
 	$(SIGNOFF_STEP) --name latency -- $(MAKE) --no-print-directory latency
@@ -484,11 +642,13 @@ CI_MAKE  = $(MAKE) --no-print-directory THREADS=4
 
 .PHONY: ci ci-signoff-% ci-slice ci-synth-% ci-pytest
 
+# The ECO's configurations run the patched bench beside release 1.1's.
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	$(CI_STEP) --name eco-patch -- $(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j 4 ci-signoff-emux ci-signoff-emux_slice ci-signoff-emux_ingest \
-	  ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
+	  ci-signoff-emux_slice_ais ci-signoff-emux_ais ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
 
 ci-signoff-%:
 	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \

@@ -35,8 +35,8 @@ def judge(text, limit):
     return cycles <= limit, f"{cycles} cycles on all four lanes in every frame, limit {limit}"
 
 
-def simulate(simulator, work):
-    design = json.loads((ROOT / "design.json").read_text())
+def simulate(simulator, work, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     sources = design["files"] + MODELS + design["bench"]["files"]
     period = design["clocks"][0]["period_ns"]
     log = work / "workload.log"
@@ -69,6 +69,7 @@ def self_test(limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulator", required=True, help="command that runs a testbench")
+    parser.add_argument("--design", default="design.json", help="design description of the top")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--limit", type=int, default=LIMIT)
     parser.add_argument("--self-test", action="store_true", help="judge planted bad logs, which must fail")
@@ -78,7 +79,7 @@ def main():
         return self_test(args.limit)
 
     args.work.mkdir(parents=True, exist_ok=True)
-    text, where = simulate(args.simulator, args.work)
+    text, where = simulate(args.simulator, args.work, args.design)
     if text is None:
         print(f"check_latency: fail: {where}")
         return 1

@@ -22,6 +22,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
+ECO_SUFFIX = "_ais"
 
 
 def digest(path):
@@ -44,29 +45,36 @@ def source_commit():
 # Contents
 # ----------------------------------------------------------------------------
 
+def module(level):
+    """The design that a level builds: an ECO level NAME_ais builds NAME."""
+    return level[:-len(ECO_SUFFIX)] if level.endswith(ECO_SUFFIX) else level
+
+
 def plan(build, signoff, model, top, levels):
     """[(name in the folder, source, description)] of the files to copy."""
     views = build / top / "views"
-    files = [(f"{top}.gds", build / top / "final.gds", "layout, the partitions' GDS merged in"),
-             (f"{top}.lef", views / f"{top}.lef", "abstract: outline, pins, supply pins, obstructions")]
-    files += [(f"{top}_{corner}.lib", model / f"{top}_{corner}.lib", f"timing model, {corner} corner")
+    name = module(top)
+    files = [(f"{name}.gds", build / top / "final.gds", "layout, the partitions' GDS merged in"),
+             (f"{name}.lef", views / f"{name}.lef", "abstract: outline, pins, supply pins, obstructions")]
+    files += [(f"{name}_{corner}.lib", model / f"{name}_{corner}.lib", f"timing model, {corner} corner")
               for corner in CORNERS]
     for level in levels:
         layout = signoff / level
-        files.append((f"netlist/{level}.v", layout / "layout" / "final.v", "routed netlist"))
-        files += [(f"spef/{level}_{corner}.spef", layout / "parasitics" / f"{name}.spef",
-                   f"parasitics, {corner} corner") for corner, name in CORNERS.items()]
+        files.append((f"netlist/{module(level)}.v", layout / "layout" / "final.v", "routed netlist"))
+        files += [(f"spef/{module(level)}_{corner}.spef", layout / "parasitics" / f"{spef}.spef",
+                   f"parasitics, {corner} corner") for corner, spef in CORNERS.items()]
     return files
 
 
 def written(levels):
     """[(name, description)] of the files that make writes into the folder."""
-    files = [(f"sdc/{level}_{mode}.sdc", f"constraints, mode {mode}") for level in levels for mode in MODES]
+    files = [(f"sdc/{module(level)}_{mode}.sdc", f"constraints, mode {mode}") for level in levels for mode in MODES]
     return files + [("north_pins.txt", "north-edge pins for the neighbor: order, pin, layer, centre")]
 
 
 def problems_of(out, top):
     """What the folder lacks that the integrator needs."""
+    top = module(top)
     problems = []
     lef = (out / f"{top}.lef").read_text()
     if not re.search(rf"^\s*MACRO\s+{top}\b", lef, re.M):
@@ -164,7 +172,7 @@ def main():
              "# " + "-" * 76,
              f"Block {args.top} with the partitions {', '.join(args.partitions)}, from the build",
              f"{args.build.absolute()} of source commit {source_commit()}.",
-             f"The GDS: {judged(args.signoff, args.top, sums[f'{args.top}.gds'])}.",
+             f"The GDS: {judged(args.signoff, args.top, sums[f'{module(args.top)}.gds'])}.",
              "Each level's netlist and SPEF of each corner are those of its sign-off run, under",
              f"{args.signoff.absolute()}. The top's timing models were written from the netlists of all",
              "levels with these SPEF, linked flat.",
