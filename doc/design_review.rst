@@ -245,3 +245,49 @@ G7    ``make signoff`` from a clean clone with the    minor     The README names
       ``flat-self-test`` after hours, on a missing
       numpy.
 ====  ==============================================  ========  ==============================================  ===========================
+
+The ODU4-AIS change of release 1.2 (the ``MAINT`` register and AIS insertion
+on each lane) was reviewed before its patch was written, by a reviewer who
+had no part in it and had the requirements, both specifications and the
+change with its intended implementation. The cases worked through were frame
+boundaries (a write that meets a frame start, set and clear within one frame,
+a frame cut by a resynchronization, frame 0 after a reset), the core and APB
+resets alone during AIS with an access in the first cycle after each, an
+APPLY next to a ``MAINT`` write, the JC bytes, MSI and counters of the first
+normal frame, scan, the 128-bit output path, the top's decode and the frozen
+layouts. The findings are given in the following table. A case that needs
+two requests in one cycle on the configuration bus (an APPLY and a ``MAINT``
+write together) cannot occur, because the bus carries one request at a time.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+A1    ``FORCE_AIS`` written 1 in cycle 200 and 0 in   minor     ``FORCE_AIS`` is a level sampled at each frame  ``ais`` (set and clear
+      cycle 300 after a frame's ``tim_fs`` is never             start, so a set and clear between two frame     within one frame: every
+      sampled 1 at a frame start: no AIS frame is               starts sends no AIS frame and ``AIS_ACTIVE``    frame normal)
+      sent, while the change's wording has                      stays 0 (interface specification, section
+      ``AIS_ACTIVE`` rise and fall at one frame                 5.8). No sticky request bit is added.
+      start. An APB write takes about 100 ns of a
+      1168 ns frame, so this can happen in service.
+A2    The released bench's ``apb_reset`` run writes   minor     The patched bench moves that check to word      ``apb_reset`` in both ECO
+      slice 3's word 0x48 (0xB20) and expects                   0x49, which stays unmapped, and checks          configurations
+      ``apb_pslverr``; with ``MAINT`` there the                 ``MAINT`` on every slice.
+      write completes and the run fails.
+A3    With the slice patched and the released top,    serious   The top gets its own ECO with its own           ``ais`` (0x520, 0x720,
+      an APB write to 0x520 is unmapped at the top              configuration and frozen table. Only the        0x920, 0xB20 complete,
+      (``address_mapped`` takes slice words 0x40 to             ``apb_clk`` cones of ``u_cfgx.link_state``,     0x524 still fails),
+      0x47 only), so no lane can be set to AIS.                 ``xfer_done`` and ``xfer_error`` change.        top ECO sign-off
+A4    The cycle counts were given only at the slice   minor     Interface specification section 5.8 gives the   ``ais`` (writes placed
+      pins, which the top-level bench cannot see,               counts at the slice pins and a window at the    against the frame start,
+      and named no stages after the slice.                      lane pins: a frame leaving before the write's   each frame whole)
+                                                                setup phase keeps the old value, one leaving
+                                                                after ``apb_pready`` takes the new one.
+A5    ``FORCE_AIS`` written after a core reset and    minor     Stated in section 5.8: ``AIS_ACTIVE`` changes   ``ais_reset`` (AIS set
+      before the first frame pulse: ``AIS_ACTIVE``              only at frame starts, and frame 0 after the     before the first pulse,
+      reads 0 until a pulse comes, so a driver that             first pulse is the first AIS frame.             frame 0 AIS)
+      polls it waits without bound.
+A6    No run of the released bench sets               minor     The ``ais`` and ``ais_reset`` runs check every  mutant check of both ECO
+      ``FORCE_AIS``, so a mutant of the mask, of the            byte of every AIS frame, the marks, the first   configurations
+      kept bytes of word (0, 0) or of the                       normal frame's JC bytes and MSI, and the
+      frame-start enable survives.                              counters.
+====  ==============================================  ========  ==============================================  ===========================

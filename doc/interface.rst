@@ -301,9 +301,14 @@ dropped and each of them is counted in ``QUEUE_DROPS``.
 only while a cell that reveals a gap waits for room to hold the gap, that is
 while its tributary's eight gap entries, or for a gap that shares the 8-byte
 residue the slice's four lead word registers, are all in use (section 5.2).
-The cell is taken once a place frees. This cannot happen within the bound.
-Beyond it the held link fills the queue, and the cells that the queue then
-drops are counted in ``QUEUE_DROPS``.
+The cell is taken once a place frees. Within the bound this happens only
+when gaps of 8 of other tributaries of the slice are revealed at link rate
+just ahead of a tributary's worst pattern (section 3.4 of the design
+specification), and then for up to 4 cycles in the runs of the RTL (revision
+1.2 of this document; earlier revisions said that it cannot happen). The
+queue took those cycles in every run, with no cell dropped, which rests on
+the runs and is not proved. Beyond the bound the held link fills the queue,
+and the cells that the queue then drops are counted in ``QUEUE_DROPS``.
 
 Normal cells, fill cells, gaps of 1 to 8 cells, recentres and drops otherwise
 take no link time beyond their own two beats.
@@ -589,6 +594,59 @@ A new tributary is configured in the following order: ``TS_MAP``, ``TRIB_CFG``
 and ``TRIB_CM`` of its slice, then ``APPLY``, then polling ``APPLY`` until
 pending reads 0, and only then ``FLOW_WRITE`` for each of its flows.
 
+5.8 Maintenance signal
+----------------------
+
+Each lane can carry ODU4-AIS (ITU-T G.709, ODUk maintenance signals) on
+command, set by ``FORCE_AIS`` in the slice's ``MAINT`` register (section 8.4).
+While ``AIS_ACTIVE`` is 1, every byte of the lane is 0xFF, except bytes 0 to
+13 of word (0, 0) of each frame, which keep their normal values (MFAS in byte
+6, 0x00 elsewhere) for the framer's alignment and OTU overhead. The lane's
+valid and frame marks, its cadence and the pulse to word latency are the same
+as without AIS.
+
+``FORCE_AIS`` is sampled at each frame start, and ``AIS_ACTIVE`` takes its
+value there, so every frame leaves the lane whole AIS or whole normal.
+Underneath, the slice runs as normal: cells are accepted and counted, and the
+FIFO, Cm, justification and staging go on, so the first normal frame after
+AIS carries its JC bytes and MSI as without AIS, with no slip, recentre or
+underrun caused by AIS.
+
+The cycle counts at the slice pins are given in the following table, for a
+``MAINT`` write with ``cfg_req`` in cycle c and a frame whose word 0 has
+``tim_fs`` in cycle t.
+
+=================================================  ==================================
+Event                                              Cycle
+=================================================  ==================================
+``FORCE_AIS`` holds the written value              c + 2 (with ``cfg_ack``)
+the frame follows the write                        c <= t - 1
+the frame follows the earlier value (meets)        c >= t, a write with c = t included
+``AIS_ACTIVE`` takes the frame's value             t + 2
+the frame's word 0 at ``out_*`` (``out_fs``)       t + 3
+=================================================  ==================================
+
+A write with ``cfg_req`` in the cycle of the frame start is therefore taken at
+the next frame start. ``MAINT`` read with ``cfg_req`` in cycle r returns
+``FORCE_AIS`` and ``AIS_ACTIVE`` as they are in cycle r + 1. At the top's
+pins a frame's word 0 leaves with ``odu``\ n\ ``_fs`` 2 cycles after it
+leaves the slice. A frame whose ``odu``\ n\ ``_fs`` is at the pins before
+the setup phase of the APB write to ``MAINT`` follows the earlier value, a
+frame whose ``odu``\ n\ ``_fs`` comes after that write's ``apb_pready``
+follows the written value, and the order is free in between.
+
+The following cases need care.
+
+- ``FORCE_AIS`` set and cleared again between two frame starts gives no AIS
+  frame, and ``AIS_ACTIVE`` stays 0.
+- No frame runs before the first frame pulse after a core reset, so a
+  ``FORCE_AIS`` of 1 written then shows as ``AIS_ACTIVE`` only from the first
+  frame.
+- A resynchronization starts a frame, so ``AIS_ACTIVE`` takes ``FORCE_AIS``
+  there, and the cut frame keeps its state to its end.
+- A core reset clears both bits, and the lane carries nothing until the first
+  frame after it. An APB reset alone leaves them as they are.
+
 
 6. Frame timing
 ===============
@@ -831,6 +889,8 @@ Word       Name                    Access       Reset       Fields
 0x45       ``UNDERRUNS``           RO           0           counter
 0x46       ``SLIPS``               RO           0           counter
 0x47       ``CELLS``               RO           0           counter
+0x48       ``MAINT``               RW           0           [0] ``FORCE_AIS``, [8] ``AIS_ACTIVE`` (RO),
+                                                            section 5.8
 =========  ======================  ===========  ==========  ==================================================
 
 

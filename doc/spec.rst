@@ -101,8 +101,10 @@ slice   ``slice_gmp``         Cm per tributary and multiframe, sigma-delta decis
 slice   ``slice_fetch``       per-tributary prefetch buffers and FIFO read requests
 slice   ``slice_scatter``     scatter of tributary bytes into their slots in staging
 slice   ``slice_stage``       staging buffer of ``STAGE_GROUPS`` groups, freed in 8-byte chunks
-slice   ``slice_out``         word assembly with JC, CRC, PSI, MSI and fixed stuff, output register
-slice   ``slice_regs``        shadow and active configuration, apply, counters
+slice   ``slice_out``         word assembly with JC, CRC, PSI, MSI and fixed stuff, AIS mask,
+                              output register
+slice   ``slice_regs``        shadow and active configuration, apply, counters, maintenance
+                              register
 top     ``emux_timing``       pulse capture, flywheel, row, column, MFAS and OMFI, word cadence
 top     ``emux_apb``          APB slave and the APB-domain registers
 top     ``emux_cfgx``         transfer between the APB and core domains, configuration bus
@@ -277,9 +279,18 @@ lost and then by every other cell lost at the bound. Counted cycle by cycle
 with a read asking in every bank in every cycle (so every slot waits for its
 aged cycle and every gap word for its force), with the two-word queues, the
 registered choice and the lead words in their banks, that pattern fills eight
-entries of the tributary, which sets their number. Random patterns at the
-bound over one to ten tributaries, each with a gap of 8 revealed at the start,
-need no more. A tributary's recentre or reset drops its entries, issued words
+entries of the tributary, which sets their number. The count is the cycle
+model ``model/zero_engine.py`` (revision 1.2; earlier revisions stated the
+count without the model). Random patterns at the bound over one to ten
+tributaries, each with a gap of 8 revealed at the start, need seven at most.
+The pattern needs nine (ten in two of the sets of tributaries) when gaps of 8
+of other tributaries are revealed at link rate just ahead of it, still within
+the bound, because their first groups take the issued places of every bank.
+With eight entries the gap cell then waits with ``feed_ready`` low, for 5
+cycles in the model and 4 in the RTL with reads forced in every bank (run
+record of the zero engine), and the ingest's queue takes the wait with no
+cell lost in any run. The entries are left at eight, and the interface
+specification (section 4.4) states the wait. A tributary's recentre or reset drops its entries, issued words
 and lead words. Words below the new write pointer are stale after a recentre
 in any case, and words above it are written by later cells.
 
@@ -371,6 +382,23 @@ is sent, so they are all zero. The PSI is sent one byte per frame indexed by
 MFAS, with payload type 0x21 and one MSI byte per slot that carries the
 tributary port number. The OMFI (0 to 79) is in the fourth overhead row of each
 frame.
+
+4.5 Maintenance signal
+----------------------
+
+Revision 1.2 adds ODU4-AIS on command (interface specification, section 5.8).
+``FORCE_AIS`` is a core-domain register of ``slice_regs`` at word 0x48, reset
+by the slice's core reset. ``slice_out`` holds ``AIS_ACTIVE`` and loads it
+from ``FORCE_AIS`` when its timing input register holds the first word of a
+frame, at the same edge at which the word assembly register takes word
+(0, 0). From that edge the output register takes the assembled word ORed with
+a mask, all ones except bytes 0 to 13 of word (0, 0). Nothing else in the
+slice reads either bit, so cells, FIFO, Cm, justification, staging and
+counters run as without AIS. The mask adds one OR gate level and a 128-load
+fan-out of ``AIS_ACTIVE`` ahead of the output register, whose inputs come from
+the word assembly register only, so the path is short. At the top,
+``emux_cfgx`` maps slice word 0x48. The change was made as an ECO on release
+1.1's routed slice and top (section 11).
 
 
 5. Writer timing
@@ -931,6 +959,18 @@ the ingest at 281.664 x 58.32 um. Release 1.1 re-planned them around the
 slice's size after the zero engine (section 9.1), within the outline goals of
 33,300 um\ :sup:`2` for the slice, 16,450 um\ :sup:`2` for the ingest and
 198,000 um\ :sup:`2` for the top.
+
+Release 1.2 adds the maintenance signal of section 4.5 as a functional ECO.
+Release 1.1's RTL, bench and scripts stay as they are, and ``make`` rebuilds
+release 1.1's databases from them. The RTL, bench and model changes are the
+patch ``eco/ais.patch``, which ``make`` applies to a copy. The ECO stage
+synthesizes the patched RTL with release 1.1's settings, lists the registers
+whose next state the patch changes by an equivalence run of the two
+syntheses, copies their fan-in cones from the patched synthesis into release
+1.1's routed slice and top, sweeps the old cones, places the new cells with
+every other cell held, stitches the two new flip-flops into a slice scan
+chain, routes the touched nets and repairs timing. Each ECO'd level has its
+own sign-off configuration with release 1.1's limits and a frozen table.
 
 Every level is routed to GDS and goes through the whole sign-off at its own
 level, with flat timing and flat static drop across the levels. The README
