@@ -74,7 +74,8 @@
       "+test=apb_reset",
       "+test=reconfig",
       "+test=ais",
-      "+test=ais_reset"
+      "+test=ais_reset",
+      "+test=chase_all"
     ]
   },
   "spec": "doc/spec.rst",

@@ -291,3 +291,38 @@ A6    No run of the released bench sets               minor     The ``ais`` and 
       kept bytes of word (0, 0) or of the                       normal frame's JC bytes and MSI, and the
       frame-start enable survives.                              counters.
 ====  ==============================================  ========  ==============================================  ===========================
+
+The review of release 1.1 found four faults (H1 to H4), each from its
+closing run, its records or its closing list of weaknesses. They are given
+in the following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+H1    The flow had no ECO stage, though the           major     An ECO stage (specification, section 11):       ``make signoff`` with the
+      hand-off lists ECO scripts and ``make                     synthesis of the patch, the changed registers   ECO configurations
+      signoff`` must rebuild the design with its                from an equivalence run, their cones copied     ``emux_slice_ais`` and
+      ECOs.                                                     into the routed database, placement with the    ``emux_ais``; run record
+                                                                other cells held, routing of the touched nets   of the ECO
+                                                                and a repair round; its own sign-off
+                                                                configuration with a frozen table.
+H2    The specification's eight gap entries rested    major     The cycle model ``model/zero_engine.py``: the   model tests in CI,
+      on a per-bank cycle model that was not in the             stated pattern needs eight, but nine or ten     ``make zero-peak``, run
+      repository.                                               with gaps of 8 of other tributaries just        record of the zero engine
+                                                                ahead, where the RTL holds ``feed_ready`` low
+                                                                up to 4 cycles within the bound with no cell
+                                                                lost. The specification (3.4) and interface
+                                                                specification (4.4) now say so; the entries
+                                                                stay at eight.
+H3    Twelve mutants survived signoff-7; some act on  minor     ``chase_all`` runs the reads at the write       mutant check of the ECO
+      one slice while their cases ran on others, and            pointer on every slice (top 29 killed); top     configurations; run record
+      the difference found for the slice's mutant 29            96 proved equivalent on the cut of             of the mutants
+      was not traced.                                           ``tim_mfs``; slice 29 traced to ``scan_en``
+                                                                opening the clock gates, not proved in
+                                                                functional mode (checker out of budget). Ten
+                                                                survivors stay listed with their causes.
+H4    The ingest's first global route overflowed by   minor     Traced to the horizontal demand over the row    run record of the ingest's
+      5,781 tracks of the derated capacity,                     of flow tables in the middle of the ingest;     overflow, ``make
+      untraced.                                                 at full capacity the same placement has none.   grt-capacity``
+                                                                No planning fault; the plan stays.
+====  ==============================================  ========  ==============================================  ===========================

@@ -220,7 +220,7 @@ index 3014ac0..84689f9 100644
          endcase
        default: read_data = '0;
 diff --git a/tb/emux_tb.sv b/tb/emux_tb.sv
-index ef80027..104c59e 100644
+index ef80027..f2c7123 100644
 --- a/tb/emux_tb.sv
 +++ b/tb/emux_tb.sv
 @@ -1277,8 +1277,10 @@ module emux_tb;
@@ -392,7 +392,7 @@ index ef80027..104c59e 100644
      apb_expect_error(1'b0, 12'hC00);
      apb_expect_error(1'b0, 12'hFFC);
  
-@@ -3672,6 +3806,473 @@ module emux_tb;
+@@ -3672,6 +3806,610 @@ module emux_tb;
      finish_traffic_run();
    endtask
  
@@ -863,19 +863,157 @@ index ef80027..104c59e 100644
 +    check_every_counter();
 +  endtask
 +
++  // ----------------------------------------------------------------------------
++  // chase_all: the reads at the write pointer of equal_rates on every slice
++  // ----------------------------------------------------------------------------
++
++  // The plan of chase_gaps without its backlog. Behind the backlog's cells
++  // the refill of a tributary outside it came too late on other slices, and
++  // its lane underran.
++  task automatic chase_plan(input int slice);
++    int     step    [10];
++    int     absent  [10];
++    bit     renewed [10];
++    longint ahead;
++    longint written;
++    int     action;
++    int     partner;
++    int     gap;
++    int     sid;
++    bit     busy;
++
++    burst_hold = 1;
++    for (int t = 0; t < 10; t++) begin
++      pace_on[slice][t] = 1'b0;
++      step[t]    = 0;
++      absent[t]  = 0;
++      renewed[t] = 1'b0;
++    end
++
++    // Plans, each tributary at its own place in the common one
++    busy = 1'b1;
++    while (busy) begin
++      @(negedge clk);
++      busy = 1'b0;
++      for (int t = 0; t < 10; t++) begin
++        // The stale words of a recentre are modelled, so its stream stays checked
++        if (renewed[t])
++          sid_unchecked[sh_sid[slice][t]] = 1'b0;
++        written = longint'(pace_n[slice][t] - absent[t]) * PAYLOAD_BYTES;
++        ahead   = written + tk_stale[slice][t] - tk_bytes[slice][t];
++        action  = (step[t] < CHASE_STEPS) ? CHASE_PLAN[(step[t] + 3 * t) % CHASE_STEPS] : 0;
++        if (step[t] < CHASE_STEPS)
++          busy = 1'b1;
++        if (action >= 0 && ahead < CHASE_BYTES) begin
++          skip_trib_cells(slice, t, action);
++          push_trib_cell(slice, t, 1'b0);
++          step[t]++;
++        end else if (action < 0 && ahead < CHASE_STARVED) begin
++          // The partner's gap leaves a lead word and a four-word cell where
++          // it can, and the spaced form puts one more cell before the recentre.
++          partner = chase_partner(t);
++          gap = ((longint'(pace_n[slice][partner] - absent[partner]) * PAYLOAD_BYTES) % 16 == 8) ? 2 : 1;
++          skip_trib_cells(slice, partner, gap);
++          push_trib_cell(slice, partner, 1'b0);
++          if (action == RECENTRE_SPACED)
++            push_trib_cell(slice, partner, 1'b0);
++
++          // The lane reads half the region of stale words where the cells
++          // written so far end, then the residue and the new cell.
++          sid = sh_sid[slice][t];
++          tk_stale_at[slice][t] = written / 16 * 16;
++          tk_stale[slice][t]    = 32 * sh_size[slice][t];
++          for (int k = 0; k <= GAP_FILL_LIMIT; k++)
++            mark[sid][pace_n[slice][t] + k] = MARK_ABSENT;
++          skip_trib_cells(slice, t, GAP_FILL_LIMIT + 1);
++          absent[t] += GAP_FILL_LIMIT + 1;
++          push_trib_cell(slice, t, 1'b0);
++          renewed[t] = 1'b1;
++          step[t]++;
++        end
++      end
++    end
++    while (queue_count(slice) != 0)
++      @(negedge clk);
++    for (int t = 0; t < 10; t++)
++      if (renewed[t])
++        sid_unchecked[sh_sid[slice][t]] = 1'b0;
++
++    // Back to half a region, one cell of each tributary in turn
++    busy = 1'b1;
++    while (busy) begin
++      busy = 1'b0;
++      for (int t = 0; t < 10; t++) begin
++        ahead = longint'(pace_n[slice][t] - absent[t]) * PAYLOAD_BYTES + tk_stale[slice][t] - tk_bytes[slice][t];
++        if (ahead < 32 * sh_size[slice][t]) begin
++          push_trib_cell(slice, t, 1'b0);
++          busy = 1'b1;
++        end
++      end
++    end
++    for (int t = 0; t < 10; t++)
++      pace(slice, t, real'(cyc) + pace_interval[slice][t] * real'(1 - pace_n[slice][t]));
++  endtask
++
++  // Tributaries 3 and 7 share the first two scatter windows with tributaries
++  // 1 and 5, so that each place before a window's ninth slot belongs to the
++  // ninth slot's owner or to the tributary two below it.
++  task automatic run_chase_all();
++    longint data_cycle;
++    int     first_slot;
++    watchdog_cycles = 80000;
++
++    for (int s = 0; s < 4; s++) begin
++      add_trib(s, 3, slot_range(1, 4, 1) | slot_range(9, 4, 1), RATE_ODU2, 24);
++      add_trib(s, 1, slot_range(5, 4, 1) | slot_range(13, 4, 1), RATE_ODU2, 24);
++      add_trib(s, 7, slot_range(21, 8, 1), RATE_ODU2, 24);
++      add_trib(s, 5, slot_range(17, 4, 1) | slot_range(29, 4, 1), RATE_ODU2, 24);
++      first_slot = 33;
++      for (int t = 0; t < 10; t += 2) begin
++        add_trib(s, t, slot_range(first_slot, 8, 1), RATE_ODU2, 24);
++        first_slot += 8;
++      end
++      add_trib(s, 9, slot_range(first_slot, 8, 1), RATE_ODU2, 24);
++      configure_slice(s, 1'b1);
++    end
++
++    for (int s = 0; s < 4; s++)
++      for (int t = 0; t < 10; t++)
++        repeat (2)
++          push_trib_cell(s, t, 1'b0);
++    wait_queues();
++
++    data_cycle     = cyc + 800;
++    burst_hold     = 40;
++    fixed_priority = 1'b1;
++    pace_all(data_cycle);
++    for (int s = 0; s < 4; s++)
++      apply_again(s);
++    start_frames_at(data_cycle - LATENCY, LINE_NOMINAL);
++
++    wait_frame(3);
++    fixed_priority = 1'b0;
++    for (int s = 0; s < 4; s++)
++      chase_plan(s);
++
++    wait_frame(fw_frames + 1);
++    finish_traffic_run();
++  endtask
++
    // ----------------------------------------------------------------------------
    // Main
    // ----------------------------------------------------------------------------
-@@ -3685,7 +4286,7 @@ module emux_tb;
+@@ -3685,7 +4423,8 @@ module emux_tb;
      power_on();
      case (test_name)
        "workload", "bursts", "errors", "equal_rates", "core_reset", "flow_config",
 -      "frame_pulse", "apb_reset", "reconfig": ;
 +      "frame_pulse", "apb_reset", "reconfig", "ais", "ais_reset": ;
++      "chase_all": ;
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      -> run_start;
-@@ -3763,4 +4364,20 @@ module emux_tb;
+@@ -3763,4 +4502,28 @@ module emux_tb;
      end
    end
  
@@ -891,6 +1029,14 @@ index ef80027..104c59e 100644
 +    @(run_start);
 +    if (test_name == "ais_reset") begin
 +      run_ais_reset();
++      finish_pass();
++    end
++  end
++
++  initial begin
++    @(run_start);
++    if (test_name == "chase_all") begin
++      run_chase_all();
 +      finish_pass();
 +    end
 +  end
