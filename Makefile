@@ -514,7 +514,8 @@ handoff-sdc:
 # The figures of the integration datasheet, from the sign-off runs, the flat
 # checks and the view checks of the build. RUN names the run in the tables.
 datasheet-figures:
-	$(PYTHON) scripts/datasheet_figures.py --build $(BUILD_DIR) $(if $(RUN),--run "$(RUN)")
+	$(PYTHON) scripts/datasheet_figures.py --build $(BUILD_DIR) $(if $(RUN),--run "$(RUN)") \
+	  --levels $(TOP_LEVEL) $(SLICE_LEVEL) $(INGEST_LEVEL)
 
 # ----------------------------------------------------------------------------
 # View checks
@@ -670,6 +671,7 @@ ci-synth-%:
 
 ci-pytest:
 	$(CI_STEP) --name pytest -- $(PYTHON) -m pytest -q
+	$(CI_STEP) --name pytest-eco -- $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
 
 clean:
 	rm -rf $(WORK)

@@ -138,21 +138,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--run", default="this build", help="name of the run, as in the run table")
+    parser.add_argument("--levels", nargs=3, default=["emux", "emux_slice", "emux_ingest"],
+                        metavar=("TOP", "SLICE", "INGEST"), help="the levels of the released design")
     args = parser.parse_args()
     build = args.build
     run = args.run
-    top, slice_, ingest = (figures(build, level) for level in ("emux", "emux_slice", "emux_ingest"))
+    top_level = args.levels[0]
+    top, slice_, ingest = (figures(build, level) for level in args.levels)
     worst, means = flat_timing(build)
     drops, volts, powers = flat_drop(build)
 
     # outline, pins and supplies
     rows = [["Outline (um)", f"{figure(top, 'die_width_um', digits=2)} x {figure(top, 'die_height_um', digits=2)}",
              f"{run}, top"]]
-    counts = edges(build / "emux" / "final.def")
+    counts = edges(build / top_level / "final.def")
     if counts:
         rows.append(["Signal pins, north, south, west, east",
                      ", ".join(str(counts[edge]) for edge in ("north", "south", "west", "east")), f"{run}, top DEF"])
-    for net, (layer, count, width, pitch) in supply_pins(build / "emux" / "views" / "emux.lef").items():
+    for net, (layer, count, width, pitch) in supply_pins(build / top_level / "views" / "emux.lef").items():
         rows.append([f"Supply pin {net}", f"{count} stripes on {layer}, {width:.2f} um wide, pitch {pitch:.3f} um",
                      f"{run}, top LEF"])
 
