@@ -286,10 +286,11 @@ A5    ``FORCE_AIS`` written after a core reset and    minor     Stated in sectio
       before the first frame pulse: ``AIS_ACTIVE``              only at frame starts, and frame 0 after the     before the first pulse,
       reads 0 until a pulse comes, so a driver that             first pulse is the first AIS frame.             frame 0 AIS)
       polls it waits without bound.
-A6    No run of the released bench sets               minor     The ``ais`` and ``ais_reset`` runs check every  mutant check of both ECO
-      ``FORCE_AIS``, so a mutant of the mask, of the            byte of every AIS frame, the marks, the first   configurations
-      kept bytes of word (0, 0) or of the                       normal frame's JC bytes and MSI, and the
-      frame-start enable survives.                              counters.
+A6    No run of the released bench sets               minor     The ``ais`` and ``ais_reset`` runs check every  18 faults planted in the
+      ``FORCE_AIS``, so a mutant of the mask, of the            byte of every AIS frame, the marks, the first   AIS logic, each caught
+      kept bytes of word (0, 0) or of the                       normal frame's JC bytes and MSI, and the        (run record of the AIS
+      frame-start enable survives.                              counters.                                       bench); the sign-off's
+                                                                                                                mutant draw put none there
 ====  ==============================================  ========  ==============================================  ===========================
 
 The review of release 1.1 found four faults (H1 to H4), each from its

@@ -53,7 +53,7 @@ File                                   Contents
 
 The top's sign-off judged the GDS for DRC on a sample of 391 of its 1,953
 windows of 10 um, and for LVS by tracing its metal and vias to every cell's
-pin, since the kit has no LVS deck (run signoff-7).
+pin, since the kit has no LVS deck (run signoff-8).
 The memory macros are empty cells in the GDS, because the kit's
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have an abstract only. Each
 level's SPEF is the sign-off's extraction at that corner, and the timing
@@ -73,7 +73,7 @@ compares the LEF's north edge with the routed DEF and with the pin list.
 ===================
 
 The block is a rectangle of 623.81 x 300.24 um, placed in R0 with its long
-side north, facing the neighbor (run signoff-7). Its pins are on three edges,
+side north, facing the neighbor (run signoff-8). Its pins are on three edges,
 as the following table shows.
 
 =====  =====  ======  ===============================================================
@@ -115,7 +115,7 @@ Clock        ``func``          ``shift``       Registers
 ===========  ================  ==============  ===================================
 
 The block's clock trees start at the clock pins. Their insertion delay and
-skew are given in the following table (run signoff-7). The top's figures are
+skew are given in the following table (run signoff-8). The top's figures are
 those of its own sign-off run, which times the partitions on their models.
 The flat figure is the mean arrival over every register of all levels, from
 flat timing. Skew is the sign-off's figure of each level.
@@ -124,11 +124,11 @@ flat timing. Skew is the sign-off's figure of each level.
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
 ``clk``, top registers (ps)       435.0       332.0       273.8
-``clk``, all registers flat (ps)  441.9                   279.3
-``apb_clk``, top registers (ps)   202.5       153.4       125.7
-``apb_clk``, flat (ps)            202.6                   125.8
-``clk`` skew, top (ps)            38.4
-``clk`` skew, slice, ingest (ps)  37.0, 43.3
+``clk``, all registers flat (ps)  442.2                   279.4
+``apb_clk``, top registers (ps)   203.4       154.1       126.2
+``apb_clk``, flat (ps)            203.4                   126.3
+``clk`` skew, top (ps)            38.8
+``clk`` skew, slice, ingest (ps)  37.5, 43.3
 ================================  ==========  ==========  ==========
 
 3.2 Port budgets
@@ -174,7 +174,7 @@ clock pin, with no uncertainty, ideal input transitions and 5 fF on every
 output, in ``func``. Setup and hold are those of the worst port of each
 group, and a negative setup means data may change after the clock edge at
 the pin. The figures are those of flat timing with the sign-off's parasitics
-(run signoff-7, ``model-check``), and the Liberty model agrees with them
+(run signoff-8, ``model-check``), and the Liberty model agrees with them
 within the tolerance of section 3.4.
 
 =================  ===================  ==========  ==========  ==========
@@ -184,16 +184,16 @@ Ports              Figure               SS          TT          FF
 ``fab_*``          hold (ps)            354.9       274.1       231.6
 ``frame_pulse``    setup (ps)           -246.1      -202.0      -175.9
 ``frame_pulse``    hold (ps)            350.3       277.7       236.6
-``apb_p*``         setup (ps)           524.9       334.7       225.7
-``apb_p*``         hold (ps)            148.9       114.2       97.6
+``apb_p*``         setup (ps)           523.9       334.0       225.2
+``apb_p*``         hold (ps)            149.6       114.7       97.9
 ``odu*``           clock to out (ps)    534.2 to    396.7 to    318.9 to
                                         704.5       511.8       402.4
-``apb_prdata``     clock to out (ps)    440.2 to    318.6 to    249.5 to
-                                        708.8       487.1       362.1
-``apb_pready``     clock to out (ps)    578.4 to    412.5 to    314.2 to
-                                        680.4       474.7       360.2
-``apb_pslverr``    clock to out (ps)    517.2 to    372.7 to    288.0 to
-                                        615.4       431.0       327.7
+``apb_prdata``     clock to out (ps)    446.8 to    323.5 to    253.0 to
+                                        710.0       487.9       362.7
+``apb_pready``     clock to out (ps)    587.9 to    419.5 to    319.2 to
+                                        692.2       482.7       365.8
+``apb_pslverr``    clock to out (ps)    529.5 to    381.0 to    294.1 to
+                                        630.4       440.8       334.4
 =================  ===================  ==========  ==========  ==========
 
 3.4 Model tolerance
@@ -215,8 +215,8 @@ load index points. A reading is in error by less than a quarter of the change
 of slope from that step to the next times the step, at most 0.8 ps (SS). The
 model also lumps the wire of the output port into a capacitance, which the
 flat side times as a resistive net. The largest difference measured is
-0.9 ps (``apb_prdata[13]``, clock to output at SS, run signoff-7; 1.2 ps in
-signoff-4).
+0.9 ps (``apb_prdata[13]``, clock to output at SS, runs signoff-7 and
+signoff-8; 1.2 ps in signoff-4).
 
 The tolerance is kept at 5 ps, about 4 ps above these errors. It does not
 cover a difference of parasitics, so the model must be written from the
@@ -235,7 +235,7 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9.
 The partitions route on M1 to M6. The LEF obstructs every layer from M1 to
 M9 over the whole outline, so the chip routes nothing across the block. The
 supply pins are the block's M9 stripes, given in the following table (run
-signoff-7). The chip's supply connects onto them from above M9, along their
+signoff-8). The chip's supply connects onto them from above M9, along their
 length. M8 lies under M9 and is not a pin layer.
 
 =====  ======  =======  =========  ===========  ============================
@@ -252,7 +252,7 @@ VSS    M9      60       1.60 um    10.368 um    as VDD, interleaved, x 8.064
 ---------------
 
 The static drop of each rail is limited to 2.5% of the supply, split between
-the levels as in the following table (run signoff-7). The top's own check is
+the levels as in the following table (run signoff-8). The top's own check is
 the sign-off's: it counts each partition with the current of its own run and
 draws that current at the partition's vertical centre line, on each of its
 M6 supply pins. The flat drop of ``make flat-ir`` adds the top grid's drop
@@ -263,12 +263,12 @@ anywhere on the partition's M6 pins (10.368 um over a slice, 2.16 um over the
 ingest), M8 pairs every 5.76 um and M9 pairs every 10.368 um.
 
 =================  ======  ==============================================  =========
-Part               Limit   Measured (run signoff-7)                        Source
+Part               Limit   Measured (run signoff-8)                        Source
 =================  ======  ==============================================  =========
 partition own      0.8%    slice 0.18%, ingest 0.59%                       sign-off
-top grid           1.7%    VDD 7.13 mV (1.02%) at the ingest, VSS 4.26 mV  sign-off
+top grid           1.7%    VDD 7.13 mV (1.02%) at the ingest, VSS 4.27 mV  sign-off
                            (0.61%) at ``u_slice1``
-top grid, flat     1.7%    VDD 2.98 mV (0.43%), VSS 3.59 mV (0.51%),       flat-ir
+top grid, flat     1.7%    VDD 3.00 mV (0.43%), VSS 3.59 mV (0.51%),       flat-ir
                            both at the top's cells
 flat               2.5%    VDD 3.37 mV (0.48%), VSS 4.29 mV (0.61%),       flat-ir
                            both at the ingest
@@ -282,16 +282,16 @@ enters over all of a partition's M7 connections.
 ---------
 
 The power at the workload of the testbench is given in the following table
-(run signoff-7). The memories' share is an estimate (section 8), and so is
+(run signoff-8). The memories' share is an estimate (section 8), and so is
 every total that contains it.
 
 =============================  ===========  ==========================
 Part                           Power (mW)   Of which memories (mW)
 =============================  ===========  ==========================
 top cells                      5.70
-each slice                     35.33        23.55
+each slice                     35.42        23.55
 ingest                         42.35        30.04
-block                          189.4        124.2
+block                          189.7        124.2
 =============================  ===========  ==========================
 
 
@@ -348,7 +348,7 @@ level and one clock domain. The block has 23 chains at its pins,
 ``scan_en`` and ``test_mode`` at 1 (mode ``shift``). In ``func`` both pins
 must be 0. The scan pins are timed against a budget of 250 ps outside the
 block in both modes. The chains are given in the following table (run
-signoff-7, ``make scan-flush``). An inverting chain delivers at ``scan_out``
+signoff-8, ``make scan-flush``). An inverting chain delivers at ``scan_out``
 the complement of what was shifted in.
 
 =============  ========  ===========  ==============  ==============
@@ -356,12 +356,15 @@ Chains         Level     Clock        Length (flops)  Out against in
 =============  ========  ===========  ==============  ==============
 0 to 3         ingest    ``clk``      3270            in phase
 4+4n, 5+4n     slice n   ``clk``      3513            inverting
-6+4n, 7+4n     slice n   ``clk``      3514            in phase
+6+4n           slice n   ``clk``      3514            in phase
+7+4n           slice n   ``clk``      3516            in phase
 20 and 21      top       ``clk``      1000            in phase
 22             top       ``apb_clk``  128             in phase
 =============  ========  ===========  ==============  ==============
 
-A pattern needs 3514 shift cycles for the longest chain, 35.1 us at 100 MHz.
+A pattern needs 3516 shift cycles for the longest chain, 35.2 us at 100 MHz.
+Release 1.2's two new flip-flops of each slice lengthened chain 7+4n from
+3514.
 
 
 7. Obligations of the neighbor
@@ -400,12 +403,13 @@ from that power.
 ==========
 
 The measured figures of sections 2 to 6 come from the closing run
-signoff-7 (commit 4e09b63, ``runs/signoff_7.rst``): its sign-off runs under
-``build/signoff/<level>`` (``report.json``), the logs of the flat checks, the
-scan flush and ``model-check``. The release runs of release 1.1 judged the
-same build (``runs/release_1_1.rst``). ``make datasheet-figures RUN=<run>``
-prints these figures as tables from the build, so that they can be renewed
-from a later run.
+signoff-8 of release 1.2 (commit aaa4fbe, ``runs/signoff_8.rst``): the
+sign-off runs of the released levels under ``build/signoff/<level>``
+(``emux_ais``, ``emux_slice_ais`` and ``emux_ingest``, ``report.json``), the
+logs of the flat checks, the scan flush and ``model-check``. The release runs
+of release 1.2 judged the same build (``runs/release_1_2.rst``). ``make
+datasheet-figures RUN=<run>`` prints these figures as tables from the build,
+so that they can be renewed from a later run.
 
 
 10. Revisions
@@ -430,4 +434,27 @@ timing model                 section 3.3 of release 1.0      section 3.3; the fa
                                                              setup at the pins is now -6.6
                                                              ps at SS (was -94.3 ps)
 power at the workload        188.9 mW                        189.4 mW
+===========================  ==============================  ==============================
+
+The changes of release 1.2 since release 1.1 are given in the following
+table. Release 1.2 is release 1.1 with a functional ECO on the slice and the
+top; the outline, the pins and their order, the supply pins and the ingest
+are release 1.1's.
+
+===========================  ==============================  ==============================
+Item                         Release 1.1 (signoff-7)         Release 1.2 (signoff-8)
+===========================  ==============================  ==============================
+registers                    slice words 0x00 to 0x47        ``MAINT`` at slice word 0x48
+                                                             (byte 0x520 + 0x200 n):
+                                                             ``FORCE_AIS``, ``AIS_ACTIVE``
+lane contents                normal ODU4                     ODU4-AIS on command
+                                                             (interface specification,
+                                                             section 5.8)
+APB decode                   slice word 0x48 unmapped        slice word 0x48 mapped
+slice views                  release 1.1's                   LEF unchanged; netlist, SPEF,
+                                                             Liberty and GDS of the ECO'd
+                                                             slice
+top layout                   release 1.1's                   the same but for the
+                                                             configuration transfer's
+                                                             changed cones
 ===========================  ==============================  ==============================
