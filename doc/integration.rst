@@ -456,5 +456,11 @@ slice views                  release 1.1's                   LEF unchanged; netl
                                                              slice
 top layout                   release 1.1's                   the same but for the
                                                              configuration transfer's
-                                                             changed cones
+                                                             changed cones; LEF unchanged
+timing model                 section 3.3 of release 1.1      section 3.3; the APB outputs'
+                                                             clock to output moved by up to
+                                                             +15.0 ps at SS (``apb_pslverr``
+                                                             max 615.4 to 630.4 ps)
+power at the workload        189.4 mW                        189.7 mW
+scan chains of a slice       3513, 3513, 3514, 3514          3513, 3513, 3514, 3516
 ===========================  ==============================  ==============================

@@ -138,8 +138,11 @@ setup shift SS, FF          +9054.5, +9169.9     +9048.5, +9167.7
 hold shift SS, FF           +28.5, +9.7          +29.5, +9.2
 ==========================  ===================  ===================
 
-The slice's worst setup path is now the copied read decode from ``rst_n``
-(input budget 450 ps) to ``u_regs.cfg_rdata[8]``. Its other figures moved
+The slice's worst setup path at SS is now the carry of the ``UNDERRUNS``
+counter from ``u_regs.underruns[0]`` (+48.5 ps), whose output also feeds the
+copied read decode of ``cfg_rdata[0]``, and the next is the copied decode
+from ``rst_n`` (input budget 450 ps) to ``u_regs.cfg_rdata[8]`` (+51.0 ps);
+in release 1.1 it was the ``CELLS`` counter's carry (+54.5 ps). Its other figures moved
 little: 76,435 placed cells (76,209), 11,596 um2 of cells (11,576), power
 35.42 mW (35.33), drop 0.18% (0.18%), lines and branches covered 99.56% and
 96.68% (99.55% and 96.57%), mutants 28 of 30 and 16 of 20 (the same).

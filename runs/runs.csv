@@ -70,3 +70,6 @@ release-1.1,emux,release,11029,142554.3,77.5,87.9,0.0,4.1,8,0,0.9,release_1_1.rs
 signoff-8,emux_slice_ais,eco sign-off,76435,17354.0,57.3,48.5,0.0,9.2,-,0,9.3,signoff_8.rst
 signoff-8,emux_ingest,sign-off,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,signoff_8.rst
 signoff-8,emux_ais,eco sign-off,11069,142557.8,77.5,87.9,0.0,4.2,-,0,0.8,signoff_8.rst
+release-1.2,emux_slice_ais,release,76435,17354.0,57.3,48.5,0.0,9.2,-,0,9.3,release_1_2.rst
+release-1.2,emux_ingest,release,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,release_1_2.rst
+release-1.2,emux_ais,release,11069,142557.8,77.5,87.9,0.0,4.2,-,0,0.8,release_1_2.rst

@@ -32,8 +32,8 @@ again from an empty build with nothing beside it. Its release 1.1 layouts
 equal signoff-7's (the three routed DEFs are the same files), and its ECO'd
 slice equals the development build's, so both frozen tables that the ECO
 stage wrote again equal the committed ones (steps ``frozen-table-*``).
-Layouts, ECO and frozen tables took 5 minutes, the five sign-off runs 1 hour
-48 minutes and the own checks 21 minutes.
+Layouts, ECO and frozen tables took 4 minutes (03:07 to 03:11), the five
+sign-off runs 1 hour 59 minutes (to 05:10) and the own checks 8 minutes.
 
 2. Sign-off figures
 ===================
