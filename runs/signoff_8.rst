@@ -28,9 +28,10 @@ signoff-8  aaa4fbe  03:07 - 05:19  30 of 30 steps; SIGNOFF PASS at all five
 =========  =======  =============  ==============================================
 
 The first start was stopped and its build removed, and the run was started
-again from an empty build with nothing beside it. Its release 1.1 layouts
-equal signoff-7's (the three routed DEFs are the same files), and its ECO'd
-slice equals the development build's, so both frozen tables that the ECO
+again from an empty build with nothing beside it. Its routed DEFs of release
+1.1's slice and top are the same files as signoff-7's; the ingest's DEF was
+compared in the first start, where it equalled signoff-7's too. The ECO'd
+slice equals the development build's, and both frozen tables that the ECO
 stage wrote again equal the committed ones (steps ``frozen-table-*``).
 Layouts, ECO and frozen tables took 4 minutes (03:07 to 03:11), the five
 sign-off runs 1 hour 59 minutes (to 05:10) and the own checks 8 minutes.
