@@ -72,7 +72,10 @@
       "+test=flow_config",
       "+test=frame_pulse",
       "+test=apb_reset",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=ais",
+      "+test=ais_reset",
+      "+test=chase_all"
     ]
   },
   "spec": "doc/spec.rst",

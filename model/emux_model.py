@@ -374,14 +374,25 @@ def frame_words(mfas, omfi, slot_bytes, jc, psi):
     return words
 
 
+def ais_frame(words):
+    """ODU4-AIS: every byte 0xFF but bytes 0 to 13 of word (0, 0)."""
+    ones = bytes([0xFF]) * WORD_BYTES
+    return [words[0][:14] + ones[14:]] + [ones] * (len(words) - 1)
+
+
 class LaneMapper:
-    """One slice's lane, built a multiframe at a time from its active tributaries."""
+    """One slice's lane, built a multiframe at a time from its active tributaries.
+
+    force_ais maps an OMFI to the FORCE_AIS value sampled at that frame's
+    start; the frame is then sent as AIS, while the tributaries' bytes and Cm
+    advance underneath as for a normal frame.
+    """
 
     def __init__(self):
         self.position = {}
         self.underruns = 0
 
-    def multiframe(self, index, tributaries, mfas_start=None):
+    def multiframe(self, index, tributaries, mfas_start=None, force_ais=None):
         owner = slot_owner(tributaries)
         ports = {slot: owner[slot].port for slot in owner}
         psi = psi_bytes(ports)
@@ -402,7 +413,10 @@ class LaneMapper:
                 if tributary.last_slot == omfi + 1:
                     jc = jc_encode(tributary.cm.get(index + 1, 0))
             mfas = (mfas_start + omfi) % 256
-            frames.append((mfas, omfi, frame_words(mfas, omfi, slot_bytes, jc, psi)))
+            words = frame_words(mfas, omfi, slot_bytes, jc, psi)
+            if force_ais and force_ais.get(omfi, False):
+                words = ais_frame(words)
+            frames.append((mfas, omfi, words))
         return frames
 
     def _next(self, tributary):

@@ -334,3 +334,18 @@ def test_core_release_alone_and_held_by_apb_reset():
     assert m.core_release_edge(500, 100) == 502
     # minimum pulses from one source, apb_rst_n released 27 clk cycles later
     assert m.core_release_edge(3, 30) == 80
+
+
+def test_ais_frames_whole_and_payload_underneath():
+    a = m.Tributary(0, list(range(1, 9)), 7, {0: 15000, 1: 15000}, bytes(range(1, 256)) * 4000)
+    normal = m.LaneMapper().multiframe(0, [a])
+    forced = m.LaneMapper().multiframe(0, [a], force_ais={1: True, 2: True})
+    for omfi in (1, 2):
+        words = forced[omfi][2]
+        assert words[0][:14] == normal[omfi][2][0][:14]
+        assert words[0][6] == normal[omfi][0]
+        assert words[0][14:] == b"\xff\xff"
+        assert all(word == b"\xff" * 16 for word in words[1:])
+    assert forced[0] == normal[0]
+    assert forced[3] == normal[3]
+    assert forced[79] == normal[79]

@@ -45,7 +45,7 @@ module emux_cfgx (
         address_mapped = (top_word <= 6'h04) | ((top_word >= 6'h08) & (top_word <= 6'h10));
       4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB:
         address_mapped = ((slice_word[6:4] <= 3'd3) & (slice_word[3:0] <= 4'd9)) |
-                         (slice_word[6:3] == 4'b1000);
+                         (slice_word[6:3] == 4'b1000) | (slice_word == 7'h48);
       default:
         address_mapped = 1'b0;
     endcase

@@ -69,6 +69,9 @@ module emux_slice #(
   logic             count_slip;
   logic             count_cells;
 
+  logic             force_ais;
+  logic             ais_active;
+
   slice_regs u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -99,7 +102,9 @@ module emux_slice #(
     .count_recentre      (count_recentre),
     .count_underruns     (count_underruns),
     .count_slip          (count_slip),
-    .count_cells         (count_cells)
+    .count_cells         (count_cells),
+    .force_ais           (force_ais),
+    .ais_active          (ais_active)
   );
 
   // ---------------------------------------------------------------------------
@@ -379,6 +384,8 @@ module emux_slice #(
     .flush_request   (flush_request),
     .frame_started   (frame_started),
     .count_slip      (count_slip),
+    .force_ais       (force_ais),
+    .ais_active      (ais_active),
     .out_data        (out_data),
     .out_valid       (out_valid),
     .out_fs          (out_fs),

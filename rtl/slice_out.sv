@@ -32,6 +32,9 @@ module slice_out (
   output logic                 frame_started,
   output logic                 count_slip,
 
+  input  logic                 force_ais,
+  output logic                 ais_active,
+
   output logic [127:0]         out_data,
   output logic                 out_valid,
   output logic                 out_fs,
@@ -93,6 +96,19 @@ module slice_out (
       frame_started <= 1'b0;
     else if (word_q & fs_q)
       frame_started <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Maintenance signal
+  // ---------------------------------------------------------------------------
+
+  // Taken with the frame's first word, so that each frame leaves whole AIS or
+  // whole normal.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ais_active <= 1'b0;
+    else if (word_q & fs_q)
+      ais_active <= force_ais;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,6 +203,7 @@ module slice_out (
   logic [7:0]   jc2;
   logic [127:0] overhead_word;
   logic [127:0] word_data;
+  logic [127:0] ais_mask;
 
   always_comb begin
     jc1 = asm_cm[13:6];
@@ -211,6 +228,14 @@ module slice_out (
       word_data = {64'd0, asm_payload[63:0]};
     else
       word_data = asm_payload;
+
+    // AIS keeps bytes 0 to 13 of word (0, 0) for the framer's overhead
+    if (!ais_active)
+      ais_mask = '0;
+    else if (asm_overhead && asm_row == 2'd0)
+      ais_mask = {16'hffff, 112'd0};
+    else
+      ais_mask = '1;
   end
 
   always_ff @(posedge clk) begin
@@ -226,6 +251,6 @@ module slice_out (
   end
 
   always_ff @(posedge clk)
-    out_data <= word_data;
+    out_data <= word_data | ais_mask;
 
 endmodule

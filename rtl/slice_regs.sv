@@ -37,7 +37,10 @@ module slice_regs (
   input  logic             count_recentre,
   input  logic [3:0]       count_underruns,
   input  logic             count_slip,
-  input  logic             count_cells
+  input  logic             count_cells,
+
+  output logic             force_ais,
+  input  logic             ais_active
 );
 
   localparam int TRIBS = 10;
@@ -223,6 +226,17 @@ module slice_regs (
   assign next_cm   = shadow_cm;
 
   // ---------------------------------------------------------------------------
+  // Maintenance signal
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      force_ais <= 1'b0;
+    else if (write && address == 7'h48)
+      force_ais <= wdata[0];
+  end
+
+  // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
 
@@ -311,6 +325,7 @@ module slice_regs (
           4'h5:    read_data = underruns;
           4'h6:    read_data = slips;
           4'h7:    read_data = cells;
+          4'h8:    read_data = {23'd0, ais_active, 7'd0, force_ais};
           default: read_data = '0;
         endcase
       default: read_data = '0;

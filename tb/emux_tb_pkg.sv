@@ -154,4 +154,17 @@ package emux_tb_pkg;
     return payload;
   endfunction
 
+  // ----------------------------------------------------------------------------
+  // Maintenance register and ODU4-AIS
+  // ----------------------------------------------------------------------------
+
+  localparam int SLICE_MAINT         = 'h120;
+  localparam int SLICE_WORDS         = 'h80;
+  localparam int MAINT_FORCE_AIS     = 0;
+  localparam int MAINT_AIS_ACTIVE    = 8;
+
+  // Bytes 0 to 13 of word (0, 0) keep their normal contents under AIS
+  localparam logic [127:0] AIS_WORD      = '1;
+  localparam logic [127:0] AIS_HEAD_MASK = {16'hFFFF, 112'd0};
+
 endpackage
