@@ -137,3 +137,119 @@ def test_random_patterns_at_the_bound(count):
         assert result.recentres == 0
         assert result.gap_cells == gaps_revealed(pattern)
         assert result.read_wait <= 3
+
+
+# ----------------------------------------------------------------------------
+# Ingest queue
+# ----------------------------------------------------------------------------
+
+def count_margin(pattern, result):
+    """Largest excess of the queue and link beats over the count E + 1 + S - 2 L,
+    with E the fabric's 2 n - W, S the cycles of feed_ready low and L the
+    cells lost in the fabric since the link was last idle."""
+    origin = min(cycle for cycle, _, _ in pattern.sends)
+    sent = {cycle - origin + z.INGEST_DELAY: lost for cycle, _, lost in pattern.sends}
+    excess = low = lost = 0
+    worst = None
+    for cycle, beats in enumerate(result.beats):
+        if cycle == 0 or result.beats[cycle - 1] == 0:
+            low = lost = 0
+        if cycle in sent:
+            excess += 1
+            lost += sent[cycle]
+        else:
+            excess = max(excess - 1, 0)
+        if cycle > 0 and result.holds[cycle - 1] is not None:
+            low += 1
+        margin = beats - (excess + 1 + low - 2 * lost)
+        worst = margin if worst is None else max(worst, margin)
+    return worst
+
+
+def count_patterns():
+    rng = random.Random(31)
+    yield from z.worst_variants(2)
+    yield from (z.lead_pattern(count) for count in range(1, 10))
+    yield from (z.random_pattern(rng, rng.randint(1, 10), cycles=300) for _ in range(20))
+
+
+def burst_at_the_bound(tail=20):
+    sends = [(k, 0, False) for k in range(9)]
+    sends += [(10 + 2 * k, 0, False) for k in range(tail)]
+    return z.Pattern(sends, name="nine back-to-back cells, then one per two cycles")
+
+
+def test_backlog_within_the_count():
+    model = z.Slice(queue_cells=64)
+    for pattern in count_patterns():
+        assert within_bound(pattern)
+        assert count_margin(pattern, model.run(pattern)) == 0, pattern.name
+
+
+def test_count_check_fails_on_an_extra_beat():
+    pattern = z.lead_pattern(4)
+    result = z.Slice().run(pattern)
+    result.beats[len(result.beats) // 4] += 1
+    assert count_margin(pattern, result) == 1
+
+
+def test_queue_is_full_at_the_bound_without_waits():
+    pattern = burst_at_the_bound()
+    assert z.excess(pattern.sends) == z.BURST_EXCESS
+    assert z.Slice(queue_cells=64).run(pattern).queue_peak == 4
+    result = z.Slice().run(pattern)
+    assert result.waits == []
+    assert result.queue_drops == 0
+
+
+@pytest.mark.parametrize("count", range(1, 11))
+def test_queue_holds_random_patterns_without_waits(count):
+    model = z.Slice()
+    checked = 0
+    for pattern in z.random_patterns(count, 6, 200 + count):
+        result = model.run(pattern)
+        if not result.waits:
+            checked += 1
+            assert result.queue_drops == 0
+            assert result.queue_peak <= z.QUEUE_CELLS
+    assert checked > 0
+
+
+def test_entry_waits_are_short_and_far_apart():
+    model = z.Slice()
+    for count in (2, 6):
+        for pattern in z.worst_variants(count):
+            result = model.run(pattern)
+            waits = result.waits
+            assert all(cause == "entries" for _, _, cause in waits)
+            assert all(cycles <= 6 for _, cycles, _ in waits), pattern.name
+            assert all(later - first >= 12 for (first, _, _), (later, _, _) in zip(waits, waits[1:]))
+            assert result.queue_peak <= 1
+            assert result.queue_drops == 0
+
+
+def test_lead_waits_recur_every_third_cycle():
+    pattern = z.lead_pattern(9)
+    assert within_bound(pattern)
+    result = z.Slice(queue_cells=64).run(pattern)
+    waits = result.waits
+    assert [(cycles, cause) for _, cycles, cause in waits] == [(1, "lead")] * 3
+    assert [later - first for (first, _, _), (later, _, _) in zip(waits, waits[1:])] == [3, 3]
+    assert result.queue_peak == 6
+    assert max(result.peak) == 1
+
+
+@pytest.mark.parametrize("count, drops", [(7, 0), (8, 1), (9, 2)])
+def test_lead_words_in_one_bank_drop_cells_at_the_bound(count, drops):
+    pattern = z.lead_pattern(count)
+    assert within_bound(pattern)
+    result = z.Slice().run(pattern)
+    assert result.queue_drops == drops
+    assert result.lead_peak == 4
+
+
+@pytest.mark.xfail(strict=True, reason="lead words of gaps in one bank hold feed_ready low while the queue is full")
+def test_queue_of_four_holds_every_pattern_within_the_bound():
+    model = z.Slice()
+    for count in range(1, 10):
+        assert model.run(z.lead_pattern(count)).queue_drops == 0, count

@@ -86,6 +86,17 @@ def worst_pattern(tributary=0, residue=False, address=0, tail=50, others=()):
     return Pattern(sends, lost_before, start, name)
 
 
+def lead_pattern(tributaries=9, bank=0, tail=10):
+    """Each tributary has a residue and a gap of 1 lost before a pause, with
+    its lead word in one bank. Their cells come back to back, then the
+    first tributary's cells follow in order at the bound."""
+    sends = [(k, t, False) for k, t in enumerate(range(tributaries))]
+    sends += [(tributaries + 1 + 2 * k, 0, False) for k in range(tail)]
+    lost_before = dict.fromkeys(range(tributaries), 1)
+    start = {t: (True, (bank - t) % BANKS) for t in range(tributaries)}
+    return Pattern(sends, lost_before, start, f"lead words of {tributaries} gaps in bank {bank}")
+
+
 def random_pattern(rng, tributaries, cycles=600):
     """Cells at the bound in random bursts, each tributary revealing a gap of
     8 with its first cell. A tributary never loses more than 8 in a row, so
@@ -152,10 +163,27 @@ class Result:
     recentres: int
     read_wait: int
     cycles: int
+    queue_peak: int
+    lead_peak: int
+    holds: list
+    beats: list
 
     @property
     def lost(self):
         return self.queue_drops + self.lost_writes
+
+    @property
+    def waits(self):
+        """Runs of feed_ready low as (first cycle, cycles, cause)."""
+        runs = []
+        for cycle, cause in enumerate(self.holds):
+            if cause is None:
+                continue
+            if runs and runs[-1][0] + runs[-1][1] == cycle + 1:
+                runs[-1][1] += 1
+            else:
+                runs.append([cycle + 1, 1, cause])
+        return [tuple(run) for run in runs]
 
 
 def always_reading(cycle, bank):
@@ -221,6 +249,10 @@ class Slice:
                       cells=0, gap_cells=0, recentres=0)
         idle_run = [0] * BANKS
         read_wait = 0
+        queue_peak = 0
+        lead_peak = 0
+        holds = []
+        beats = []
         last_push = max(pushes) if pushes else 0
         cycle = 0
 
@@ -260,6 +292,7 @@ class Slice:
 
             # cell check
             blocked = False
+            hold = None
             check = None
             lead_busy = leads[lead_in] is not None
             if cell_valid:
@@ -268,8 +301,12 @@ class Slice:
                 gap = (cell.seq - tr.expected) % SEQ_MODULO
                 recentre = gap > GAP_FILL_LIMIT
                 skip, lead, four = gap_words(0 if recentre else gap, tr.residue)
-                blocked = 0 < gap <= GAP_FILL_LIMIT and (tr.entries >= self.entry_limit
-                                                         or (lead and lead_busy))
+                if 0 < gap <= GAP_FILL_LIMIT:
+                    if tr.entries >= self.entry_limit:
+                        hold = "entries"
+                    elif lead and lead_busy:
+                        hold = "lead"
+                blocked = hold is not None
                 if not blocked:
                     check = dict(trib=t, gap=0 if recentre else gap, recentre=recentre,
                                  skip=skip, lead=lead, four=four, seq=cell.seq,
@@ -412,12 +449,19 @@ class Slice:
                 cell = arrived
             ready = not blocked
 
+            # queue and link in beats, two a cell
+            holds.append(hold)
+            beats.append(2 * len(queue) + (2 - link_last if link_valid else 0))
+            queue_peak = max(queue_peak, len(queue))
+            lead_peak = max(lead_peak, sum(lead is not None for lead in leads))
             entries = [tr.entries for tr in tribs]
             trace.append(entries)
             peak = [max(p, e) for p, e in zip(peak, entries)]
             cycle += 1
 
-        return Result(peak=peak, trace=trace, read_wait=read_wait, cycles=cycle, **counts)
+        return Result(peak=peak, trace=trace, read_wait=read_wait, cycles=cycle,
+                      queue_peak=queue_peak, lead_peak=lead_peak, holds=holds, beats=beats,
+                      **counts)
 
 
 # ----------------------------------------------------------------------------
@@ -434,44 +478,97 @@ def worst_variants(tributaries):
                 yield worst_pattern(tributary, residue, address, others=others)
 
 
-def sweep_worst(tributaries, entries=64):
-    model = Slice(entries=entries)
-    best = None
-    for pattern in worst_variants(tributaries):
-        result = model.run(pattern)
-        if best is None or max(result.peak) > max(best[1].peak):
-            best = (pattern, result)
-    return best
-
-
-def sweep_random(tributaries, patterns, seed, entries=64):
-    model = Slice(entries=entries)
+def random_patterns(tributaries, patterns, seed):
     rng = random.Random(seed)
-    best = None
-    for _ in range(patterns):
-        pattern = random_pattern(rng, tributaries)
-        result = model.run(pattern)
-        if best is None or max(result.peak) > max(best[1].peak):
-            best = (pattern, result)
+    return [random_pattern(rng, tributaries) for _ in range(patterns)]
+
+
+def peak_entries(patterns, entries=64):
+    """Largest entries of one tributary over the patterns, and its pattern."""
+    model = Slice(entries=entries)
+    best = (0, None)
+    for pattern in patterns:
+        peak = max(model.run(pattern).peak)
+        if peak > best[0]:
+            best = (peak, pattern)
     return best
+
+
+@dataclass
+class QueueFigures:
+    need: int = 0
+    drops: int = 0
+    longest: dict = field(default_factory=dict)
+    recurrence: dict = field(default_factory=dict)
+
+    def add(self, other):
+        self.need = max(self.need, other.need)
+        self.drops += other.drops
+        for cause, cycles in other.longest.items():
+            self.longest[cause] = max(self.longest.get(cause, 0), cycles)
+        for cause, cycles in other.recurrence.items():
+            self.recurrence[cause] = min(self.recurrence.get(cause, cycles), cycles)
+
+
+def queue_figures(patterns, queue_cells=QUEUE_CELLS):
+    """Queue need with the RTL's entries and lead registers, the waits of
+    feed_ready low by cause, and the cells dropped at the RTL's depth."""
+    unbounded = Slice(queue_cells=64)
+    sized = Slice(queue_cells=queue_cells)
+    figures = QueueFigures()
+    for pattern in patterns:
+        result = unbounded.run(pattern)
+        part = QueueFigures(need=result.queue_peak)
+        waits = result.waits
+        for _, cycles, cause in waits:
+            part.add(QueueFigures(longest={cause: cycles}))
+        for (first, _, cause), (later, _, next_cause) in zip(waits, waits[1:]):
+            if cause == next_cause:
+                part.add(QueueFigures(recurrence={cause: later - first}))
+        if result.queue_peak > queue_cells:
+            part.drops = sized.run(pattern).queue_drops
+        figures.add(part)
+    return figures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Peak gap entries per tributary count.")
+    parser = argparse.ArgumentParser(description="Peak gap entries and queue occupancy per tributary count.")
     parser.add_argument("--patterns", type=int, default=600, help="random patterns per count")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--entries", type=int, default=64, help="entries per tributary")
+    parser.add_argument("--entries", type=int, default=64, help="entries per tributary for the entry sweep")
     args = parser.parse_args()
 
-    print(f"{'tributaries':>11}  {'worst':>5}  {'random':>6}  worst variant")
-    overall = 0
+    # entries needed, then the queue with the RTL's entries and lead registers
+    print(f"{'':11}  {'entries':>14}  {'queue':>19}")
+    print(f"{'tributaries':>11}  {'worst':>5}  {'random':>6}  {'worst':>5}  {'random':>6}  {'leads':>5}"
+          f"  {'wait':>4}  {'again':>5}  {'drops':>5}  worst variant for entries")
+    entries_peak = 0
+    total = QueueFigures()
     for count in range(1, TRIBUTARIES + 1):
-        worst, worst_result = sweep_worst(count, args.entries)
-        _, random_result = sweep_random(count, args.patterns, args.seed + count, args.entries)
-        overall = max(overall, max(worst_result.peak), max(random_result.peak))
-        print(f"{count:>11}  {max(worst_result.peak):>5}  {max(random_result.peak):>6}  {worst.name}")
-    print(f"peak entries of one tributary: {overall}")
-    return 0 if overall <= ENTRIES else 1
+        worst = list(worst_variants(count))
+        randoms = random_patterns(count, args.patterns, args.seed + count)
+        leads = [lead_pattern(count)] if count <= BURST_EXCESS else []
+        worst_entries, variant = peak_entries(worst, args.entries)
+        random_entries, _ = peak_entries(randoms, args.entries)
+        entries_peak = max(entries_peak, worst_entries, random_entries)
+
+        figures = [queue_figures(group) for group in (worst, randoms, leads)]
+        row = QueueFigures()
+        for part in figures:
+            row.add(part)
+        total.add(row)
+        lead_need = figures[2].need if leads else "-"
+        longest = max(row.longest.values(), default=0)
+        again = min(row.recurrence.values(), default="-")
+        print(f"{count:>11}  {worst_entries:>5}  {random_entries:>6}  {figures[0].need:>5}  "
+              f"{figures[1].need:>6}  {lead_need:>5}  {longest:>4}  {again:>5}  {row.drops:>5}  {variant.name}")
+
+    print(f"peak entries of one tributary: {entries_peak} of {ENTRIES}")
+    print(f"peak queue occupancy: {total.need} of {QUEUE_CELLS}, {total.drops} cells dropped at {QUEUE_CELLS}")
+    for cause in sorted(total.longest):
+        print(f"waits for {cause}: longest {total.longest[cause]} cycles, "
+              f"the next one {total.recurrence.get(cause, '-')} cycles after the start at the soonest")
+    return 0 if entries_peak <= ENTRIES and total.drops == 0 else 1
 
 
 if __name__ == "__main__":
