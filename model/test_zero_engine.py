@@ -144,15 +144,17 @@ def test_random_patterns_at_the_bound(count):
 # ----------------------------------------------------------------------------
 
 def count_margin(pattern, result):
-    """Largest excess of the queue and link beats over the count E + 1 + S - 2 L,
-    with E the fabric's 2 n - W, S the cycles of feed_ready low and L the
-    cells lost in the fabric since the link was last idle."""
+    """Largest excess of the queue and link beats over the count
+    1 + E - E0 + S - 2 L, with E the fabric's 2 n - W, E0 its value when the
+    link was last idle, S the cycles of feed_ready low and L the cells lost
+    in the fabric since then."""
     origin = min(cycle for cycle, _, _ in pattern.sends)
     sent = {cycle - origin + z.INGEST_DELAY: lost for cycle, _, lost in pattern.sends}
-    excess = low = lost = 0
+    excess = idle_excess = low = lost = 0
     worst = None
     for cycle, beats in enumerate(result.beats):
         if cycle == 0 or result.beats[cycle - 1] == 0:
+            idle_excess = excess
             low = lost = 0
         if cycle in sent:
             excess += 1
@@ -161,7 +163,7 @@ def count_margin(pattern, result):
             excess = max(excess - 1, 0)
         if cycle > 0 and result.holds[cycle - 1] is not None:
             low += 1
-        margin = beats - (excess + 1 + low - 2 * lost)
+        margin = beats - (1 + excess - idle_excess + low - 2 * lost)
         worst = margin if worst is None else max(worst, margin)
     return worst
 
