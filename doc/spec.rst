@@ -286,16 +286,51 @@ tributaries, each with a gap of 8 revealed at the start, need seven at most.
 The pattern needs nine (ten in two of the sets of tributaries) when gaps of 8
 of other tributaries are revealed at link rate just ahead of it, still within
 the bound, because their first groups take the issued places of every bank.
-With eight entries the gap cell then waits with ``feed_ready`` low, for 5
-cycles in the model and 4 in the RTL with reads forced in every bank (run
-record of the zero engine), and the ingest's queue takes the wait with no
-cell lost in any run. The entries are left at eight, and the interface
-specification (section 4.4) states the wait. A tributary's recentre or reset drops its entries, issued words
-and lead words. Words below the new write pointer are stale after a recentre
-in any case, and words above it are written by later cells.
+The entries are left at eight. A tributary's recentre or reset drops its
+entries, issued words and lead words. Words below the new write pointer are
+stale after a recentre in any case, and words above it are written by later
+cells.
 
-Beyond the bound a gap cell waits, with ``feed_ready`` low, while its
-tributary's eight entries or the four lead word registers are all in use.
+A gap cell waits, with ``feed_ready`` low, while its tributary's eight
+entries are in use or, for a gap that shares the residue, while the next lead
+word register in turn is in use. Both waits occur within the bound, with
+reads asking in every bank. With gaps of 8 ahead of the worst pattern the
+entries fill, and the gap cell waits for up to 6 cycles in the model, the
+next such wait starting 12 cycles after the first at the soonest. Gaps of 1
+of nine tributaries with residues, revealed back to back with their lead
+words in one bank, fill the four lead word registers, and every further gap
+cell waits one cycle, every third cycle.
+
+The ingest's queue takes a wait only as far as the following count allows.
+Counted in beats (two per cell), the queue and the link of a slice hold at
+most 1 + (E - E0) + S - 2L beats in any cycle. E is the largest 2n - W of the
+cells sent to the slice over windows ending in that cycle, E0 its value in
+the last cycle in which the link was idle, S the cycles of ``feed_ready`` low
+and L the cells lost in the fabric since then. A kept cell adds two beats
+while E rises by one and the link takes one beat, a lost cell raises E alone,
+and an idle cycle lowers both, so only a cycle of ``feed_ready`` low adds a
+beat beyond E. Four queued cells and a loaded link are 10 beats, and a cell is
+dropped for every two beats by which the count passes 10. Within the bound
+E - E0 is at most 9, so the queue drops nothing while ``feed_ready`` stays
+high, and nine back-to-back cells followed by one every two cycles keep it
+full. The count at the two waits is given in the following table, at the
+largest value found by the cycle model.
+
+====================================  ========  ===========  ======  ==  ==  =====  ==========
+Wait                                  Longest   Next wait    E - E0  S   L   Count  Drops
+====================================  ========  ===========  ======  ==  ==  =====  ==========
+gap entries, gaps of 8 ahead          6 cycles  12 cycles    1       5   1   5      0
+lead registers, nine gaps, one bank   1 cycle   3 cycles     9       3   0   13     2
+====================================  ========  ===========  ======  ==  ==  =====  ==========
+
+The entry waits come with cells lost in the fabric, and the queue takes them
+in every pattern of the model and in the RTL runs, which rests on those runs.
+The lead register waits need no lost cell, because each gap was lost before
+a pause, and the queue then drops 2 cells within the bound (1 with eight
+tributaries), in the model and in the RTL alike (run record of the zero
+engine). Revision 1.2 therefore drops cells within the burst bound of the
+interface specification (section 4.4). In the cycle model, ten entries with six lead word registers leave no wait
+in any pattern run, and the count then gives at most 10 beats.
 
 Each bank serves at most one read per cycle, so up to four reads are made in a
 cycle. A bank grants the asking tributary with the lowest number. A tributary

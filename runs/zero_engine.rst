@@ -104,7 +104,148 @@ the link driven by the test in place of the ingest's queue). Slices 0 and 2
 also reach eight and hold ``feed_ready`` low in the bench's case beyond the
 bound, as intended there.
 
-4. What failed once
+4. Ingest queue
+===============
+
+The model's queue follows ``ingest_queue`` at its RTL depth of four cells
+besides the cell on the link. A cell loads the link at once when the link is
+free and the queue empty, the queue pops when the link ends a cell, the link
+moves one beat in each cycle of ``feed_ready`` high, and a cell that finds
+four queued cells and no pop is dropped. The model now records the queue's
+occupancy, the queue and link backlog in beats, each cycle of ``feed_ready``
+low with its cause (gap entries or lead word registers), and the lead
+registers in use. The queue sweep ran the same patterns as section 1 with
+the RTL's eight entries and four lead registers, once with an unlimited queue
+for the occupancy the patterns need and again at four cells where they need
+more.
+
+A new constructed pattern was added beside the worst variants. Nine
+tributaries each have a residue and a gap of 1 lost before a pause, with the
+lead word of the gap in bank 0. Their gap cells come back to back (largest
+2n - W of 9), and tributary 0 then sends in order at one cell per two cycles.
+The lead words take a bank that reads and aged slots also want, so the four
+lead registers fill and every further gap cell waits one cycle.
+
+The count
+---------
+
+Counted in beats (two per cell), the queue and the link hold at most
+1 + (E - E0) + S - 2L beats in any cycle. E is the largest 2n - W of the cells
+sent to the slice over windows ending in that cycle, E0 its value in the last
+cycle in which the link was idle, S the cycles of ``feed_ready`` low and L the
+cells lost in the fabric since then. A kept cell adds two beats while E rises
+by one and the link takes one beat, a lost cell raises E and adds nothing, and
+an idle cycle lowers both by one. Only a cycle of ``feed_ready`` low adds a
+beat beyond E. Four queued cells and a loaded link are 10 beats, and a cell is
+dropped for every two beats by which the count passes 10. The model checks
+the count cycle by cycle (``test_backlog_within_the_count``), and the
+backlog meets it in some cycle of every pattern checked.
+
+Within the bound E - E0 is at most 9, so without a wait the backlog stays at
+or below 10 beats and no cell is dropped. Nine back-to-back cells followed by
+one every two cycles hold the queue at four, which leaves no room for a wait
+at all once the fabric has used its burst and lost no cell since the link was
+last idle. The premises of a bound are therefore the waits and the cells lost
+around them, given in the following table.
+
+====================================  ========  =============  ======  ==  ==  =====  =====
+Wait (model)                          Longest   Next, soonest  E - E0  S   L   Count  Drops
+====================================  ========  =============  ======  ==  ==  =====  =====
+gap entries, gaps of 8 ahead          6 cycles  12 cycles      1       5   1   5      0
+lead registers, nine gaps, bank 0     1 cycle   3 cycles       9       3   0   13     2
+====================================  ========  =============  ======  ==  ==  =====  =====
+
+The entry waits come with cells lost in the fabric, and their count is 5
+beats at the largest over the worst variants, so the queue takes them. The
+lead waits need no lost cell in the busy period, because each tributary's gap
+was lost before the pause. Their count reaches 13 beats and the queue drops 2
+cells. No count bounds the queue's occupancy by its depth within the bound,
+because a pattern within it drops cells.
+
+Sweep and constructed patterns
+------------------------------
+
+``python3 model/zero_engine.py --patterns 600 --seed 1`` gave the following
+figures for the queue, with the longest wait and the soonest next one of
+either cause. The entries are those of section 2, unchanged.
+
+===========  =====================  ===============  ====================  ============  ===========  =====
+Tributaries  Worst variants, need   Random, need     Lead pattern, need    Longest wait  Next wait    Drops
+===========  =====================  ===============  ====================  ============  ===========  =====
+1            0                      4                0                     none          none         0
+2            1                      4                1                     4             12           0
+3            1                      4                1                     4             12           0
+4            1                      4                2                     4             12           0
+5            1                      4                2                     4             12           0
+6            1                      4                3                     6             12           0
+7            1                      4                4                     4             12           0
+8            1                      5                5                     4             3            2
+9            1                      4                6                     6             3            2
+10           1                      4                (beyond the bound)    4             3            0
+===========  =====================  ===============  ====================  ============  ===========  =====
+
+The sweep ended as follows.
+
+.. code-block:: text
+
+   peak entries of one tributary: 10 of 8
+   peak queue occupancy: 6 of 4, 4 cells dropped at 4
+   waits for entries: longest 6 cycles, the next one 12 cycles after the start at the soonest
+   waits for lead: longest 1 cycles, the next one 3 cycles after the start at the soonest
+
+The finding's pattern, gaps of 8 of other tributaries revealed at link rate
+just ahead of a tributary's worst pattern, needs one queued cell at most,
+because every other cell of the pattern is lost. Random patterns without a
+wait need four, which is the depth. Of the 6,000 random patterns, two with
+eight tributaries and two with ten met a lead wait, and one of them dropped a
+cell at four. The lead pattern drops 1 cell with eight tributaries and 2 with
+nine. Seven tributaries (largest 2n - W of 7) fill the queue without a drop.
+
+RTL through the queue
+---------------------
+
+``tests/cases/zero_queue_tb.sv`` drives a lone slice through the RTL's
+``ingest_queue`` at depth four, with a read forced in every bank as in
+section 3, and checks the burst bound on its own pushes and lost cells. It
+runs in the simulator with the sources of ``make zero-peak`` and top
+``zero_queue_tb``. By default it sends the lead pattern on nine tributaries,
+and ``+others=N`` sends the worst pattern behind N gaps of 8 with every
+tributary at the bank alignment that its two set-up cells leave. The model
+ran the same patterns at the same alignment, with the results in the
+following table.
+
+=================================  ========================  ========================
+Pattern                            Model                     RTL
+=================================  ========================  ========================
+worst pattern, 1 gap of 8 ahead    waits 4, 1; peak 1        waits 4, 1; peak 1
+worst pattern, 5 gaps of 8 ahead   waits 4, 1; peak 1        waits 4, 1; peak 1
+worst pattern, 8 gaps of 8 ahead   wait 3; peak 0            wait 3; peak 0
+worst pattern, 9 gaps of 8 ahead   waits 4, 1; peak 1        waits 4, 1; peak 1
+lead pattern, 7 tributaries        wait 1; peak 4            wait 1; peak 4
+lead pattern, 8 tributaries        waits 1, 1; 1 dropped     waits 1, 1; 1 dropped
+lead pattern, 9 tributaries        waits 1, 1, 1; 2 dropped  waits 1, 1, 1; 2 dropped
+=================================  ========================  ========================
+
+The RTL log of the default case reads as follows.
+
+.. code-block:: text
+
+   NOTE zero_queue_tb: 58 cells pushed, 9 lost, largest 2 n - W 9
+   NOTE zero_queue_tb: queue peak 4 of 4, 3 cycles of feed_ready low in 3 waits, longest 1
+   NOTE zero_queue_tb: 2 cells dropped at the queue
+   ERROR: tests/cases/zero_queue_tb.sv:301: zero_queue_tb: 2 cells dropped within the burst bound
+
+Through the queue the worst pattern behind a gap of 8 waits 5 cycles in all,
+as in the model, against 4 in section 3, where the test drove the link
+itself. The case fails on the present RTL and is the bench case for the
+design change. No RTL was changed.
+
+In the model, ten entries with six lead registers leave no wait in the
+worst variants, 100 random patterns per count and the lead patterns, and the
+count then gives at most 10 beats. Five lead registers with ten entries still
+leave one wait. These are figures for the change, which was not made.
+
+5. What failed once
 ===================
 
 With the entries cut to seven the model holds the worst pattern's eighth gap
@@ -113,14 +254,34 @@ entries, 60 random patterns at the bound lost cells at the queue. Both are
 tests. The specification's rule that eight entries hold every worst variant
 is kept as an expected failure (``test_eight_entries_hold_every_worst_variant``).
 
-5. What was not checked
+The queue's tests were each seen to fail on a cut model. With a queue of
+three cells, 15 tests failed, among them
+``test_queue_is_full_at_the_bound_without_waits`` and seven counts of
+``test_queue_holds_random_patterns_without_waits``. With seven entries
+``test_entry_waits_are_short_and_far_apart`` failed, and with three lead
+registers the three cases of
+``test_lead_words_in_one_bank_drop_cells_at_the_bound`` and
+``test_lead_waits_recur_every_third_cycle`` failed. The count's check fails
+on a trace with one beat added (``test_count_check_fails_on_an_extra_beat``).
+The rule that a queue of four holds every pattern within the bound is kept as
+an expected failure (``test_queue_of_four_holds_every_pattern_within_the_bound``).
+The bench case's bound check failed on ten gap cells back to back (largest
+2n - W of 10).
+
+6. What was not checked
 =======================
 
 * Whether real lane reads can ask in every bank in the cycles that matter.
   The specification's sizing assumes it, and the bench's reads do not.
-* No pattern within the bound was found that loses a cell with eight
-  entries. The failure seen is ``feed_ready`` low within the bound, which the
-  interface specification (section 4.4) excludes.
+* The lead pattern drops cells only with reads asking in every bank. The
+  model drops none with no reads, and 1 cell on nine tributaries with a
+  read asking in one bank per cycle in turn. The bench's own lanes were not
+  run with it.
+* The entry waits were taken by the queue in every pattern, but no count
+  shows that they always are. The count at them rests on the sweep.
+* The change of entries and lead registers was tried in the model only.
+* ``make zero-peak`` does not run the new bench case. It was run by hand
+  with the same sources.
 * The residue and bank alignment of slice 1 at the start of the bench's worst
   pattern were not read out. The model gives eight for no residue at any
   alignment.
