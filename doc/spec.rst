@@ -911,6 +911,109 @@ The macro power assumed is 3 mW for each 256 x 128 and 2 mW for each 128 x 64
 macro, 56 mW for the 20 macros.
 
 
+9.4 Spare cells
+---------------
+
+Every level carries spare cells, so that a later revision can change logic in
+the metal and via layers alone. The spares are sized for the change that
+such a revision is expected to make: about 40 gates and two flip-flops in one
+place, for example a new configuration bit with its decode at a slice's
+``slice_regs``, or a changed field check at the ingest's row of flow tables.
+They stand in islands, each of which holds the cells given in the following
+table (LVT, the base flavour).
+
+===========  =====  ======  ==========================================================
+Cell         Count  Tie     Use
+===========  =====  ======  ==========================================================
+NAND2x1      3      logic   decode and enables
+NOR2x1       3      logic   decode, synchronous reset of a spare flip-flop
+INVx2        2      logic   polarity, a mux's select
+BUFx2        2      logic   a long net, a hold fix
+AOI22x1      1      select  two-way select, inverted
+OAI22x1      1      select  two-way select, inverted
+AO22x1       1      select  two-input mux with one inverter (the kit has no mux cell)
+XOR2x1       2      select  compare, parity, a counter or subtractor bit
+XNOR2x1      2      select  compare
+SDFHx1       2      flops   register bit, the scan flip-flop of the flow
+TIELOx1      3              ties of the island's inputs
+===========  =====  ======  ==========================================================
+
+An island holds 17 gates, 2 flip-flops and 3 tie cells, 2.77 um\ :sup:`2`. A
+change of 40 gates and two flip-flops draws on the three islands nearest to
+it, and a 7-bit subtractor (14 XOR-class gates) on four. Each input is tied
+low. The logic tie holds 16 pins, the select tie 20 and the flip-flop tie 6,
+so no tie cell drives more than 20 pins. No spare output drives anything.
+
+The islands stand on a grid over the core. The pitch is the core's width and
+height divided by the least whole number of columns and rows that keeps it
+at or below 50 um, and the islands stand at the centres of the grid's
+fields, so every standard cell lies within half a field's diagonal of an
+island (at most 35.4 um). A place inside a macro's keep-out moves out of it
+along the row, past any keep-out that abuts. In a partition it then splits
+into two islands, one on each side, because the nearest side alone left
+cells on the far side up to 39 um from an island (at the ingest's row of
+flow tables). The grid and the counts of the partitions are given in the
+following table.
+
+======  ==================  ======  =============  ======  =======  ====================  ==========
+Level   Core (um)           Grid    Pitch (um)     Split   Islands  Area (um\ :sup:`2`)   Reach (um)
+======  ==================  ======  =============  ======  =======  ====================  ==========
+slice   142.992 x 211.680   3 x 5   47.66 x 42.34  2       17       47.1                  31.9
+ingest  293.328 x 47.520    6 x 1   48.89 x 47.52  2       8        22.2                  34.0
+======  ==================  ======  =============  ======  =======  ====================  ==========
+
+Split counts the grid places that became two islands. The two of the slice lie where banks 1 and 2 stand back to back,
+and their islands stand in the access channels of the two bank pairs. Those
+of the ingest lie on tables 0 and 3, and their islands stand beside the
+tables and in the access channels. The reach is the greatest distance of a
+standard cell from its nearest island in the placement.
+
+The top's own logic lies in the configuration corner below slice 0, in the
+north strip, and in the channels and margins around the partitions. Its grid
+has the same rule over the top's core (13 x 6 fields of 47.82 x 49.32 um).
+A place is kept only where a standard cell of the top lies within 35 um of
+it, and a place over a partition moves to the nearest point outside it.
+Places that land within half a pitch of an island already placed are
+dropped, so the channels do not collect islands of several fields. The top's
+count and area are given with its layout in the integration datasheet.
+
+The spare gates and tie cells are kept from every later repair (dont_touch),
+so they stay where the grid put them. The spare flip-flops stay free, because
+the clock tree builder must connect them. Before the tree is built, each
+island's first flip-flop is joined to the root clock of its neighbouring
+registers, traced through their clock gates to the port, and never to a
+gated clock: a register that a change builds on a gated clock would miss
+every cycle in which the gate is shut. At the top, whose configuration corner
+holds both domains, the second flip-flop is on ``clk`` in every island. A
+spare flip-flop is therefore a balanced sink of its tree, and a register
+with an enable takes the AO22 as its feedback mux. No scan flip-flop of the
+kit has a reset (section 7.2), so a change that needs one builds a
+synchronous reset with a NOR2 from the local core reset.
+
+No spare output may drive anything, so the spare flip-flops stand off the
+scan chains, with their scan input and enable tied low. They are created
+after the chains are stitched. In shift mode such a flip-flop loads 0 and
+disturbs nothing. A change that uses one joins it to the nearest chain of its
+clock by metal (scan input from the stage before, output to the stage after,
+enable from ``scan_en``), and the scan flush then traces the new chain. The
+scan checks hold every other flip-flop to a chain and each spare flip-flop
+either off the chains with its inputs tied or on a chain as a stage.
+
+The spares are created after global placement by
+``flow/scripts/spare_cells.tcl``, which finds the core, the macros and the
+partitions by query and puts each island's cells at its place, and detailed
+placement then legalizes them into free sites with the rest. They are placed
+cells from then on, so the utilization of section 9.1 counts them: the slice
+goes from 53.2% to 53.3% and the ingest from 54.2% to 54.3%. The floorplan
+check holds the islands' count per level, their cell mix, their ties and
+clocks (a spare flip-flop behind a clock gate fails), the distance from each
+island to its nearest neighbour (at most 50 um), and the distance from every
+standard cell to its nearest island (at most 36 um, which allows for
+legalization), and it must fail on a copy of the placement with one island
+removed and one spare input cut. The spare flip-flops on an ungated clock
+draw about 0.8 uW each, under 0.1% of a slice's power, and their power and
+drop are part of each level's sign-off figures.
+
 10. Budgets
 ===========
 

@@ -12,6 +12,7 @@ routing layers. Prints one line per check and exits 1 if any fails.
 """
 
 import argparse
+import copy
 import math
 import os
 import re
@@ -39,6 +40,16 @@ SCAN_CHAINS = {"emux_slice": {"clk": [0, 1, 2, 3]}, "emux_ingest": {"clk": [0, 1
                "emux": {"clk": [20, 21], "apb_clk": [22]}}
 TOP_LAYER = {"emux_slice": "M6", "emux_ingest": "M6", "emux": "M7"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+# Spare islands (specification, section 9.4). The top keeps only the grid
+# places that reach its own logic, so its count comes from its first layout.
+SPARE_PREFIX = "spare_"
+SPARE_ISLAND = re.compile(r"(spare_c(\d+)_r(\d+)(?:_[wens])?)_")
+SPARE_MIX = {"NAND2x1": 3, "NOR2x1": 3, "INVx2": 2, "BUFx2": 2, "AOI22x1": 1, "OAI22x1": 1,
+             "AO22x1": 1, "XOR2x1": 2, "XNOR2x1": 2, "SDFHx1": 2, "TIELOx1": 3}
+SPARE_ISLANDS = {"emux_slice": 17, "emux_ingest": 8, "emux": None}
+SPARE_PITCH = 50.0
+SPARE_REACH = 36.0            # half a field's diagonal, 35.4 um, plus legalization
 ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
 results = []
@@ -119,11 +130,14 @@ def check_outline(level, design, masters, plan, netlist):
         check("utilization", False, f"{netlist} is missing")
         return
     figures = floorplan.level_figures(netlist, level, masters)
-    util = (figures["std_area"] + figures["scan_area"] + figures["macro_area"]) / core_area
+    spare_area = sum(masters[c.master].area for name, c in design.components.items()
+                     if name.startswith(SPARE_PREFIX) and c.master in masters)
+    util = (figures["std_area"] + figures["scan_area"] + figures["macro_area"] + spare_area) / core_area
     target = TARGET_UTIL[level]
     check("utilization", abs(util - target) <= UTIL_BAND,
           f"{100 * util:.1f}% planned measure, target {100 * target:.0f}% "
-          f"(+-{100 * UTIL_BAND:.0f} point); {100 * placed:.1f}% of all placed cells")
+          f"(+-{100 * UTIL_BAND:.0f} point) with {spare_area:.1f} um2 of spares; "
+          f"{100 * placed:.1f}% of all placed cells")
 
 
 # ----------------------------------------------------------------------------
@@ -369,6 +383,7 @@ class Netlist:
 def check_scan(level, design, masters):
     netlist = Netlist(design, masters)
     flops = {name for name, c in design.components.items() if c.master.startswith("SDF")}
+    spares = {name for name in flops if SPARE_ISLAND.match(name)}
     plain = [n for n, c in design.components.items() if re.match(r"DFF[HL]Q", c.master)]
     check("scan:swapped", not plain, f"{len(flops)} scan flip-flops, {len(plain)} plain ones left")
     seen = set()
@@ -402,14 +417,136 @@ def check_scan(level, design, masters):
                 problems.append(f"chain {index} on clocks {sorted(domains)}, wanted {domain}")
             if chain and re.search(r"(^|\.)stage1(\$|$)", lefdef.unescape(chain[-1])):
                 problems.append(f"chain {index} ends on a synchronizer's first stage {chain[-1]}")
-    missing = len(flops - seen)
+    # Spare flip-flops stand off the chains until a change uses one
+    missing = len(flops - seen - spares)
     check("scan:chains", not problems, "; ".join(problems[:3]) if problems else
           "chains " + ", ".join(f"{k}: {v}" for k, v in lengths.items()))
-    check("scan:coverage", missing == 0, f"{missing} scan flip-flops on no chain")
+    check("scan:coverage", missing == 0, f"{missing} scan flip-flops on no chain, "
+          f"{len(spares - seen)} spare flip-flops off the chains")
     for domain, indexes in SCAN_CHAINS[level].items():
         sizes = [lengths.get(i, 0) for i in indexes]
         balanced = max(sizes) - min(sizes) <= max(1, math.ceil(0.02 * max(sizes)))
         check(f"scan:balance:{domain}", balanced, f"lengths {sizes}")
+
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+def spare_islands(design):
+    islands = defaultdict(list)
+    for name, component in design.components.items():
+        match = SPARE_ISLAND.match(name)
+        if match:
+            islands[match.group(1)].append(component)
+    return islands
+
+
+def gated(netlist, net):
+    """Whether a clock gate stands between a net and its clock port."""
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "PIN":
+            return False
+        master = netlist.master(driver[0])
+        if master.startswith("ICG"):
+            return True
+        net = netlist.net_of.get((driver[0], "A"))
+    return True
+
+
+def check_spares(level, design, masters, plan):
+    islands = spare_islands(design)
+    expected = SPARE_ISLANDS[level]
+    check("spares:islands", bool(islands) and (expected is None or len(islands) == expected),
+          f"{len(islands)} islands" + (f", planned {expected}" if expected else ", kept by reach"))
+
+    mixes = []
+    for island, cells in sorted(islands.items()):
+        kinds = defaultdict(int)
+        for component in cells:
+            kinds[component.master.split("_ASAP7")[0]] += 1
+        if dict(kinds) != SPARE_MIX:
+            mixes.append(island)
+    check("spares:mix", not mixes, "every island holds the planned cells" if not mixes
+          else f"{len(mixes)} islands differ: {' '.join(mixes[:4])}")
+
+    # ties, clocks and unloaded outputs
+    netlist = Netlist(design, masters)
+    faults = []
+    for island, cells in sorted(islands.items()):
+        names = {c.name for c in cells}
+        for component in cells:
+            master = masters[component.master]
+            for pin, (direction, use, _) in master.pins.items():
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = netlist.net_of.get((component.name, pin))
+                if direction == "OUTPUT":
+                    loads = netlist.loads.get(net, []) if net else []
+                    if component.master.startswith("TIELO"):
+                        if not loads or any(c not in names for c, _ in loads):
+                            faults.append(f"{component.name}/{pin} ties outside its island")
+                    elif loads:
+                        faults.append(f"{component.name}/{pin} drives {loads[0][0]}")
+                    continue
+                if component.master.startswith("SDF") and pin == "CLK":
+                    if netlist.clock_root(component.name) not in ("clk", "apb_clk") or gated(netlist, net):
+                        faults.append(f"{component.name}/CLK not on a root clock")
+                    continue
+                driver = netlist.driver.get(net) if net else None
+                if driver is None or driver[0] not in names or not design.components[driver[0]].master.startswith("TIELO"):
+                    faults.append(f"{component.name}/{pin} not tied in its island")
+    check("spares:ties", not faults, "inputs tied low in each island, clocks joined, outputs unloaded"
+          if not faults else f"{len(faults)} faults: {'; '.join(faults[:3])}")
+
+    # grid pitch and reach
+    core = numbers(plan[f"{level.upper()}_CORE_AREA"])
+    columns = math.ceil((core[2] - core[0]) / SPARE_PITCH)
+    rows = math.ceil((core[3] - core[1]) / SPARE_PITCH)
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    centres = {}
+    for island, cells in islands.items():
+        xs = [c.x + masters[c.master].width / 2 for c in cells]
+        ys = [c.y + masters[c.master].height / 2 for c in cells]
+        centres[island] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    neighbours = []
+    for island, (x, y) in centres.items():
+        others = [math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != island]
+        neighbours.append(min(others, default=0.0))
+    worst_neighbour = max(neighbours, default=0.0)
+    check("spares:pitch", pitch_x <= SPARE_PITCH and pitch_y <= SPARE_PITCH and centres
+          and worst_neighbour <= SPARE_PITCH,
+          f"grid {columns} x {rows} at {pitch_x:.2f} x {pitch_y:.2f} um; nearest neighbour of "
+          f"every island within {worst_neighbour:.2f} um")
+
+    logic = [c for name, c in design.components.items()
+             if not name.startswith(SPARE_PREFIX) and c.master in masters
+             and masters[c.master].kind not in ("BLOCK",) and not c.master.startswith(PHYSICAL)]
+    far = 0
+    worst = 0.0
+    for component in logic:
+        master = masters[component.master]
+        x, y = component.x + master.width / 2, component.y + master.height / 2
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=1e9)
+        worst = max(worst, nearest)
+        far += nearest > SPARE_REACH
+    check("spares:reach", far == 0, f"every standard cell within {worst:.1f} um of an island"
+          if far == 0 else f"{far} cells beyond {SPARE_REACH} um of an island (worst {worst:.1f})")
+
+
+def spare_faults(design):
+    """A copy of the design with one island gone and a spare input cut loose."""
+    faulty = copy.deepcopy(design)
+    islands = sorted(spare_islands(faulty).items())
+    for component in islands[0][1]:
+        del faulty.components[component.name]
+    victim = next(c for c in islands[-1][1] if c.master.startswith("NAND2"))
+    for net, connections in faulty.nets.items():
+        if (victim.name, "A") in connections:
+            connections.remove((victim.name, "A"))
+    return faulty
 
 
 # ----------------------------------------------------------------------------
@@ -434,6 +571,8 @@ def main():
     parser.add_argument("--floorplan", type=Path, default=ROOT / "flow/floorplan.mk")
     parser.add_argument("--netlist", type=Path, help="synthesized netlist (default: synth.v beside the DEF)")
     parser.add_argument("--settings", action="store_true", help="check the flow settings only")
+    parser.add_argument("--self-test", action="store_true",
+                        help="the spare checks must also fail on a copy with one island removed and an input cut")
     args = parser.parse_args()
 
     plan = settings(args.floorplan)
@@ -451,7 +590,15 @@ def main():
             check_partitions(design, masters, plan)
         check_pins(args.level, design, plan)
         check_scan(args.level, design, masters)
+        check_spares(args.level, design, masters, plan)
         check_layers(args.level, design)
+        if args.self_test:
+            before = len(results)
+            print("# self-test: one island removed, one spare input cut")
+            check_spares(args.level, spare_faults(design), masters, plan)
+            caught = results[before:].count(False)
+            del results[before:]
+            check("spares:self_test", caught >= 2, f"{caught} spare checks failed on the faulty copy")
     failed = results.count(False)
     print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

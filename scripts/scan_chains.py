@@ -5,6 +5,7 @@
 
 import argparse
 import random
+import re
 import shlex
 import subprocess
 import sys
@@ -30,6 +31,10 @@ TOP_PLAN.update({20: ("top", "clk"), 21: ("top", "clk"), 22: ("top", "apb_clk")}
 PARTITION_PLAN = {index: ("", "clk") for index in range(4)}
 
 LEVELS = ("emux_slice", "emux_ingest", "emux")
+
+# Spare flip-flops (specification, section 9.4) stand off the chains, with
+# their scan inputs tied, until a change joins one to a chain.
+SPARE = re.compile(r"(^|[./])spare_c\d+_r\d+(_[wens])?_sdfh")
 DEFINES = {"emux": "GATE_EMUX", "emux_ingest": "GATE_EMUX_INGEST", "emux_slice": "GATE_EMUX_SLICE"}
 
 
@@ -137,13 +142,15 @@ def trace_level(graph, summaries, plan):
     # every scan flop on a chain, scan enable from the scan_en pin
     scan_flops = graph.instances_of("scan_flop")
     on_chains = set().union(*(chain.flops for chain in chains.values()))
-    off_chain = [graph.name(index) for index in scan_flops if index not in on_chains]
+    spares = {index for index in scan_flops if index not in on_chains and SPARE.search(graph.name(index))}
+    off_chain = [graph.name(index) for index in scan_flops if index not in on_chains and index not in spares]
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
     plain = graph.instances_of("flop")
     if plain:
         problems.append(f"{len(plain)} flops without scan, first {graph.name(plain[0])}")
-    enables = [index for index in scan_flops if graph.root(graph.pin_net(index, "SE")) != ("scan_en", 0)]
+    enables = [index for index in scan_flops
+               if index not in spares and graph.root(graph.pin_net(index, "SE")) != ("scan_en", 0)]
     if enables:
         first = enables[0]
         problems.append(f"{len(enables)} scan flops whose SE is not scan_en, first {graph.name(first)} "
