@@ -11,18 +11,17 @@ IMAGE_DIR        ?= $(CURDIR)/doc/images
 IMAGE_RESOLUTION ?= $(if $(filter emux,$(LEVEL)),0.6,0.25)
 export FLOORPLAN_MK
 
-# Release 1.2 is release 1.1's ingest with the AIS ECO on the slice and the
-# top. The gate-level, flat, hand-off and view checks take these levels;
-# TOP_LEVEL=emux SLICE_LEVEL=emux_slice gives release 1.1's.
+# The gate-level, flat, hand-off and view checks take these levels. After an
+# ECO they name its levels (section ECO below).
 
-TOP_LEVEL    ?= emux_ais
-SLICE_LEVEL  ?= emux_slice_ais
+TOP_LEVEL    ?= emux
+SLICE_LEVEL  ?= emux_slice
 INGEST_LEVEL ?= emux_ingest
-TOP_DESIGN    = $(patsubst %_ais,%,$(TOP_LEVEL))
+TOP_DESIGN    = $(patsubst %_eco,%,$(TOP_LEVEL))
 
-# An ECO level (NAME_ais) builds the module NAME under a name of its own.
+# An ECO level (NAME_eco) builds the module NAME under a name of its own.
 WORK    := $(BUILD_DIR)/$(LEVEL)
-DESIGN  := $(patsubst %_ais,%,$(LEVEL))
+DESIGN  := $(patsubst %_eco,%,$(LEVEL))
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
 
 include tools/tools.mk
@@ -61,11 +60,11 @@ FLOORPLAN_TCL = $(addprefix flow/scripts/,pins.tcl macros.tcl scan_swap.tcl \
 
 # The top reads the partitions' views where 'make place abstract' has made
 # them; without them its synthesis takes the partitions as bare black boxes.
-# The ECO'd top reads the ECO'd slice's views.
-PARTITIONS      = $(if $(filter emux,$(LEVEL)),emux_slice emux_ingest)$(if $(filter emux_ais,$(LEVEL)),emux_slice_ais emux_ingest)
-PARTITION_VIEWS = $(wildcard $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_ais=).lef \
-                    $(foreach corner,slow typical fast,$(BUILD_DIR)/$(p)/views/$(p:_ais=)_$(corner).lib)))
-PARTITION_GDS   = $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_ais=).gds)
+# An ECO'd top reads the ECO'd slice's views.
+PARTITIONS      = $(if $(filter emux,$(LEVEL)),emux_slice emux_ingest)$(if $(filter emux_eco,$(LEVEL)),emux_slice_eco emux_ingest)
+PARTITION_VIEWS = $(wildcard $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_eco=).lef \
+                    $(foreach corner,slow typical fast,$(BUILD_DIR)/$(p)/views/$(p:_eco=)_$(corner).lib)))
+PARTITION_GDS   = $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p:_eco=).gds)
 
 INPUTS := $(WORK)/inputs
 LEVEL_SETTINGS = flow/$(LEVEL)/config.mk flow/common.mk tools/tools.mk
@@ -82,7 +81,7 @@ endef
 
 $(eval $(call stage_inputs,synth,$(SOURCES) $(SDC) tools/synth.tcl $(LEVEL_SETTINGS) $(PARTITION_VIEWS)))
 $(eval $(call stage_inputs,floorplan,$(FLOORPLAN_MK) $(FLOORPLAN_TCL) $(LEVEL_SETTINGS)))
-$(eval $(call stage_inputs,gplace,flow/scripts/scan_stitch.tcl))
+$(eval $(call stage_inputs,gplace,flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl))
 $(eval $(call stage_inputs,place,flow/scripts/place_repair.tcl flow/scripts/place_report.tcl))
 $(eval $(call stage_inputs,cts,flow/route.mk flow/scripts/wire_rc.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl))
 $(eval $(call stage_inputs,grt,flow/scripts/grt_post.tcl flow/scripts/stage_report.tcl))
@@ -171,7 +170,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(INPUTS)/route.sha1
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # An ECO level finishes from its own stage (section ECO below).
-ifeq ($(filter %_ais,$(LEVEL)),)
+ifeq ($(filter %_eco,$(LEVEL)),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(INPUTS)/final.sha1
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 endif
@@ -228,12 +227,13 @@ image-routed: $(WORK)/final.def
 # ECO
 # ----------------------------------------------------------------------------
 # A change to a released design is a patch of the RTL, model and bench in
-# eco/, applied to a copy under build/eco/src; the released sources stay as
-# they are, so that make rebuilds the released databases. A level NAME_ais
-# synthesizes the patched RTL with NAME's settings, and its eco target works
-# on NAME's routed database.
+# eco/ (ECO_PATCH), applied to a copy under build/eco/src; the released
+# sources stay as they are, so that make rebuilds the released databases. A
+# level NAME_eco, with its configuration in flow/NAME_eco/, synthesizes the
+# patched RTL with NAME's settings, and its eco target works on NAME's routed
+# database. Release 1.2 was made so (specification, section 11).
 
-ECO_PATCH ?= eco/ais.patch
+ECO_PATCH ?= $(firstword $(wildcard eco/*.patch))
 ECO_SRC   := $(BUILD_DIR)/eco/src
 
 .PHONY: eco-src eco
@@ -247,8 +247,8 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(shell git ls-files rtl tb model 2> /dev/null)
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 	touch $@
 
-ifneq ($(filter %_ais,$(LEVEL)),)
-ECO_BASE     := $(patsubst %_ais,%,$(LEVEL))
+ifneq ($(filter %_eco,$(LEVEL)),)
+ECO_BASE     := $(patsubst %_eco,%,$(LEVEL))
 BASE_RESULTS := $(BUILD_DIR)/$(ECO_BASE)/results/asap7/$(ECO_BASE)/base
 ECO_WORK     := $(WORK)/eco
 ECO_CLOCKS    = clk $(if $(filter emux,$(ECO_BASE)),apb_clk)
@@ -393,7 +393,7 @@ reset-x:
 # Frame pulse to lane word, from the workload on the RTL in the simulator.
 LATENCY_DESIGN = $(if $(filter emux,$(TOP_LEVEL)),design.json,designs/$(TOP_LEVEL).json)
 
-latency: $(if $(filter %_ais,$(TOP_LEVEL)),eco-src)
+latency: $(if $(filter %_eco,$(TOP_LEVEL)),eco-src)
 	$(PYTHON) scripts/check_latency.py --design $(LATENCY_DESIGN) --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/latency
 
@@ -548,11 +548,9 @@ view-self-test:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1's levels from their sources to GDS, the partitions first because
-# the top reads their views, then the ECO on release 1.1's routed slice and
-# top. The sign-off command runs on release 1.1's configurations, which are
-# the ECO's start, and on the ECO's, then the own checks on the released
-# design. Every step runs and writes a line to build/signoff/steps.tsv, and
+# Every level from its sources to GDS, the partitions first because the top
+# reads their views. The sign-off command runs on each level, then the own
+# checks. Every step runs and writes a line to build/signoff/steps.tsv, and
 # only a last line of SIGNOFF PASS passes a level.
 
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff
@@ -570,15 +568,10 @@ signoff:
 	$(MAKE) --no-print-directory layouts signoff-levels own-checks
 	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
 
-# The partitions side by side, then the top on their views and the slice's
-# ECO, then the top's ECO on the ECO'd slice's views. Each ECO's frozen table
-# is then written again and must equal the committed one.
+# The partitions side by side, then the top on their views.
 layouts:
 	$(MAKE) --no-print-directory -j 2 layout-emux_slice layout-emux_ingest
-	$(MAKE) --no-print-directory -j 2 layout-emux layout-emux_slice_ais
-	$(MAKE) --no-print-directory layout-emux_ais
-	$(SIGNOFF_STEP) --name frozen-table-emux_slice_ais -- $(LEVEL_MAKE) LEVEL=emux_slice_ais eco-frozen-check
-	$(SIGNOFF_STEP) --name frozen-table-emux_ais -- $(LEVEL_MAKE) LEVEL=emux_ais eco-frozen-check
+	$(MAKE) --no-print-directory layout-emux
 
 # A level's own make runs serially (-j1), so that no two flow steps of one
 # level share its results folder at once.
@@ -586,18 +579,16 @@ layout-%:
 	$(SIGNOFF_STEP) --name layout-$* -- $(LEVEL_MAKE) -j1 LEVEL=$* final views
 
 # The partitions' runs side by side, since a partition's run spends most of
-# its time in a few long checks; then release 1.1's top beside the ECO'd
-# slice, and last the ECO'd top, whose levels check reads the ECO'd slice's
-# report. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
-# moves the figures.
+# its time in a few long checks, then the top, whose levels check reads the
+# partitions' reports. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# change that moves the figures.
 SIGNOFF_CORES ?= 15
 SIDE_CORES    ?= 8
 
-.PHONY: signoff-top signoff-partitions signoff-eco
+.PHONY: signoff-top signoff-partitions
 
 signoff-levels: signoff-partitions
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-level-emux_slice_ais SIGNOFF_CORES=$(SIDE_CORES)
-	$(MAKE) --no-print-directory signoff-level-emux_ais
+	$(MAKE) --no-print-directory signoff-top
 
 signoff-top: signoff-level-emux
 
@@ -615,7 +606,7 @@ signoff-level-%:
 own-checks:
 	$(foreach level,$(SLICE_LEVEL) $(INGEST_LEVEL) $(TOP_LEVEL),\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
-	    --level $(patsubst %_ais,%,$(level)) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
+	    --level $(patsubst %_eco,%,$(level)) --def $(BUILD_DIR)/$(level)/placed.def --floorplan $(FLOORPLAN_MK);\
 	  $(SIGNOFF_STEP) --name vt-$(level) -- $(PYTHON) scripts/check_vt.py $(BUILD_DIR)/$(level)/final.def;)
 	$(SIGNOFF_STEP) --name pin-order -- $(PYTHON) scripts/check_pin_order.py $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
@@ -643,13 +634,11 @@ CI_MAKE  = $(MAKE) --no-print-directory THREADS=4
 
 .PHONY: ci ci-signoff-% ci-slice ci-synth-% ci-pytest
 
-# The ECO's configurations run the patched bench beside release 1.1's.
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(CI_STEP) --name eco-patch -- $(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j 4 ci-signoff-emux ci-signoff-emux_slice ci-signoff-emux_ingest \
-	  ci-signoff-emux_slice_ais ci-signoff-emux_ais ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
+	  ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
 
 ci-signoff-%:
 	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \
@@ -671,7 +660,6 @@ ci-synth-%:
 
 ci-pytest:
 	$(CI_STEP) --name pytest -- $(PYTHON) -m pytest -q
-	$(CI_STEP) --name pytest-eco -- $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
 
 clean:
 	rm -rf $(WORK)

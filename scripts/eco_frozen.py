@@ -5,7 +5,7 @@
 """Write the [frozen] table of an ECO's sign-off configuration.
 
     eco_frozen.py --start build/emux_slice/final.def --changes changes.txt \
-                  --keep ports pins ... --out signoff/emux_slice_ais.frozen.toml
+                  --keep ports pins ... --out signoff/emux_slice_eco.frozen.toml
 
 The exceptions are the start cells that the ECO stage itself recorded as
 swept, removed or moved (flow/scripts/eco_layout.tcl and eco_repair.tcl,

@@ -22,7 +22,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
-ECO_SUFFIX = "_ais"
+ECO_SUFFIX = "_eco"
 
 
 def digest(path):
@@ -46,7 +46,7 @@ def source_commit():
 # ----------------------------------------------------------------------------
 
 def module(level):
-    """The design that a level builds: an ECO level NAME_ais builds NAME."""
+    """The design that a level builds: an ECO level NAME_eco builds NAME."""
     return level[:-len(ECO_SUFFIX)] if level.endswith(ECO_SUFFIX) else level
 
 
