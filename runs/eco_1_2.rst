@@ -20,9 +20,9 @@ made as a functional ECO on release 1.1's routed databases. The patch
 Step                          What it does
 ============================  ===================================================================
 synthesis                     the patched RTL with release 1.1's settings (``1_2_yosys.v``)
-points                        eqcheck of release 1.1's synthesis against the patched one,
-                              registers paired by name: the registers whose next state differs
-                              and those without a partner (``eco/points.txt``)
+points                        the equivalence checker on release 1.1's synthesis against the
+                              patched one, registers paired by name: the registers whose next
+                              state differs and those without a partner (``eco/points.txt``)
 edits                         their fan-in cones, back to registers, macros and ports, from the
                               patched synthesis, as Tcl lists (``eco/edits.tcl``)
 ``7_1_eco_netlist``           new flip-flops as scan twins on a sibling's clock and scan enable,
@@ -111,9 +111,10 @@ cells removed       287               6                 420, 44
 cells resized       0                 0                 50, 10
 cells moved         0                 0                 0, 0
 nets rerouted       1,329             87                2,520, 264
-kept                ports, pins, pin order, outline, placement and clock tree, except the
-                    swept cells and, in the slice, the two new flip-flops
 ==================  ================  ================  ====================================
+
+Kept in both: ports, pins, pin order, outline, placement and clock tree,
+except the swept cells and, in the slice, the two new flip-flops.
 
 Both ECO'd netlists are proved equal to their patched synthesis (equiv) and
 match the patched RTL (rtl). In the slice 22 of 42,889 compare points, all of
@@ -185,7 +186,7 @@ patch (the repair step alone) was run on both ECO'd levels, where it found
 no path under its margins and passed the database on unchanged; it has not
 repaired a real miss. The frozen tables list the swept cells by name, so a
 patch that changes a different cone needs ``make eco-frozen`` and a review of
-the table before its sign-off. The points of a patch come from eqcheck's
+the table before its sign-off. The points of a patch come from the equivalence checker's
 diagnosis of a difference, which the stage takes three times when points
 stay undecided; a point still undecided would be left out and caught only by
 the sign-off's equivalence check (it did not happen here).
