@@ -409,12 +409,16 @@ gate-self-test:
 # Peak gap entries of the zero engine on the RTL, seen by a monitor bound
 # into every slice: the bench's bursts as it is and with reads asking in
 # every bank of slice 1, then the worst pattern behind 0, 1 and 5 gaps of 8
-# of other tributaries on a lone slice. The cycle model's figures come from
+# of other tributaries on a lone slice, and the ingest's queue of four cells
+# before a slice under the lead-word pattern of nine tributaries, which must
+# drop no cell within the burst bound. That last run fails on this RTL and
+# is kept as a listed miss (design review, K4). The cycle model's figures come from
 # model/zero_engine.py.
 ZERO_DIR     = $(BUILD_DIR)/zero-peak
 ZERO_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
                tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-               tb/monitors/zero_entries.sv tests/cases/zero_peak_tb.sv tests/cases/zero_ahead_tb.sv
+               tb/monitors/zero_entries.sv tests/cases/zero_peak_tb.sv tests/cases/zero_ahead_tb.sv \
+               tests/cases/zero_queue_tb.sv
 ZERO_SIM     = $(GATE_SIM) --threads 4 --timeout 900 $(addprefix --source ,$(ZERO_SOURCES))
 
 .PHONY: zero-peak
@@ -427,7 +431,12 @@ zero-peak:
 	  $(ZERO_SIM) --top zero_ahead_tb --work $(ZERO_DIR)/ahead$$n --log $(ZERO_DIR)/ahead$$n.log \
 	    --plusarg others=$$n || exit 1; \
 	done
+	rm -f $(ZERO_DIR)/queue.failed
+	$(ZERO_SIM) --top zero_queue_tb --work $(ZERO_DIR)/queue --log $(ZERO_DIR)/queue.log \
+	  || touch $(ZERO_DIR)/queue.failed
 	grep -H '^ZERO\|^BENCH\|^NOTE zero' $(ZERO_DIR)/*.log
+	@if [ -e $(ZERO_DIR)/queue.failed ]; then \
+	  echo "zero-peak: zero_queue_tb fails, a listed miss (design review K4)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Flat checks across the levels
