@@ -317,7 +317,7 @@ H2    The specification's eight gap entries rested    major     The cycle model 
                                                                 stay at eight.
 H3    Twelve mutants survived signoff-7; some act on  minor     ``chase_all`` runs the reads at the write       mutant check of the ECO
       one slice while their cases ran on others, and            pointer on every slice (top 29 killed); top     configurations; run record
-      the difference found for the slice's mutant 29            96 proved equivalent on the cut of             of the mutants
+      the difference found for the slice's mutant 29            96 proved equivalent on the cut of              of the mutants
       was not traced.                                           ``tim_mfs``; slice 29 traced to ``scan_en``
                                                                 opening the clock gates, not proved in
                                                                 functional mode (checker out of budget). Ten
@@ -326,4 +326,85 @@ H4    The ingest's first global route overflowed by   minor     Traced to the ho
       5,781 tracks of the derated capacity,                     of flow tables in the middle of the ingest;     overflow, ``make
       untraced.                                                 at full capacity the same placement has none.   grt-capacity``
                                                                 No planning fault; the plan stays.
+====  ==============================================  ========  ==============================================  ===========================
+
+The review of release 1.2 found five faults (K1 to K5), each from its closing
+run, its records or its released design. They are given in the following
+table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+K1    The run record of release 1.2's ECO named the   minor     The record names the step (the equivalence      the record as committed
+      equivalence checker's program in its stage                checker); the program's name stays in the
+      table and in section 4.                                   tool notes.
+K2    The slice's ECO goal allowed setup down to      minor     Specification, section 11.2: an ECO's goals     the next ECO's sign-off
+      +4.5 ps from a start of +54.5 ps, 50 ps of                are set before its run from the released        configuration; no ECO in
+      margin given away, where the change cost                  level and the patch (slack within 5 ps of the   release 1.3
+      6 ps.                                                     start or the patch's own cost, cells and nets
+                                                                from the patch's synthesized cones).
+K3    No level carried a spare cell, so any change    serious   Spare islands at every level on a grid of at    floorplan check (islands,
+      after the base layers needed new base layers.             most 50 um (specification, section 9.4),        mix, ties, clocks, reach)
+                                                                created after global placement.                 and its self-test; closing
+                                                                                                                run of release 1.3
+K4    The ingest's queue of four cells drops 2        serious   Open. The cycle model gained the queue at its   ``make zero-peak`` (the
+      cells within the burst bound when nine gaps               RTL depth and gives its peak by cause; no       run ``zero_queue_tb``
+      with residues are revealed back to back with              count bounds it within the depth. Six lead      fails, a listed miss);
+      their lead words in one bank (four lead word              word registers remove the drops in the model    model tests in CI; run
+      registers, every further gap cell waits).                 and the RTL, five do not, and six take the      record of the zero engine
+                                                                slice's utilization to 54.2%, outside its
+                                                                band. The change waits for a re-plan of the
+                                                                partitions inside the die.
+K5    Ten mutants survived signoff-8, and the         minor     A second draw of the mutant check at every      run record of the mutants
+      sign-off's draw put no mutant in the AIS                  level, and every survivor of either draw        of release 1.3
+      logic.                                                    killed, proved equivalent or listed with its
+                                                                cause.
+====  ==============================================  ========  ==============================================  ===========================
+
+The spare design of section 9.4 was reviewed before its scripts were written,
+by a reviewer who had no part in it and had the requirements, the
+specification and the change. The cases worked through it and the findings
+are given in the following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+N1    A spare flip-flop stitched into a scan chain    serious   Spare flip-flops stand off the chains with      scan checks of every
+      drives the next stage, against the rule that              scan input and enable tied low; a change that   level, scan flush of
+      no spare output drives anything.                          uses one joins it to a chain by metal.          every chain
+N2    "Joined to the root clock" left open whether    minor     Section 9.4: traced through the neighbours'     floorplan check (a spare
+      a spare flip-flop may sit behind a clock                  clock gates to the port, never on a gated       flip-flop behind a clock
+      gate, where a register built later would                  clock.                                          gate fails)
+      miss every cycle the gate is shut.
+N3    A grid place inside a bank's or a table's       minor     A place in a keep-out moves out along the row   floorplan check (reach at
+      keep-out, moved to its nearest side, left                 and splits into two islands, one on each side   most 36 um), slice 17 and
+      cells on the far side up to 39 um from an                 (slice 17 islands, ingest 8).                   ingest 8 islands
+      island at the ingest's row of flow tables.
+N4    One tie cell for an island's 42 inputs          minor     Three tie cells an island (logic, select and    floorplan check (ties)
+      exceeds a fanout that a later change can                  flip-flop), none driving more than 20 pins.
+      cut and re-route one pin at a time.
+N5    The utilization band counted the synthesized    minor     Spares are placed cells from global placement   floorplan check
+      cells alone, so the spares' area could push a             on, and the plan's measure counts them (slice   (utilization)
+      level out of its band unseen.                             53.3%, ingest 54.3% on the first placements).
+N6    One XOR2 an island cannot build a 7-bit         minor     Two XOR2 and two XNOR2 an island; a 7-bit       floorplan check (mix)
+      subtractor or a field compare near the                    subtractor draws on four islands.
+      ingest's flow-table row within reach.
+N7    The top's grid over its whole core puts         minor     At the top, a place is kept only within 35 um   floorplan check of the top
+      islands over partitions and several into one              of top logic, moved off partitions, and         (islands, reach)
+      channel.                                                  dropped within half a pitch of a kept one.
+====  ==============================================  ========  ==============================================  ===========================
+
+The six lead word registers of K4 were reviewed before their RTL in the same
+way. Two findings (Z1, the width of the held entry count, and Z4, the
+rotation of the lead search over a count that is not a power of two) apply to
+that change alone, which did not go into release 1.3. One finding stays open
+on the released RTL and is listed in the following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+Z3    A lead word written in the cycle of its         minor     Open. No failing case has been written; the     none yet
+      tributary's flush can outlive the flush in its            flush rule of section 3.4 is to be checked
+      lead register, read by the review from the                against the lead register's write in the next
+      RTL.                                                      base-layer revision.
 ====  ==============================================  ========  ==============================================  ===========================

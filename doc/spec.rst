@@ -1085,6 +1085,9 @@ top station registers.
 11. Status
 ==========
 
+11.1 Revisions
+--------------
+
 The RTL was frozen at commit 700c8b8 ("Slice: fill sequence gaps in the
 background, keep feed_ready high"). After the freeze an RTL change needs a
 reason from a report, a review or a failing test, given in its commit. Two
@@ -1098,17 +1101,61 @@ slice's size after the zero engine (section 9.1), within the outline goals of
 33,300 um\ :sup:`2` for the slice, 16,450 um\ :sup:`2` for the ingest and
 198,000 um\ :sup:`2` for the top.
 
-Release 1.2 adds the maintenance signal of section 4.5 as a functional ECO.
-Release 1.1's RTL, bench and scripts stay as they are, and ``make`` rebuilds
-release 1.1's databases from them. The RTL, bench and model changes are the
-patch ``eco/ais.patch``, which ``make`` applies to a copy. The ECO stage
-synthesizes the patched RTL with release 1.1's settings, lists the registers
-whose next state the patch changes by an equivalence run of the two
-syntheses, copies their fan-in cones from the patched synthesis into release
-1.1's routed slice and top, sweeps the old cones, places the new cells with
-every other cell held, stitches the two new flip-flops into a slice scan
-chain, routes the touched nets and repairs timing. Each ECO'd level has its
-own sign-off configuration with release 1.1's limits and a frozen table.
+The revisions of the block are given in the following table.
+
+========  ===============  ==============================================================
+Revision  RTL              Change and reason
+========  ===============  ==============================================================
+1.0       700c8b8          first base layers
+1.1       b446793          the zero engine that keeps up with the burst bound, with the
+                           outlines re-planned around the slice's size
+1.2       1.1 and a patch  the maintenance signal of section 4.5 as a functional ECO on
+                           release 1.1's routed slice and top
+1.3       1347237          revision 1.2's function taken into the source for new base
+                           layers, and spare cells at every level (section 9.4);
+                           outlines, pins and pin order unchanged
+========  ===============  ==============================================================
+
+Revision 1.3 moves the RTL freeze to commit 1347237, which holds revision
+1.2's ``MAINT`` register and ODU4-AIS in the RTL, the testbench and the
+reference model. Its synthesis is equal, register by register, to revision
+1.2's patched synthesis at the slice and at the top. Release 1.2 stays
+buildable from its own commit, which also holds its ECO configurations
+(``emux_slice_ais``, ``emux_ais``) and the patch. The queue drops of
+section 3.4 remain in revision 1.3: six lead word registers remove them in
+the model and in the testbench, but they take the slice's utilization to
+54.2% (design review, K4), so the change waits for a re-plan of the partitions
+inside the die.
+
+11.2 ECO stage
+--------------
+
+A later revision that changes only metal and via layers is made as an ECO on
+the routed databases, using the spare cells of section 9.4. The ECO stage
+synthesizes the new RTL with the released settings, lists the registers
+whose next state the change touches by an equivalence run of the two
+syntheses, copies their fan-in cones from the new synthesis into the routed
+level, sweeps the old cones, places the new cells with every other cell held,
+stitches new flip-flops into a chain of their clock, routes the touched nets
+and repairs timing. Each ECO'd level has its own sign-off configuration with
+the released limits and a frozen table of what may change.
+
+The goals of an ECO's sign-off are set before its run, from the released
+level and the patch, and never from the margin the level has:
+
+- setup and hold slack at each mode and corner at least the released level's
+  slack less 5 ps, or the patch's own cost where its synthesized paths show
+  more, stated with its path,
+- cells added and removed at most 1.25 times the patch's synthesized cells in
+  the changed cones, and resized cells at most a tenth of those,
+- nets rerouted at most 1.25 times the nets of the changed cones and their
+  neighbours' pins, and no cell moved other than the new and swept ones.
+
+A goal that the run misses is a finding of the ECO, not a reason to widen the
+goal.
+
+11.3 Sign-off
+-------------
 
 Every level is routed to GDS and goes through the whole sign-off at its own
 level, with flat timing and flat static drop across the levels. The README

@@ -99,32 +99,32 @@ patched RTL outside the repository, one fault per copy, run in the
 simulator of the project's own checks. The following table gives each run's
 first failure.
 
-====  ==========================================  ============  ===========================================
-No.   Fault                                       Run           First failure
-====  ==========================================  ============  ===========================================
-F1    bytes 0 to 13 of word (0, 0) masked         ``ais``       lane 1 AIS word 0 in frame MFAS 3
-F3    ``AIS_ACTIVE`` follows ``FORCE_AIS`` in     ``ais``       lane 1 byte 0xff in frame MFAS 2 (partial
-      every cycle                                               frame)
-F4    ``FORCE_AIS`` one cycle late at the frame   ``ais``       lane 0 AIS word 0 (request 1 cycle before
-      start                                                     ``tim_fs``)
-F5    ``FORCE_AIS`` written one cycle early       ``ais``       lane 0 AIS word 0 (request in the cycle
-                                                                of ``tim_fs``)
-F6    no ``fs`` under AIS                         ``ais``       lane 1 timing differs from lane 0
-F7    staging not read under AIS                  ``ais``       lane 1 payload byte in frame MFAS 7
-F8    ``AIS_ACTIVE`` read in bit 9                ``ais``       ``MAINT`` reads 0x00000201
-F9    reserved bit 1 reads ``FORCE_AIS``          ``ais``       ``MAINT`` reads 0x00000003
-F10   ``FORCE_AIS`` kept through the core reset   ``ais_reset`` ``MAINT`` of slice 0 reads 0x00000001
-F11   words 0x48 to 0x4F mapped                   ``ais``       write to word 0x49 without pslverr
-F12a  a ``MAINT`` write also requests an apply    ``ais``       ``APPLY`` of slice 1 reads 1
-F12b  an ``APPLY`` write also writes              ``ais``       ``MAINT`` of slice 0 reads 0x00000001
+====  ==========================================  ==============  ===========================================
+No.   Fault                                       Run             First failure
+====  ==========================================  ==============  ===========================================
+F1    bytes 0 to 13 of word (0, 0) masked         ``ais``         lane 1 AIS word 0 in frame MFAS 3
+F3    ``AIS_ACTIVE`` follows ``FORCE_AIS`` in     ``ais``         lane 1 byte 0xff in frame MFAS 2 (partial
+      every cycle                                                 frame)
+F4    ``FORCE_AIS`` one cycle late at the frame   ``ais``         lane 0 AIS word 0 (request 1 cycle before
+      start                                                       ``tim_fs``)
+F5    ``FORCE_AIS`` written one cycle early       ``ais``         lane 0 AIS word 0 (request in the cycle
+                                                                  of ``tim_fs``)
+F6    no ``fs`` under AIS                         ``ais``         lane 1 timing differs from lane 0
+F7    staging not read under AIS                  ``ais``         lane 1 payload byte in frame MFAS 7
+F8    ``AIS_ACTIVE`` read in bit 9                ``ais``         ``MAINT`` reads 0x00000201
+F9    reserved bit 1 reads ``FORCE_AIS``          ``ais``         ``MAINT`` reads 0x00000003
+F10   ``FORCE_AIS`` kept through the core reset   ``ais_reset``   ``MAINT`` of slice 0 reads 0x00000001
+F11   words 0x48 to 0x4F mapped                   ``ais``         write to word 0x49 without pslverr
+F12a  a ``MAINT`` write also requests an apply    ``ais``         ``APPLY`` of slice 1 reads 1
+F12b  an ``APPLY`` write also writes              ``ais``         ``MAINT`` of slice 0 reads 0x00000001
       ``FORCE_AIS``
-F13   a write of 1 always gives one AIS frame     ``ais``       lane 2 word (0, 0) in frame MFAS 9
-F14   the APB reset also resets the core          ``ais_reset`` read of ``MAINT`` got pslverr
-F16   no AIS in the first frame                   ``ais_reset`` lane 2 AIS word 0 in frame MFAS 0
-F17   AIS dropped at a resynchronized frame       ``ais_reset`` lane 0 AIS word 0 in frame MFAS 0
-F18   a slip counted at each AIS frame start      ``ais``       ``SLIPS`` of slice 0 is 5
-F19   JC bytes masked in the first normal frame   ``ais``       lane 1 word (0, 0) in frame MFAS 7
-====  ==========================================  ============  ===========================================
+F13   a write of 1 always gives one AIS frame     ``ais``         lane 2 word (0, 0) in frame MFAS 9
+F14   the APB reset also resets the core          ``ais_reset``   read of ``MAINT`` got pslverr
+F16   no AIS in the first frame                   ``ais_reset``   lane 2 AIS word 0 in frame MFAS 0
+F17   AIS dropped at a resynchronized frame       ``ais_reset``   lane 0 AIS word 0 in frame MFAS 0
+F18   a slip counted at each AIS frame start      ``ais``         ``SLIPS`` of slice 0 is 5
+F19   JC bytes masked in the first normal frame   ``ais``         lane 1 word (0, 0) in frame MFAS 7
+====  ==========================================  ==============  ===========================================
 
 4. Not checked
 ==============

@@ -19,16 +19,16 @@ below were made on a working copy of release 1.1 with the run added to the
 three levels' bench lists, each in its own output folder, one at a time and
 with ``-j 4``:
 
-=================  ==========================================================  =======  ========
-Run                Command                                                     Bench    Time
-=================  ==========================================================  =======  ========
-before, slice      ``signoff run signoff/emux_slice.toml --only                1.1      10 min
+=================  ==========================================================  ========  ========
+Run                Command                                                     Bench     Time
+=================  ==========================================================  ========  ========
+before, slice      ``signoff run signoff/emux_slice.toml --only                1.1       10 min
                    bench,mutants -j 4 --out build/base_slice``
-before, top        the same with ``signoff/emux.toml``, ``build/base_top``     1.1      18 min
-after, slice       as before, ``--out build/after_slice``                      +chase  10 min
-after, ingest      the same with ``signoff/emux_ingest.toml``                  +chase  5 min
-after, top         the same with ``signoff/emux.toml``                         +chase  18 min
-=================  ==========================================================  =======  ========
+before, top        the same with ``signoff/emux.toml``, ``build/base_top``     1.1       18 min
+after, slice       as before, ``--out build/after_slice``                      +chase    10 min
+after, ingest      the same with ``signoff/emux_ingest.toml``                  +chase    5 min
+after, top         the same with ``signoff/emux.toml``                         +chase    18 min
+=================  ==========================================================  ========  ========
 
 The runs "before" drew the same mutants and found the same survivors as
 signoff-7, with the same numbers. The ingest was not run before, since its
