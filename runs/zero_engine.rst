@@ -245,7 +245,37 @@ worst variants, 100 random patterns per count and the lead patterns, and the
 count then gives at most 10 beats. Five lead registers with ten entries still
 leave one wait. These are figures for the change, which was not made.
 
-5. What failed once
+5. Lead registers tried for release 1.3
+=======================================
+
+Finding K4 asks that the queue's drops go in the revision that takes new base
+layers. The model and the bench case were run with more lead word registers,
+and the slice was synthesized and placed to global placement with each RTL
+change to read the plan's measure of utilization with the spares counted
+(band 52% to 54%). The figures are given in the following table.
+
+=======================  ==============  ==============  ===========  =================
+Entries and leads        Model drops     Bench drops     Queue peak   Slice utilization
+=======================  ==============  ==============  ===========  =================
+8 and 4 (released)       4               2               6 of 4       53.3%
+8 and 5                  1               not run         5 of 4       not measured
+8 and 6                  0               0               4 of 4       54.2%
+10 and 6                 0               not run         4 of 4       54.9%
+=======================  ==============  ==============  ===========  =================
+
+With six lead registers the RTL change gave 64,333 cells synthesized
+(14,217 registers) against 62,067, and in a full layout in the working tree
+the flow's final report gave setup +42.3 ps and hold +25.5 and +11.2 ps, with every other
+floorplan item passing. The slice's outline cannot grow inside the die with
+the ingest, the top's pins and the channels held, because the outline of
+slices 1 and 2 is bound by the 8.64 um channel below the ingest and the top's
+pins are placed from the partitions' positions. The change therefore stays
+out of release 1.3, and the bench case stays as a listed miss. The model
+runs were ``python3 model/zero_engine.py`` with ``LEADS`` set in a copy, and
+the bench runs were ``zero_queue_tb`` on a copy of the RTL with
+``LEADS = 6``. None of the trial builds is kept.
+
+6. What failed once
 ===================
 
 With the entries cut to seven the model holds the worst pattern's eighth gap
@@ -268,7 +298,7 @@ an expected failure (``test_queue_of_four_holds_every_pattern_within_the_bound``
 The bench case's bound check failed on ten gap cells back to back (largest
 2n - W of 10).
 
-6. What was not checked
+7. What was not checked
 =======================
 
 * Whether real lane reads can ask in every bank in the cycles that matter.
@@ -279,9 +309,8 @@ The bench case's bound check failed on ten gap cells back to back (largest
   run with it.
 * The entry waits were taken by the queue in every pattern, but no count
   shows that they always are. The count at them rests on the sweep.
-* The change of entries and lead registers was tried in the model only.
-* ``make zero-peak`` does not run the new bench case. It was run by hand
-  with the same sources.
+* ``make zero-peak`` runs the bench case last and fails on it, a listed
+  miss (design review, K4).
 * The residue and bank alignment of slice 1 at the start of the bench's worst
   pattern were not read out. The model gives eight for no residue at any
   alignment.
