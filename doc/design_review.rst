@@ -389,9 +389,12 @@ N5    The utilization band counted the synthesized    minor     Spares are place
 N6    One XOR2 an island cannot build a 7-bit         minor     Two XOR2 and two XNOR2 an island; a 7-bit       floorplan check (mix)
       subtractor or a field compare near the                    subtractor draws on four islands.
       ingest's flow-table row within reach.
-N7    The top's grid over its whole core puts         minor     At the top, a place is kept only within 35 um   floorplan check of the top
-      islands over partitions and several into one              of top logic, moved off partitions, and         (islands, reach)
-      channel.                                                  dropped within half a pitch of a kept one.
+N7    The top's grid over its whole core puts         minor     At the top, a place over a partition moves      floorplan check of the top
+      islands over partitions and several into one              off it, and one within half a pitch of a kept   (islands, reach)
+      channel.                                                  island is dropped. A filter that also dropped
+                                                                places with no top cell within 35 um at global
+                                                                placement left two repair buffers 68.9 um from
+                                                                an island and was taken out.
 ====  ==============================================  ========  ==============================================  ===========================
 
 The six lead word registers of K4 were reviewed before their RTL in the same

@@ -971,11 +971,14 @@ standard cell from its nearest island in the placement.
 The top's own logic lies in the configuration corner below slice 0, in the
 north strip, and in the channels and margins around the partitions. Its grid
 has the same rule over the top's core (13 x 6 fields of 47.82 x 49.32 um).
-A place is kept only where a standard cell of the top lies within 35 um of
-it, and a place over a partition moves to the nearest point outside it.
-Places that land within half a pitch of an island already placed are
-dropped, so the channels do not collect islands of several fields. The top's
-count and area are given with its layout in the integration datasheet.
+A place over a partition moves to the nearest point outside it, and places
+that land within half a pitch of an island already placed are dropped, so
+the channels do not collect islands of several fields. Every other place is
+kept, because the top's repair buffers are placed after the spares and fill
+the channels. A first rule that kept only places within 35 um of a top cell
+at global placement left two repair buffers in the channel between the
+ingest and slice 3 up to 68.9 um from an island. The top's count and area are
+given with its layout in the integration datasheet.
 
 The spare gates and tie cells are kept from every later repair (dont_touch),
 so they stay where the grid put them. The spare flip-flops stay free, because

@@ -45,8 +45,8 @@ set pitch_y [expr {($spare_core_y1 - $spare_core_y0) / $rows}]
 # Keep-outs and registers
 # ----------------------------------------------------------------------------
 # Macros and partitions with their halo. Registers give each spare flip-flop
-# the clock of its neighbours. At the top, only the top's own cells count
-# toward an island's reach.
+# the clock of its neighbours. In a partition, a place with no cell within
+# an island's reach is dropped.
 
 set spare_keep_outs {}
 set spare_logic {}
@@ -233,7 +233,9 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set grid_x [expr {$spare_core_x0 + ($column + 0.5) * $pitch_x}]
     set grid_y [expr {$spare_core_y0 + ($row + 0.5) * $pitch_y}]
-    if {![spare_near_logic $grid_x $grid_y]} {
+    # The top's repair buffers arrive after this step and fill the channels,
+    # so at the top every place that finds a free spot is kept.
+    if {$level ne "emux" && ![spare_near_logic $grid_x $grid_y]} {
       continue
     }
     set places [spare_free_places $grid_x $grid_y [expr {$level ne "emux"}]]
