@@ -73,3 +73,6 @@ signoff-8,emux_ais,eco sign-off,11069,142557.8,77.5,87.9,0.0,4.2,-,0,0.8,signoff
 release-1.2,emux_slice_ais,release,76435,17354.0,57.3,48.5,0.0,9.2,-,0,9.3,release_1_2.rst
 release-1.2,emux_ingest,release,47969,9142.0,65.6,20.7,0.0,5.5,5781,0,4.0,release_1_2.rst
 release-1.2,emux_ais,release,11069,142557.8,77.5,87.9,0.0,4.2,-,0,0.8,release_1_2.rst
+signoff-9,emux_slice,sign-off,76755,-,57.3,44.7,0.0,9.9,-,0,11.3,signoff_9.rst
+signoff-9,emux_ingest,sign-off,48201,-,65.8,17.1,0.0,9.0,-,0,3.4,signoff_9.rst
+signoff-9,emux,sign-off,13564,-,77.7,148.5,0.0,12.8,-,0,0.7,signoff_9.rst
