@@ -36,6 +36,8 @@ Clock        ``func``  ``shift``  Use
 ``apb_clk``  10 ns     10 ns      APB slave, top only
 ===========  ========  =========  =========================
 
+``apb_clk`` may stop while no access is in progress and ``apb_rst_n`` is high.
+
 The modes are set by two pins, as the following table shows. In ``shift`` the
 scan chains shift at 100 MHz. The scan chains are inserted after synthesis, so
 the RTL ties all ``scan_out`` bits to 0.
@@ -358,10 +360,11 @@ The four table macros take at most one write per cycle between them. A
 ``FLOW_WRITE`` goes first, then the write-back of the cell checked at the
 previous edge, then a write-back waiting in the holding register. A
 write-back displaced by a ``FLOW_WRITE`` waits there, and it drains only in a
-cycle with neither of the others. A ``FLOW_WRITE`` waits while the holding
-register is occupied, so during an unbroken run of kept cells to other flows
-(one write-back in every cycle) it waits until the run breaks. Cells are never
-stalled for configuration.
+cycle with neither of the others. A ``FLOW_WRITE`` that finds the holding
+register occupied waits until it drains, which during an unbroken run of kept
+cells to other flows (one write-back in every cycle) is when the run breaks,
+or until a kept cell of the held flow cancels the held write-back. Cells are
+never stalled for configuration.
 
 After a core reset the expected sequence and rate fields of every entry are
 undefined, because the macros are not cleared. They become defined with the
@@ -432,7 +435,8 @@ the slice's zero engine in bank cycles that no read and no cell write needs.
 ``fill_words`` in ``TRIB_STAT`` counts readable words only: while a tributary
 has zero words to write it stays at the words ahead of the first of them, and
 then moves to the full count. The room check for ``DROP_FULL`` counts every
-reserved word, written or not.
+reserved word, written or not. It counts the whole words that the gap and the
+cell complete, and 8 bytes left in the residue need no room.
 
 Each tributary has eight gap entries, and a gap holds its entry until its
 last zero words are issued to the banks. The design specification (section
@@ -674,10 +678,12 @@ Within a frame the 956 words are spread over ``CADENCE`` cycles. Cycle i of the
 frame (i = 0 at its start) carries a word when (956 i) mod ``CADENCE`` < 956.
 No word is sent from cycle ``CADENCE`` of a frame until the next frame starts.
 With the reset values (``CADENCE`` = 1159) at most 9 words fall in any 10
-cycles. Software must keep ``CADENCE`` + ``WINDOW`` at or below
-``FRAME_PERIOD`` / 256, so that a frame is complete before the earliest pulse
-that can start the next one. Otherwise an accepted early pulse can cut a
-frame.
+cycles. ``CADENCE`` must be 956 or more. Software must keep ``CADENCE`` +
+``WINDOW`` at or below ``FRAME_PERIOD`` / 256, so that a frame is complete
+before the earliest pulse that can start the next one. Otherwise an accepted
+early pulse can cut a frame. This holds for the period in effect until the
+next anchor as well, so ``WINDOW`` is widened only after the anchor that takes
+a new ``FRAME_PERIOD``.
 
 6.2 Frame pulse cases
 ---------------------
@@ -685,8 +691,8 @@ frame.
 ``frame_pulse`` is sampled by level, so each cycle in which it is high counts
 as one pulse, and a pulse two cycles long is a double pulse. A pulse at cycle t
 is accepted if E - ``WINDOW`` <= t <= E + ``WINDOW`` and no pulse has yet been
-accepted for the frame expected at E. The cases are given in the following
-table.
+accepted for the frame expected at E. With ``WINDOW`` = 0 the pulse at E
+rounded up is accepted. The cases are given in the following table.
 
 =====================================  ================================================  ====================
 Case                                   Outcome                                           Counter
@@ -926,6 +932,8 @@ Event                                                    Edge
 internal core reset changes (top control registers)      after edge 2
 partition ``rst_n`` changes                              after edge 3
 release: first cell looked up (``fab_valid`` sampled)    edge 4
+release: first ``frame_pulse`` that counts (sampled at   edge 2
+the pin)
 release: core side of ``STATUS[0]`` falls                after edge 13
 release: ``STATUS[0]`` reads 0                           up to 3 ``apb_clk`` cycles later
 =======================================================  ==================================
@@ -951,6 +959,7 @@ Event, release held by the APB reset                     Edge
 internal core reset falls                                after edge 50
 partition ``rst_n`` rises                                after edge 51
 first cell looked up (``fab_valid`` sampled)             edge 52
+first ``frame_pulse`` that counts (sampled at the pin)   edge 50
 core side of ``STATUS[0]`` falls                         after edge 61
 =======================================================  ==================================
 
@@ -1023,8 +1032,10 @@ back-to-back cells of one flow                      Each cell is checked and wri
 newer write-back of the flow in the holding         The held write-back is cancelled and the newer value is written.
 register
 ``FLOW_WRITE`` while the holding register is        The configuration write waits until the register drains, which
-occupied                                            during an unbroken run of kept cells is when the run breaks. Cells
-                                                    are never stalled. The APB access completes after the write.
+occupied                                            during an unbroken run of kept cells to other flows is when the
+                                                    run breaks, or until a kept cell of the held flow cancels the
+                                                    held write-back. Cells are never stalled. The APB access
+                                                    completes after the write.
 ``FLOW_READ_*`` against cells                       The table is read in the first cycle in which ``fab_valid`` is 0,
                                                     so the access waits while cells arrive in each cycle. The value
                                                     returned is the entry as a cell sampled at that edge would see

@@ -151,11 +151,11 @@ write-back of the newest checked cell, then the holding register. A
 configuration write takes the write port at once and a write-back that meets
 it moves to the holding register, which the bypass covers. The holding
 register drains in the first cycle with neither a configuration write nor a
-write-back. A newer write-back of the same flow cancels the held one, and a
-configuration write waits while the register is occupied. Cells are never
-stalled for configuration, so a configuration write that meets an unbroken run
-of kept cells to other flows waits until the run breaks (179 cycles in a
-burst of 200 cells at one per cycle).
+write-back. A newer write-back of the same flow cancels the held one. Cells
+are never stalled for configuration. A configuration write that finds the
+holding register occupied waits until it drains, which during an unbroken run
+of kept cells to other flows is when the run breaks, or until a kept cell of
+the held flow cancels the held write-back.
 
 A configuration write is applied at the edge at which ``cfg_ack`` rises, and
 every record of its flow still in the pipeline takes the new fixed fields at
