@@ -145,6 +145,36 @@ proc join_scan_out {block index net} {
   }
 }
 
+# The scan output's buffer stands at its pin and is kept from repair. The
+# next level's wire from the pin then sees a strong driver: a chain's last
+# stage may lie far inside the block, and repair judges the port against its
+# budget's small load only, so it once left 100 um of wire to the pin.
+proc pin_buffer {block index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$bterm getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "NULL" && [is_buffer [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+  } else {
+    set master [[ord::get_db] findMaster $::scan_port_buffer]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    set pin_net [odb::dbNet_create $block "scan_out_pin_$index"]
+    $bterm disconnect
+    $bterm connect $pin_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $pin_net
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max([$pin xMin] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$pin yMin] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
 # A chain must not end on the first stage of a synchronizer (sync_bit).
 proc first_stage {inst} {
   return [regexp {(^|\.)stage1(\$|$)} [$inst getName]]
@@ -155,6 +185,7 @@ proc first_stage {inst} {
 # ----------------------------------------------------------------------------
 
 set ::scan_new_nets 0
+set ::scan_port_buffer BUFx4_ASAP7_75t_L
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -195,6 +226,7 @@ dict for {domain indexes} $chains {
       set net [output_net $block $inst]
     }
     join_scan_out $block $index $net
+    pin_buffer $block $index
     puts $report [format "%-6s %-8s %8d  %s / %s" $index $domain [llength $order] \
                    [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
