@@ -406,37 +406,67 @@ gate-self-test:
 	$(PYTHON) scripts/check_latency.py --design $(LATENCY_DESIGN) --simulator "$(GATE_SIM)" \
 	  --work $(BUILD_DIR)/gate/latency-faults --self-test
 
-# Peak gap entries of the zero engine on the RTL, seen by a monitor bound
-# into every slice: the bench's bursts as it is and with reads asking in
-# every bank of slice 1, then the worst pattern behind 0, 1 and 5 gaps of 8
-# of other tributaries on a lone slice, and the ingest's queue of four cells
-# before a slice under the lead-word pattern of nine tributaries, which must
-# drop no cell within the burst bound. That last run fails on this RTL and
-# is kept as a listed miss (design review, K4). The cycle model's figures come from
-# model/zero_engine.py.
+# The zero engine and the bank arbitration on the RTL, seen by monitors bound
+# into every slice: peak gap entries, each bank's longest read wait for
+# writes (at most 3 cycles) and feed_ready low within the burst bound (never).
+# The runs are the bench's workload, bursts as it is and with reads asking in
+# every bank of slice 1, chase_all, whose reads at the write pointer meet gap
+# words in their banks, the worst pattern behind 0, 1 and 5 gaps of 8 of other
+# tributaries on a lone slice, and the ingest's queue of four cells before a
+# slice under the lead-word pattern of nine tributaries. Every run is made and
+# every failed check is named, as a listed miss where it is one. The cycle
+# model's figures come from model/zero_engine.py.
 ZERO_DIR     = $(BUILD_DIR)/zero-peak
 ZERO_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
                tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-               tb/monitors/zero_entries.sv tests/cases/zero_peak_tb.sv tests/cases/zero_ahead_tb.sv \
-               tests/cases/zero_queue_tb.sv
-ZERO_SIM     = $(GATE_SIM) --threads 4 --timeout 900 $(addprefix --source ,$(ZERO_SOURCES))
+               tb/monitors/zero_entries.sv tb/monitors/read_wait.sv tb/monitors/feed_ready.sv \
+               tests/cases/zero_peak_tb.sv tests/cases/zero_ahead_tb.sv tests/cases/zero_queue_tb.sv
+ZERO_SIM     = $(GATE_SIM) --threads 3 --timeout 900 $(addprefix --source ,$(ZERO_SOURCES))
+ZERO_BENCH   = $(ZERO_SIM) --top zero_peak_tb --plusarg period_ns=1.0
+
+# Failed checks that stand on this RTL, as run:check (design review, C6 and
+# K4). A check is the word after an ERROR line's place, BENCH for the bench's
+# own failure, or 'run' for a run that failed without either.
+ZERO_MISSES = ahead1:FEED ahead5:FEED queue:FEED queue:zero_queue_tb
 
 .PHONY: zero-peak
 zero-peak:
-	$(ZERO_SIM) --top zero_peak_tb --work $(ZERO_DIR)/bench --log $(ZERO_DIR)/bench.log \
-	  --plusarg test=bursts --plusarg period_ns=1.0
-	$(ZERO_SIM) --top zero_peak_tb --work $(ZERO_DIR)/reads --log $(ZERO_DIR)/reads.log \
-	  --plusarg test=bursts --plusarg period_ns=1.0 --plusarg zero_reads
+	mkdir -p $(ZERO_DIR)
+	rm -f $(ZERO_DIR)/*.log $(ZERO_DIR)/*.failed
+	$(ZERO_BENCH) --work $(ZERO_DIR)/workload --log $(ZERO_DIR)/workload.log \
+	  --plusarg test=workload || touch $(ZERO_DIR)/workload.failed
+	$(ZERO_BENCH) --work $(ZERO_DIR)/bench --log $(ZERO_DIR)/bench.log \
+	  --plusarg test=bursts || touch $(ZERO_DIR)/bench.failed
+	$(ZERO_BENCH) --work $(ZERO_DIR)/reads --log $(ZERO_DIR)/reads.log \
+	  --plusarg test=bursts --plusarg zero_reads || touch $(ZERO_DIR)/reads.failed
+	$(ZERO_BENCH) --work $(ZERO_DIR)/chase --log $(ZERO_DIR)/chase.log \
+	  --plusarg test=chase_all || touch $(ZERO_DIR)/chase.failed
 	for n in 0 1 5; do \
 	  $(ZERO_SIM) --top zero_ahead_tb --work $(ZERO_DIR)/ahead$$n --log $(ZERO_DIR)/ahead$$n.log \
-	    --plusarg others=$$n || exit 1; \
+	    --plusarg others=$$n || touch $(ZERO_DIR)/ahead$$n.failed; \
 	done
-	rm -f $(ZERO_DIR)/queue.failed
 	$(ZERO_SIM) --top zero_queue_tb --work $(ZERO_DIR)/queue --log $(ZERO_DIR)/queue.log \
 	  || touch $(ZERO_DIR)/queue.failed
-	grep -H '^ZERO\|^BENCH\|^NOTE zero' $(ZERO_DIR)/*.log
-	@if [ -e $(ZERO_DIR)/queue.failed ]; then \
-	  echo "zero-peak: zero_queue_tb fails, a listed miss (design review K4)"; exit 1; fi
+	-grep -H '^ZERO\|^READ\|^FEED\|^BENCH\|^NOTE zero' $(ZERO_DIR)/*.log
+	@status=0; \
+	found=; \
+	for log in $(ZERO_DIR)/*.log; do \
+	  run=$$(basename $$log .log); \
+	  checks=$$(sed -n -e 's/^ERROR: [^ ]* \([A-Za-z_]*\).*/\1/p' -e 's/^BENCH FAIL.*/BENCH/p' $$log | sort -u); \
+	  if [ -e $(ZERO_DIR)/$$run.failed ] && [ -z "$$checks" ]; then checks=run; fi; \
+	  for check in $$checks; do \
+	    status=1; \
+	    found="$$found $$run:$$check"; \
+	    case " $(ZERO_MISSES) " in \
+	      *" $$run:$$check "*) echo "zero-peak: $$run fails $$check, a listed miss";; \
+	      *) echo "zero-peak: $$run fails $$check";; \
+	    esac; \
+	  done; \
+	done; \
+	for miss in $(ZERO_MISSES); do \
+	  case "$$found " in *" $$miss "*) ;; *) echo "zero-peak: $$miss is listed but passes";; esac; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Flat checks across the levels

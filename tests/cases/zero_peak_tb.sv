@@ -8,6 +8,16 @@ module zero_peak_tb;
 
   emux_tb bench ();
 
+  // Phases of the bench beyond the burst bound: the bursts over the bound,
+  // whose drops the bench leaves to the counters, and the gaps of 8 at link
+  // rate with cells spaced two cycles apart
+  always @(negedge bench.clk) begin
+    bench.dut.u_slice0.u_feed_ready.beyond = bench.queue_unknown[0] | (bench.cell_spacing > 1);
+    bench.dut.u_slice1.u_feed_ready.beyond = bench.queue_unknown[1] | (bench.cell_spacing > 1);
+    bench.dut.u_slice2.u_feed_ready.beyond = bench.queue_unknown[2] | (bench.cell_spacing > 1);
+    bench.dut.u_slice3.u_feed_ready.beyond = bench.queue_unknown[3] | (bench.cell_spacing > 1);
+  end
+
   // With +zero_reads every bank of slice 1 sees a read asking in every cycle
   // from its first recentre on, which is where the bench's worst pattern
   // starts. Only the bank's arbitration is forced; granted reads stay those
