@@ -641,7 +641,8 @@ signoff-level-%:
 
 # Own checks of the released design's routed layouts: floorplan and scan on
 # the placement, SLVT share and the north-edge pin order on the routed DEFs,
-# then the gate-level, flat and view checks.
+# then the gate-level, flat and view checks. The zero engine's monitors run on
+# the RTL beside them.
 own-checks:
 	$(foreach level,$(SLICE_LEVEL) $(INGEST_LEVEL) $(TOP_LEVEL),\
 	  $(SIGNOFF_STEP) --name floorplan-$(level) -- $(PYTHON) scripts/check_floorplan.py \
@@ -651,6 +652,7 @@ own-checks:
 	$(SIGNOFF_STEP) --name scan-flush -- $(MAKE) --no-print-directory scan-flush
 	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
 	$(SIGNOFF_STEP) --name latency -- $(MAKE) --no-print-directory latency
+	$(SIGNOFF_STEP) --name zero-peak -- $(MAKE) --no-print-directory zero-peak
 	$(SIGNOFF_STEP) --name gate-self-test -- $(MAKE) --no-print-directory gate-self-test
 	$(SIGNOFF_STEP) --name flat-timing -- $(MAKE) --no-print-directory flat-timing
 	$(SIGNOFF_STEP) --name flat-ir -- $(MAKE) --no-print-directory flat-ir
