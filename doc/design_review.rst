@@ -141,20 +141,27 @@ C3    The proposed text put the release one edge      minor     The text follows
 C4    The 48-cycle hold covers the APB reset only if  minor     Section 9.1 requires ``apb_clk`` of 40 MHz or   review only
       ``apb_clk`` runs at about 40 MHz or more                  more during the APB reset.
       during the reset, which was not stated.
-C5    Two tributaries reveal gaps of 8, then cells    serious   The force is set only when a read took the      bench check of every read's
-      of two others alternate at link rate with a               bank from a waiting zero or lead word, and      wait in each bank
-      word in the same bank as a reader's next word.            cell writes neither set nor clear it, so a
-      The zero word's force is set again after each             read waits at most 3 cycles.
-      aged cell write, so the reader gets no cycle
-      in that bank for about 28 cycles, against the
+C5    Two tributaries reveal gaps of 8, then cells    serious   The force is set only when a read took the      ``make zero-peak``: each
+      of two others alternate at link rate with a               bank from a waiting zero or lead word, and      bank's read wait for writes
+      word in the same bank as a reader's next word.            cell writes neither set nor clear it, so a      held to 3 cycles on
+      The zero word's force is set again after each             read waits at most 3 cycles.                    ``workload``, ``bursts``,
+      aged cell write, so the reader gets no cycle                                                              ``chase_all`` (3 at worst)
+      in that bank for about 28 cycles, against the                                                             and the zero engine's cases
       ring reserve of section 5.1.
 C6    Beyond the burst bound (gaps of 8 every two     serious   A gap cell whose tributary has all 8 entries    ``bursts`` (one and ten
       cycles) a ninth gap finds the entries full.               in use waits with ``feed_ready`` low, the one   cells over the bound, exact
-      The plan had only an assertion, so the gap's              case left in interface section 4.4, and the     drops), bench check that
-      words would never be written and stale words              ingest counts what its queue then drops.        within the bound
-      would reach the lane.                                                                                     ``feed_ready`` never falls
-C7    The sizing charged one cycle per cell, but a    minor     A per-bank timeline model (lead and cell words  ``bursts``, read-wait check
-      cell's lead word and cell word can share a                per bank, 2-deep issue queues, registered
+      The plan had only an assertion, so the gap's              case left in interface section 4.4, and the     drops); ``make zero-peak``,
+      words would never be written and stale words              ingest counts what its queue then drops.        where ``feed_ready`` low
+      would reach the lane.                                                                                     within the bound fails a
+                                                                                                                run. Passes ``workload``,
+                                                                                                                ``bursts`` and ``chase_all``;
+                                                                                                                fails ``zero_ahead_tb``
+                                                                                                                with 1 and 5 gaps of 8
+                                                                                                                ahead (4 cycles, no cell
+                                                                                                                lost) and ``zero_queue_tb``
+                                                                                                                (K4), listed misses
+C7    The sizing charged one cycle per cell, but a    minor     A per-bank timeline model (lead and cell words  ``bursts``, read-wait
+      cell's lead word and cell word can share a                per bank, 2-deep issue queues, registered       monitor, ``make zero-peak``
       bank, which costs two.                                    pick) gives the busiest bank 3 to 15 cycles
                                                                 per gap of 1 to 8 against 4 to 18 allowed. The
                                                                 constructed worst pattern and 6,000 random
