@@ -19,11 +19,13 @@ module cfg_cut_tb;
   localparam int READY_BOUND = 40;
 
   // STATUS[0] rises within 3 apb_clk cycles of the internal reset, which
-  // follows rst_n by 3 clk cycles. An answer with pslverr = 0 that leaves
-  // more than 6 apb_clk cycles after rst_n fell came after STATUS[0] rose.
+  // follows rst_n by 3 clk cycles. An answer without pslverr that comes more
+  // than 6 apb_clk cycles after rst_n fell was given after STATUS[0] rose.
   localparam int CLEAN_BOUND = 6;
 
   localparam int POLL_BOUND = 20;
+
+  bit trace = 1'b0;
 
   real apb_period_ns = 10.0;
 
@@ -263,6 +265,11 @@ module cfg_cut_tb;
       hangs++;
     end
 
+    if (trace)
+      $display("TRACE %s start %0d length %0d: %s, pready %0.1f ns after rst_n fell",
+               write ? "write" : "read", start, length,
+               hung ? "hung" : (error ? "pslverr 1" : "pslverr 0"), ready_time - fall_time);
+
     // Access in the first cycle after the reset ends
     apb_access(1'b1, REG_AFTER, CUT_WDATA + 32'h10, after_data, after_error, after_hung);
     if (!after_hung) begin
@@ -325,6 +332,60 @@ module cfg_cut_tb;
              failure_count[ACCESS_ERROR] - counted[ACCESS_ERROR]);
   endtask
 
+  // Two resets of 3 cycles, the second gap cycles after the first ends, and
+  // a write that starts in the first cycle after the first. The second can
+  // start while the APB domain still acknowledges the first. Whatever the
+  // write's outcome, the second reset leaves TRIB_CM4 at its reset value.
+  task automatic twice(input real period_ns, input int last_gap);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    bit          hung;
+    realtime     fall_time;
+    int          counted [KINDS];
+    int          write_errors;
+    apb_period_ns = period_ns;
+    power_up();
+    counted      = failure_count;
+    write_errors = 0;
+    for (int gap = 1; gap <= last_gap; gap++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3)
+        @(negedge clk);
+      rst_n = 1'b1;
+      fork
+        begin
+          apb_access(1'b1, REG_AFTER, CUT_WDATA + 32'(gap), rdata, error, hung);
+          if (!hung && error)
+            write_errors++;
+        end
+        begin
+          repeat (gap)
+            @(negedge clk);
+          rst_n     = 1'b0;
+          fall_time = $realtime;
+          repeat (3)
+            @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+
+      // STATUS[0] can take 3 apb_clk cycles to show the second reset
+      while ($realtime < fall_time + 4.0 * apb_period_ns + 4.0)
+        @(negedge apb_clk);
+      wait_core_ready();
+      apb_access(1'b0, REG_AFTER, 32'd0, value, error, hung);
+      if (!hung && (error || value !== 32'd0))
+        fail(LANDED, $sformatf("second reset %0d cycles after the first: TRIB_CM4 reads 0x%08h (pslverr %0d)",
+                               gap, value, error));
+    end
+    $display("CUT apb_clk %6.3f ns: two resets, gaps 1 to %0d: first write pslverr 1 %0d, pslverr 0 %0d; failures: landed %0d, hung %0d, status held %0d",
+             period_ns, last_gap, write_errors, last_gap - write_errors - (failure_count[HUNG] - counted[HUNG]),
+             failure_count[LANDED] - counted[LANDED], failure_count[HUNG] - counted[HUNG],
+             failure_count[STATUS_HELD] - counted[STATUS_HELD]);
+  endtask
+
   // Length of an ordinary access to a slice register
   task automatic measure(input real period_ns);
     logic [31:0] rdata;
@@ -343,6 +404,7 @@ module cfg_cut_tb;
       failure_count[kind] = 0;
     only = "";
     void'($value$plusargs("only=%s", only));
+    trace = $test$plusargs("trace");
     measure(10.0);
     measure(14.084);
     measure(25.0);
@@ -352,6 +414,11 @@ module cfg_cut_tb;
       sweep(14.084, 110);
     if (only == "" || only == "40")
       sweep(25.0, 190);
+    if (only == "" || only == "twice") begin
+      twice(10.0, 80);
+      twice(14.084, 110);
+      twice(25.0, 190);
+    end
     if (failures == 0)
       $display("CUT PASS");
     else
