@@ -313,7 +313,8 @@ Event                                                    Edge
 internal core reset changes                              after edge 2
 partition reset changes                                  after edge 3
 first cell looked up (``fab_valid`` sampled)             edge 4
-core side of ``STATUS[0]`` falls                         after edge 13
+core side of ``STATUS[0]`` falls                         after edge 3, or one edge after the
+                                                         APB domain's acknowledge arrives
 ``STATUS[0]`` reads 0                                    up to 3 ``apb_clk`` cycles later
 =======================================================  ==================================
 

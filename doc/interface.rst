@@ -37,6 +37,8 @@ Clock        ``func``  ``shift``  Use
 ===========  ========  =========  =========================
 
 ``apb_clk`` may stop while no access is in progress and ``apb_rst_n`` is high.
+A core reset during such a stop leaves ``STATUS[0]`` at 1 until the APB domain
+has acknowledged it (section 9.2).
 
 The modes are set by two pins, as the following table shows. In ``shift`` the
 scan chains shift at 100 MHz. The scan chains are inserted after synthesis, so
@@ -934,7 +936,8 @@ partition ``rst_n`` changes                              after edge 3
 release: first cell looked up (``fab_valid`` sampled)    edge 4
 release: first ``frame_pulse`` that counts (sampled at   edge 2
 the pin)
-release: core side of ``STATUS[0]`` falls                after edge 13
+release: core side of ``STATUS[0]`` falls                after edge 3, or one edge after the
+                                                         acknowledge of section 9.2 arrives
 release: ``STATUS[0]`` reads 0                           up to 3 ``apb_clk`` cycles later
 =======================================================  ==================================
 
@@ -960,7 +963,8 @@ internal core reset falls                                after edge 50
 partition ``rst_n`` rises                                after edge 51
 first cell looked up (``fab_valid`` sampled)             edge 52
 first ``frame_pulse`` that counts (sampled at the pin)   edge 50
-core side of ``STATUS[0]`` falls                         after edge 61
+core side of ``STATUS[0]`` falls                         after edge 51, or one edge after the
+                                                         acknowledge of section 9.2 arrives
 =======================================================  ==================================
 
 The hold needs ``apb_clk`` running at 40 MHz or more during the APB reset, so
@@ -976,11 +980,15 @@ reset) and empties all FIFOs and queues. Fabric cells are ignored and the feed
 links hold ``feed_ready`` low for the duration. The table macros keep their
 contents, which are unreachable until a ``FLOW_WRITE`` makes the flow valid.
 The APB domain keeps running. ``STATUS[0]`` rises at most 3 ``apb_clk`` cycles
-after the internal core reset is asserted. It is held for 10 ``clk`` cycles
-after the internal reset ends before it is synchronized back, so that even a
-core reset shorter than one ``apb_clk`` cycle is seen and ends a transfer that
-it cut. While ``STATUS[0]`` is 1, accesses to core registers complete with
-``apb_pslverr`` = 1.
+after the internal core reset is asserted. The core side of the status stays
+at 1 until the APB domain has acknowledged it through a synchronizer, which it
+does in the cycle in which it ends a transfer that the reset cut, and falls
+once the internal reset has ended and the acknowledge has arrived. Every core
+reset is therefore seen at any ``apb_clk``, even one shorter than an
+``apb_clk`` cycle. Until the acknowledge arrives the core takes no
+configuration request, so a request raised before the APB domain saw the
+reset never runs after it. While ``STATUS[0]`` is 1, accesses to core
+registers complete with ``apb_pslverr`` = 1.
 
 9.3 APB reset alone
 -------------------
@@ -1053,9 +1061,11 @@ gap zero words against reads and cell writes        Zero words take a bank only 
                                                     only.
 second APB access during a transfer                 Not possible, ``apb_pready`` stays low until the transfer ends.
 APB access to a core register in core reset         ``apb_pslverr`` = 1, write ignored, reads 0.
-core reset asserted during a transfer               The access completes with ``apb_pslverr`` = 1. Whether a write
-                                                    reached the core before the reset is order free, and the reset
-                                                    clears it in either case. A write cut by the reset never takes
+core reset asserted during a transfer               An access whose acknowledge reached the APB domain before
+                                                    ``STATUS[0]`` rose completes with ``apb_pslverr`` = 0, and the
+                                                    reset clears its write. Every other access completes with
+                                                    ``apb_pslverr`` = 1 and reads 0, and the reset clears its write
+                                                    if it reached the core. A write cut by the reset never takes
                                                     effect after the reset ends.
 APB reset during a transfer                         As section 9.3.
 access in the first cycle after a reset ends        Core reset: ``apb_pslverr`` = 1 while ``STATUS[0]`` = 1, then

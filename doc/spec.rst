@@ -673,8 +673,13 @@ running core alone.
 
 A core reset alone clears the core's configuration, counters, flow valid bits
 and state, and the APB domain keeps running and answers core accesses with an
-error. An APB reset alone clears the APB-domain registers, and the core keeps
-its configuration and traffic. Slice configuration takes effect only on an
+error. The core reports its reset to the APB domain by a four-phase handshake
+of its own, and the configuration transfer takes no request in the core until
+the APB domain has acknowledged the reset. The APB domain learns of a reset a
+few ``apb_clk`` edges late and can raise a request in between, which would
+otherwise run in the freshly reset core, and a status held for a fixed time
+could be missed at a slow ``apb_clk``. An APB reset alone clears the
+APB-domain registers, and the core keeps its configuration and traffic. Slice configuration takes effect only on an
 apply command at a multiframe boundary, and software enables a flow only after
 its tributary is active.
 

@@ -49,21 +49,23 @@ module emux (
   // ----------------------------------------------------------------------------
 
   logic       core_reset;
+  logic       core_reset_pending;
   logic       ingest_rst_n;
   logic [3:0] slice_rst_n;
   logic       apb_reset;
   logic       apb_core_in_reset;
 
   emux_rstgen u_rstgen (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .apb_clk           (apb_clk),
-    .apb_rst_n         (apb_rst_n),
-    .core_reset        (core_reset),
-    .ingest_rst_n      (ingest_rst_n),
-    .slice_rst_n       (slice_rst_n),
-    .apb_reset         (apb_reset),
-    .apb_core_in_reset (apb_core_in_reset)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .apb_clk            (apb_clk),
+    .apb_rst_n          (apb_rst_n),
+    .core_reset         (core_reset),
+    .ingest_rst_n       (ingest_rst_n),
+    .slice_rst_n        (slice_rst_n),
+    .core_reset_pending (core_reset_pending),
+    .apb_reset          (apb_reset),
+    .apb_core_in_reset  (apb_core_in_reset)
   );
 
   // ----------------------------------------------------------------------------
@@ -107,25 +109,26 @@ module emux (
   );
 
   emux_cfgx u_cfgx (
-    .apb_clk           (apb_clk),
-    .apb_reset         (apb_reset),
-    .apb_core_in_reset (apb_core_in_reset),
-    .xfer_start        (xfer_start),
-    .xfer_write        (xfer_write),
-    .xfer_addr         (xfer_addr),
-    .xfer_wdata        (xfer_wdata),
-    .xfer_done         (xfer_done),
-    .xfer_error        (xfer_error),
-    .xfer_rdata        (xfer_rdata),
-    .clk               (clk),
-    .core_reset        (core_reset),
-    .scan_en           (scan_en),
-    .cfg_req           (bus_req),
-    .cfg_we            (bus_we),
-    .cfg_addr          (bus_addr),
-    .cfg_wdata         (bus_wdata),
-    .cfg_ack           (bus_ack),
-    .cfg_rdata         (bus_rdata)
+    .apb_clk            (apb_clk),
+    .apb_reset          (apb_reset),
+    .apb_core_in_reset  (apb_core_in_reset),
+    .xfer_start         (xfer_start),
+    .xfer_write         (xfer_write),
+    .xfer_addr          (xfer_addr),
+    .xfer_wdata         (xfer_wdata),
+    .xfer_done          (xfer_done),
+    .xfer_error         (xfer_error),
+    .xfer_rdata         (xfer_rdata),
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .core_reset_pending (core_reset_pending),
+    .scan_en            (scan_en),
+    .cfg_req            (bus_req),
+    .cfg_we             (bus_we),
+    .cfg_addr           (bus_addr),
+    .cfg_wdata          (bus_wdata),
+    .cfg_ack            (bus_ack),
+    .cfg_rdata          (bus_rdata)
   );
 
   // ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ module emux_cfgx (
   output logic [31:0]      xfer_rdata,
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             core_reset_pending,
   input  logic             scan_en,
   output logic [5:0]       cfg_req,
   output logic             cfg_we,
@@ -180,9 +181,11 @@ module emux_cfgx (
     .q   (request_sync)
   );
 
-  // After a core reset a request is taken only once the request line has been
-  // seen low. A request that was cut by the reset stays high until the APB side
-  // has given up on it, and must not run afterwards.
+  // After a core reset a request is taken only once the APB side has
+  // acknowledged the reset and the request line has then been seen low. A
+  // request raised before the APB side saw the reset must not run, and the
+  // request and the acknowledge cross on separate synchronizers, which can
+  // resolve a cycle apart.
   assign capture = (core_state == CORE_IDLE) & request_sync & armed;
 
   clock_gate u_gate_capture (
@@ -211,7 +214,7 @@ module emux_cfgx (
       core_ack   <= 1'b0;
     end else begin
       cfg_req <= 6'd0;
-      if (!request_sync)
+      if (!request_sync & !core_reset_pending)
         armed <= 1'b1;
       case (core_state)
         CORE_IDLE: begin

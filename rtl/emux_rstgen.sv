@@ -10,6 +10,7 @@ module emux_rstgen (
   output logic       core_reset,
   output logic       ingest_rst_n,
   output logic [3:0] slice_rst_n,
+  output logic       core_reset_pending,
   output logic       apb_reset,
   output logic       apb_core_in_reset
 );
@@ -64,30 +65,55 @@ module emux_rstgen (
   // Core reset status for the APB domain
   // ----------------------------------------------------------------------------
 
-  // The flag is held for STATUS_HOLD cycles after the core reset ends. A core
-  // reset of the minimum length is shorter than one apb_clk period, and the APB
-  // side must see every core reset to abandon a transfer that it cut.
-  localparam logic [3:0] STATUS_HOLD = 4'd10;
+  // Four-phase handshake with the APB domain. The status stays up until the
+  // APB side has acknowledged it, so that every core reset is seen there
+  // whatever the apb_clk rate. Until then the configuration transfer takes no
+  // request, because a request raised before the APB side saw the reset would
+  // otherwise run in the freshly reset core.
+  logic core_reset_status;
+  logic status_ack;
+  logic status_ack_core;
 
-  logic [3:0] status_hold_count;
-  logic       core_reset_status;
+  sync_bit u_sync_status_ack (
+    .clk (clk),
+    .d   (status_ack),
+    .q   (status_ack_core)
+  );
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      status_hold_count <= STATUS_HOLD;
-      core_reset_status <= 1'b1;
-    end else begin
-      if (status_hold_count != 4'd0)
-        status_hold_count <= status_hold_count - 4'd1;
-      core_reset_status <= (status_hold_count != 4'd0);
-    end
+    if (core_reset)
+      core_reset_pending <= 1'b1;
+    else if (core_reset_status & status_ack_core)
+      core_reset_pending <= 1'b0;
   end
+
+  // A reset that starts before the previous acknowledge has fallen raises
+  // the status only once it has
+  always_ff @(posedge clk) begin
+    if ((core_reset | core_reset_pending) & !status_ack_core)
+      core_reset_status <= 1'b1;
+    else if (!core_reset & status_ack_core)
+      core_reset_status <= 1'b0;
+  end
+
+  logic apb_status_seen;
+  logic apb_core_reset_seen;
 
   sync_bit u_sync_status (
     .clk (apb_clk),
     .d   (core_reset_status),
-    .q   (apb_core_in_reset)
+    .q   (apb_status_seen)
   );
+
+  // The reset level itself shows STATUS[0] a reset whose status waits for
+  // the previous acknowledge
+  sync_bit u_sync_core_reset (
+    .clk (apb_clk),
+    .d   (core_reset),
+    .q   (apb_core_reset_seen)
+  );
+
+  assign apb_core_in_reset = apb_status_seen | apb_core_reset_seen;
 
   // ----------------------------------------------------------------------------
   // APB domain
@@ -103,5 +129,10 @@ module emux_rstgen (
 
   always_ff @(posedge apb_clk)
     apb_reset <= !apb_rst_n_sync;
+
+  // Raised in the cycle in which the transfer logic sees the status and
+  // drops the request of a transfer that the reset cut
+  always_ff @(posedge apb_clk)
+    status_ack <= apb_status_seen & !apb_reset;
 
 endmodule
