@@ -48,6 +48,7 @@ module slice_fifo (
   logic [TRIBS-1:0][1:0] rd_bank;
   logic [TRIBS-1:0]      reinit;
   logic [TRIBS-1:0]      hidden;
+  logic [TRIBS-1:0]      read_grant;
 
   assign reinit = activate | deactivate;
 
@@ -135,12 +136,17 @@ module slice_fifo (
   // ---------------------------------------------------------------------------
 
   // Worked out in the cycle the cell is checked, so the write in the next
-  // cycle only selects. The recentre target comes from a read pointer that
-  // stays still until the write, because reads of that tributary are held.
-  // A gap cell skips its lead word and zero words, which are written later.
+  // cycle only selects. A read of the checked tributary may be granted in
+  // the check cycle, so the recentre target is formed from the read pointer
+  // both as it stands and one word on, and the grant picks one. The pointer
+  // then stands still until the write, because the recentre write holds the
+  // tributary's reads. A gap cell skips its lead word and zero words, which
+  // are written later.
   logic [3:0]  check_trib;
   logic [9:0]  check_last;
   logic [10:0] check_sum;
+  logic [9:0]  check_step;
+  logic        check_read;
   logic [10:0] skip_sum;
   logic [10:0] zero_sum;
   logic [4:0]  skip_words;
@@ -157,6 +163,7 @@ module slice_fifo (
     check_sum  = {1'b0, rd_offset[check_trib]} + {1'b0, trib_size[check_trib], 1'b0};
     if (check_sum > {1'b0, check_last})
       check_sum = check_sum - ({1'b0, check_last} + 11'd1);
+    check_step = (check_sum[9:0] == check_last) ? 10'd0 : check_sum[9:0] + 10'd1;
     skip_sum = {1'b0, wr_offset[check_trib]} + {6'd0, cell_skip};
     if (skip_sum > {1'b0, check_last})
       skip_sum = skip_sum - ({1'b0, check_last} + 11'd1);
@@ -167,9 +174,11 @@ module slice_fifo (
     lead_bank_next = wr_offset[check_trib][1:0] + check_trib[1:0];
   end
 
+  assign check_read = cell_check & read_grant[check_trib];
+
   always_ff @(posedge clk) begin
-    recentre_start <= check_sum[9:0];
-    recentre_bank  <= check_sum[1:0] + check_trib[1:0];
+    recentre_start <= check_read ? check_step : check_sum[9:0];
+    recentre_bank  <= (check_read ? check_step[1:0] : check_sum[1:0]) + check_trib[1:0];
     cell_start     <= skip_sum[9:0];
     cell_bank      <= skip_sum[1:0] + check_trib[1:0];
     skip_words     <= cell_skip;
@@ -496,13 +505,11 @@ module slice_fifo (
   logic [BANKS-1:0][TRIBS-1:0] asking;
   logic [BANKS-1:0][TRIBS-1:0] candidate;
   logic [BANKS-1:0][TRIBS-1:0] grant;
-  logic [TRIBS-1:0]            read_grant;
   logic [TRIBS-1:0]            recentre_block;
 
   always_comb begin
     for (int t = 0; t < TRIBS; t++)
-      recentre_block[t] = (wr_valid & wr_recentre & (wr_trib == 4'(t)))
-                        | (cell_check & (cell_lookup == 4'(t)));
+      recentre_block[t] = wr_valid & wr_recentre & (wr_trib == 4'(t));
   end
 
   function automatic logic [TRIBS-1:0] lowest(input logic [TRIBS-1:0] request);
