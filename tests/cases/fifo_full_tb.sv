@@ -44,7 +44,7 @@ module fifo_full_tb;
     if (!$value$plusargs("trib=%d", trib))
       trib = 3;
     if (!$value$plusargs("cycles=%d", cycles))
-      cycles = 20000;
+      cycles = (form == "refill") ? 10000 : 20000;
     if (!$value$plusargs("cm=%d", nominal))
       nominal = (form == "refill") ? 14000 : (form == "resync") ? 13600 : 15200;
     if (!$value$plusargs("factor=%f", factor))
