@@ -41,6 +41,9 @@ module slice_gmp (
 
   logic [TRIBS-1:0]       want_data;
   logic [TRIBS-1:0]       enough;
+  logic [TRIBS-1:0]       refilled;
+  logic [TRIBS-1:0]       starved;
+  logic [TRIBS-1:0]       dry;
   logic [TRIBS-1:0][13:0] next_accumulator;
 
   always_comb begin
@@ -49,6 +52,7 @@ module slice_gmp (
       logic [11:0] words;
       logic [2:0]  words_capped;
       logic [6:0]  need;
+      logic [3:0]  claimed;
 
       sum                 = {1'b0, accumulator[t]} + {1'b0, cm_cur[t]};
       want_data[t]        = trib_enable[t] & (sum >= 15'(GROUP_MAX));
@@ -62,11 +66,20 @@ module slice_gmp (
       need         = group_bytes[t] + {3'd0, head_phase[t]}
                    + (window_valid ? {2'd0, window_bytes[t]} : 7'd0);
       enough[t]    = {words_capped, 4'd0} >= need;
+      claimed      = {1'b0, held_words[t]} + {3'd0, read_return[t]};
+      refilled[t]  = claimed == 4'd4;
+      starved[t]   = dry[t] | ((claimed <= 4'd1) & ({1'b0, claimed[2:0], 4'd0} < {1'b0, need}));
     end
   end
 
+  // A data word that finds at most one prefetch word held or on its way, and
+  // not enough bytes in it, is an underrun even when the FIFO holds the
+  // bytes, and the tributary then stays dry until its four prefetch words
+  // are claimed. A ring runs that low only after its FIFO ran empty or its
+  // fill stood still behind a gap, and the writer would otherwise wait for
+  // reads that every refilling tributary asks for at once.
   logic [TRIBS-1:0] underrun;
-  assign underrun = want_data & ~enough;
+  assign underrun = want_data & ~(enough & (refilled | ~starved));
 
   logic [TRIBS-1:0] underrun_q;
 
@@ -91,8 +104,19 @@ module slice_gmp (
       accumulator <= '0;
     end else if (load_group) begin
       accumulator <= next_accumulator;
-      group_data  <= want_data & enough;
+      group_data  <= want_data & ~underrun;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dry <= '0;
+    else
+      for (int t = 0; t < TRIBS; t++)
+        if (activate[t] | deactivate[t])
+          dry[t] <= 1'b0;
+        else if (load_group & want_data[t])
+          dry[t] <= underrun[t];
   end
 
   // ---------------------------------------------------------------------------
