@@ -59,8 +59,8 @@ module slice_fifo (
   // A slot that waited one cycle is written in the next one whatever the reads
   // want, so every slot is free again two cycles after it was filled. A slot
   // whose bank no read can take in this cycle is written now and takes a new
-  // word at once. The test ignores the hold for a cell under check to keep
-  // that cell's lookup off the accept path.
+  // word at once. The test ignores the hold of a recentre write to keep that
+  // write's own request off the accept path.
   logic [BANKS-1:0]        slot_valid;
   logic [BANKS-1:0]        slot_aged;
   logic [BANKS-1:0][7:0]   slot_row;
