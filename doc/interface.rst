@@ -508,7 +508,10 @@ the tributary's fill, in its prefetch buffer and on their way from a bank,
 less the bytes already taken from the first of them and those taken by the
 window being written in the same cycle, must hold at least M_t bytes.
 Otherwise the word is an underrun. Bytes that are in the FIFO but not yet
-prefetched never give an underrun, because the slice waits for them.
+prefetched do not give an underrun, because the slice waits for them, unless
+the prefetch buffer holds or awaits at most one word with fewer than the bytes
+needed. That word is an underrun, and so is every later data word of the
+tributary until its prefetch buffer has claimed four words.
 
 M_t and the highest slot of each tributary are taken from the last group that
 the slice completed, which is why section 5.7 forbids slot changes of a

@@ -338,9 +338,11 @@ stops asking once its four prefetch words are claimed, and its next word lies
 in the next bank, so no tributary is held off for long. The fill of a
 tributary counts the readable words handed to the write slots and not yet
 read, so it stops ahead of the first zero word not yet written. A read of a
-word still in its slot waits for the write. In the cycle in which a cell
-of a tributary is checked, that tributary's reads are held, so that the
-recentre target of the cell is formed from a read pointer that stands still.
+word still in its slot waits for the write. The recentre target of a cell is
+formed in the cycle in which the cell is checked, from the read pointer one
+word on if a read of that tributary is granted in that cycle, and the
+tributary's reads are held during the recentre write, so the target comes
+from the read pointer that stands until the write.
 
 
 4. Justification
@@ -505,7 +507,11 @@ the bytes already taken from the ring's head word and those of the window
 written in the same cycle. If these hold fewer than M_t bytes the word is an
 underrun, sent as M_t zero bytes and counted. If the bytes are in the FIFO but
 not yet in the ring when the window is due, the writer waits for them instead
-of sending zeros.
+of sending zeros. A data word whose tributary has at most one prefetch word
+held or on its way, with too few bytes in it, is an underrun, and the
+tributary's data words stay underruns until its four prefetch words are
+claimed. A ring refilling after its FIFO ran empty therefore never holds the
+writer.
 
 5.2 Staging depth
 -----------------
