@@ -468,6 +468,39 @@ zero-peak:
 	done; \
 	exit $$status
 
+# Cases of the slice FIFO and of the configuration transfer, each a bench of
+# its own on the RTL: a tributary on all 80 slots, a resynchronization, a
+# recentre and a refill at 1.02 times the rate (fifo_full_tb), refills after
+# dry FIFOs (fifo_refill_tb), each at every staging depth, and core resets
+# that cut APB accesses at 100, 71 and 40 MHz (cfg_cut_tb).
+CASES_DIR     = $(BUILD_DIR)/cases
+CASES_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+                tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+CASES_SIM     = $(GATE_SIM) --threads 3 --timeout 900 $(addprefix --source ,$(CASES_SOURCES))
+FIFO_SIM      = $(CASES_SIM) --source tests/cases/fifo_harness.sv
+STAGE_DEPTHS  = 2 3 4
+
+.PHONY: cases
+cases:
+	mkdir -p $(CASES_DIR)
+	rm -f $(CASES_DIR)/*.log $(CASES_DIR)/failed
+	$(CASES_SIM) --source tests/cases/cfg_cut_tb.sv --top cfg_cut_tb \
+	  --work $(CASES_DIR)/cut --log $(CASES_DIR)/cut.log || echo cut >> $(CASES_DIR)/failed
+	for depth in $(STAGE_DEPTHS); do \
+	  for form in full resync recentre refill; do \
+	    $(FIFO_SIM) --source tests/cases/fifo_full_tb.sv --top fifo_full_tb --define STAGE_GROUPS=$$depth \
+	      --plusarg form=$$form --work $(CASES_DIR)/$$form$$depth --log $(CASES_DIR)/$$form$$depth.log \
+	      || echo $$form$$depth >> $(CASES_DIR)/failed; \
+	  done; \
+	  for seed in 5 6 11; do \
+	    $(FIFO_SIM) --source tests/cases/fifo_refill_tb.sv --top fifo_refill_tb --define STAGE_GROUPS=$$depth \
+	      --plusarg seed=$$seed --work $(CASES_DIR)/dry$$depth-$$seed --log $(CASES_DIR)/dry$$depth-$$seed.log \
+	      || echo dry$$depth-$$seed >> $(CASES_DIR)/failed; \
+	  done; \
+	done
+	-grep -H '^CUT.*fail\|^CUT PASS\|^NOTE fifo_.*SLIPS' $(CASES_DIR)/*.log
+	@if [ -e $(CASES_DIR)/failed ]; then echo "cases: failed:" $$(cat $(CASES_DIR)/failed); exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Flat checks across the levels
 # ----------------------------------------------------------------------------
@@ -653,6 +686,7 @@ own-checks:
 	$(SIGNOFF_STEP) --name reset-x -- $(MAKE) --no-print-directory reset-x
 	$(SIGNOFF_STEP) --name latency -- $(MAKE) --no-print-directory latency
 	$(SIGNOFF_STEP) --name zero-peak -- $(MAKE) --no-print-directory zero-peak
+	$(SIGNOFF_STEP) --name cases -- $(MAKE) --no-print-directory cases
 	$(SIGNOFF_STEP) --name gate-self-test -- $(MAKE) --no-print-directory gate-self-test
 	$(SIGNOFF_STEP) --name flat-timing -- $(MAKE) --no-print-directory flat-timing
 	$(SIGNOFF_STEP) --name flat-ir -- $(MAKE) --no-print-directory flat-ir
@@ -673,13 +707,13 @@ CI_STEP  = $(PYTHON) scripts/ci_step.py --table $(CI_DIR)/steps.tsv
 PARTIAL  = --last 'SIGNOFF PARTIAL'
 CI_MAKE  = $(MAKE) --no-print-directory THREADS=4
 
-.PHONY: ci ci-signoff-% ci-slice ci-synth-% ci-pytest
+.PHONY: ci ci-signoff-% ci-slice ci-synth-% ci-pytest ci-cases
 
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory -j 4 ci-signoff-emux ci-signoff-emux_slice ci-signoff-emux_ingest \
-	  ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest
+	  ci-slice ci-synth-emux_ingest ci-synth-emux ci-pytest ci-cases
 
 ci-signoff-%:
 	$(CI_STEP) --name signoff-$* $(PARTIAL) -- \
@@ -701,6 +735,9 @@ ci-synth-%:
 
 ci-pytest:
 	$(CI_STEP) --name pytest -- $(PYTHON) -m pytest -q
+
+ci-cases:
+	$(CI_STEP) --name cases -- $(MAKE) --no-print-directory cases
 
 clean:
 	rm -rf $(WORK)
