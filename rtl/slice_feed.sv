@@ -160,9 +160,9 @@ module slice_feed (
   end
 
   // The gap words of a tributary are written in the background after its
-  // cell. A gap waits only while its tributary's gap entries or the lead word
-  // registers are all in use, which the burst bound never allows. Only then
-  // is feed_ready low outside reset.
+  // cell. A gap waits only while its tributary's gap entries or, for a gap
+  // that shares the residue, the next lead word register are in use. Only
+  // then is feed_ready low outside reset.
   logic check;
   logic keep;
 

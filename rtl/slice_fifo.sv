@@ -190,7 +190,7 @@ module slice_fifo (
   // cycle and a cell's words always find their slots free. The tributary's
   // readable fill stays still until every such word is written, so no read
   // can reach them early.
-  localparam int LEADS   = 4;
+  localparam int LEADS   = 6;
   localparam int ENTRIES = 8;
   localparam int WAITS   = ENTRIES - 1;
   localparam int DEPTH   = 2;
@@ -221,16 +221,20 @@ module slice_fifo (
   logic [BANKS-1:0]                  queue_pop;
   logic                              queue_room;
 
-  // Lead words, allocated in rotation and written oldest first per bank
-  logic [LEADS-1:0][BANKS-1:0] lead_here;
+  // Lead words, allocated in rotation and written oldest first
+  logic [LEADS-1:0]            lead_valid;
   logic [LEADS-1:0][3:0]       lead_trib;
+  logic [LEADS-1:0][1:0]       lead_bank;
   logic [LEADS-1:0][7:0]       lead_row;
   logic [LEADS-1:0][63:0]      lead_data;
-  logic [LEADS-1:0]            lead_valid;
-  logic [LEADS-1:0][BANKS-1:0] lead_first;
-  logic [LEADS-1:0][BANKS-1:0] lead_take;
-  logic [1:0]                  lead_in;
-  logic [BANKS-1:0]            lead_any;
+  logic [2:0]                  lead_in;
+  logic [LEADS-1:0]            lead_oldest;
+  logic [LEADS-1:0]            lead_take;
+  logic                        lead_free;
+  logic [1:0]                  oldest_bank;
+  logic [7:0]                  oldest_row;
+  logic [63:0]                 oldest_data;
+  logic [BANKS-1:0]            lead_want;
 
   logic [BANKS-1:0]        direct_want;
   logic [BANKS-1:0]        direct_force;
@@ -238,14 +242,10 @@ module slice_fifo (
   logic [BANKS-1:0][7:0]   direct_row;
   logic [BANKS-1:0][127:0] direct_data;
 
-  assign lead_busy = lead_valid[lead_in];
-
   always_comb begin
     queue_room = 1'b1;
     for (int b = 0; b < BANKS; b++)
       queue_room = queue_room & ~queue_valid[b][DEPTH-1];
-    for (int i = 0; i < LEADS; i++)
-      lead_valid[i] = lead_here[i] != '0;
     for (int t = 0; t < TRIBS; t++) begin
       entries[t]  = {3'd0, work_valid[t]} + {1'b0, wait_n[t]};
       gap_full[t] = entries[t] == 4'(ENTRIES);
@@ -260,33 +260,56 @@ module slice_fifo (
     end
   end
 
+  // Oldest lead word, the first valid one in rotation from lead_in
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      lead_any[b]    = 1'b0;
-      direct_row[b]  = queue_row[b][0];
-      direct_data[b] = 128'd0;
-      for (int i = 0; i < LEADS; i++)
-        lead_first[i][b] = 1'b0;
-      for (int k = 0; k < LEADS; k++) begin
-        logic [1:0] i;
-        i = lead_in + 2'(k);
-        if (lead_here[i][b] & ~lead_any[b]) begin
-          direct_row[b]   = lead_row[i];
-          direct_data[b]  = {64'd0, lead_data[i]};
-          lead_first[i][b] = 1'b1;
+    logic found;
+    found       = 1'b0;
+    lead_oldest = '0;
+    for (int k = 0; k < LEADS; k++) begin
+      int i;
+      i = int'(lead_in) + k;
+      if (i >= LEADS)
+        i = i - LEADS;
+      for (int j = 0; j < LEADS; j++)
+        if ((i == j) & lead_valid[j] & ~found) begin
+          lead_oldest[j] = 1'b1;
+          found          = 1'b1;
         end
-        lead_any[b] = lead_any[b] | lead_here[i][b];
-      end
-      direct_want[b]  = lead_any[b] | queue_valid[b][0];
-      direct_steal[b] = direct_force[b] & direct_want[b] & ~(slot_valid[b] & slot_aged[b]);
+    end
+
+    oldest_bank = '0;
+    oldest_row  = '0;
+    oldest_data = '0;
+    for (int i = 0; i < LEADS; i++) begin
+      oldest_bank = oldest_bank | (lead_bank[i] & {2{lead_oldest[i]}});
+      oldest_row  = oldest_row  | (lead_row[i]  & {8{lead_oldest[i]}});
+      oldest_data = oldest_data | (lead_data[i] & {64{lead_oldest[i]}});
     end
   end
 
   always_comb begin
-    for (int i = 0; i < LEADS; i++)
-      lead_take[i] = lead_first[i] & direct_write;
-    queue_pop = direct_write & ~lead_any;
+    for (int b = 0; b < BANKS; b++) begin
+      lead_want[b]    = (lead_oldest != '0) & (oldest_bank == 2'(b));
+      direct_row[b]   = lead_want[b] ? oldest_row : queue_row[b][0];
+      direct_data[b]  = {64'd0, oldest_data & {64{lead_want[b]}}};
+      direct_want[b]  = lead_want[b] | queue_valid[b][0];
+      direct_steal[b] = direct_force[b] & direct_want[b] & ~(slot_valid[b] & slot_aged[b]);
+    end
   end
+
+  // The register at lead_in, when in use, holds the oldest word. A steal
+  // writes that word in this cycle whatever the reads want, so the register
+  // is free again by the gap cell's write in the next cycle.
+  always_comb begin
+    lead_free = 1'b0;
+    for (int i = 0; i < LEADS; i++)
+      if (lead_in == 3'(i))
+        lead_free = ~lead_valid[i] | direct_steal[lead_bank[i]];
+    lead_take = lead_oldest & {LEADS{(direct_write & lead_want) != '0}};
+    queue_pop = direct_write & ~lead_want;
+  end
+
+  assign lead_busy = ~lead_free;
 
   // Group pick, registered
   // The tributary with the most gaps goes first, ties in turn after the last
@@ -382,7 +405,7 @@ module slice_fifo (
       work_valid   <= '0;
       wait_n       <= '0;
       queue_valid  <= '0;
-      lead_here    <= '0;
+      lead_valid   <= '0;
       lead_in      <= '0;
       direct_force <= '0;
       engine_trib  <= '0;
@@ -475,16 +498,19 @@ module slice_fifo (
         end
       end
 
-      for (int i = 0; i < LEADS; i++)
-        if ((lead_take[i] != '0) | flush[lead_trib[i]])
-          lead_here[i] <= '0;
-      if (enqueue & wr_lead) begin
-        lead_here[lead_in] <= 4'b0001 << lead_bank_check;
-        lead_trib[lead_in] <= target;
-        lead_row[lead_in]  <= lead_row_check;
-        lead_data[lead_in] <= wr_lead_data;
-        lead_in            <= lead_in + 2'd1;
+      for (int i = 0; i < LEADS; i++) begin
+        if (lead_take[i] | flush[lead_trib[i]])
+          lead_valid[i] <= 1'b0;
+        if (enqueue & wr_lead & (lead_in == 3'(i))) begin
+          lead_valid[i] <= 1'b1;
+          lead_trib[i]  <= target;
+          lead_bank[i]  <= lead_bank_check;
+          lead_row[i]   <= lead_row_check;
+          lead_data[i]  <= wr_lead_data;
+        end
       end
+      if (enqueue & wr_lead)
+        lead_in <= (lead_in == 3'(LEADS - 1)) ? 3'd0 : lead_in + 3'd1;
     end
   end
 
