@@ -230,28 +230,52 @@ def test_entry_waits_are_short_and_far_apart():
             assert result.queue_drops == 0
 
 
-def test_lead_waits_recur_every_third_cycle():
+def test_lead_words_in_one_bank_leave_no_wait():
     pattern = z.lead_pattern(9)
     assert within_bound(pattern)
     result = z.Slice(queue_cells=64).run(pattern)
-    waits = result.waits
-    assert [(cycles, cause) for _, cycles, cause in waits] == [(1, "lead")] * 3
-    assert [later - first for (first, _, _), (later, _, _) in zip(waits, waits[1:])] == [3, 3]
-    assert result.queue_peak == 6
+    assert result.waits == []
+    assert result.queue_peak == 4
+    assert result.lead_peak == 5
     assert max(result.peak) == 1
+    assert result.read_wait <= 3
 
 
-@pytest.mark.parametrize("count, drops", [(7, 0), (8, 1), (9, 2)])
-def test_lead_words_in_one_bank_drop_cells_at_the_bound(count, drops):
+@pytest.mark.parametrize("count, drops", [(7, 0), (8, 1), (9, 1)])
+def test_four_lead_registers_drop_cells_at_the_bound(count, drops):
     pattern = z.lead_pattern(count)
     assert within_bound(pattern)
-    result = z.Slice().run(pattern)
+    result = z.Slice(leads=4).run(pattern)
     assert result.queue_drops == drops
     assert result.lead_peak == 4
 
 
-@pytest.mark.xfail(strict=True, reason="lead words of gaps in one bank hold feed_ready low while the queue is full")
 def test_queue_of_four_holds_every_pattern_within_the_bound():
     model = z.Slice()
     for count in range(1, 10):
-        assert model.run(z.lead_pattern(count)).queue_drops == 0, count
+        for bank in range(z.BANKS):
+            result = model.run(z.lead_pattern(count, bank))
+            assert result.queue_drops == 0, (count, bank)
+            assert result.waits == [], (count, bank)
+
+
+def test_lead_bursts_drop_no_cell():
+    rng = random.Random(41)
+    model = z.Slice()
+    leads = 0
+    for _ in range(200):
+        pattern = z.lead_bursts(rng)
+        assert within_bound(pattern)
+        result = model.run(pattern)
+        assert result.queue_drops == 0, pattern.name
+        assert all(cause != "lead" for _, _, cause in result.waits), pattern.name
+        assert result.read_wait <= 3
+        leads = max(leads, result.lead_peak)
+    assert leads >= 5
+
+
+def test_lead_bursts_drop_cells_with_four_lead_registers():
+    rng = random.Random(41)
+    model = z.Slice(leads=4)
+    drops = sum(model.run(z.lead_bursts(rng)).queue_drops for _ in range(200))
+    assert drops > 0

@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 BANKS = 4
 TRIBUTARIES = 10
 ENTRIES = 8
-LEADS = 4
+LEADS = 6
 DEPTH = 2
 QUEUE_CELLS = 4
 GAP_FILL_LIMIT = 8
@@ -95,6 +95,26 @@ def lead_pattern(tributaries=9, bank=0, tail=10):
     lost_before = dict.fromkeys(range(tributaries), 1)
     start = {t: (True, (bank - t) % BANKS) for t in range(tributaries)}
     return Pattern(sends, lost_before, start, f"lead words of {tributaries} gaps in bank {bank}")
+
+
+def lead_bursts(rng):
+    """Five to nine tributaries with residues reveal gaps of 1 to 3, lost
+    before a pause, back to back, mostly with their lead words in one bank,
+    then random cells at one per two cycles, some of them lost."""
+    count = rng.randint(5, BURST_EXCESS)
+    revealing = rng.sample(range(TRIBUTARIES), count)
+    bank = rng.randrange(BANKS)
+    together = rng.random() < 0.7
+    lost_before = {t: rng.choice((1, 1, 2, 3)) for t in revealing}
+    start = {}
+    for t in range(TRIBUTARIES):
+        lead_bank = bank if together and t in revealing else rng.randrange(BANKS)
+        start[t] = (t in revealing or rng.random() < 0.5, (lead_bank - t) % BANKS)
+    sends = [(k, t, False) for k, t in enumerate(revealing)]
+    loss = rng.choice((0.0, 0.0, 0.2))
+    for k in range(rng.randint(5, 30)):
+        sends.append((count + 1 + 2 * k, rng.randrange(TRIBUTARIES), rng.random() < loss))
+    return Pattern(sends, lost_before, start, f"lead bursts of {count}, bank {bank if together else 'any'}")
 
 
 def random_pattern(rng, tributaries, cycles=600):
@@ -290,11 +310,24 @@ class Slice:
             elif take:
                 link_valid, link_last, link_cell = False, False, None
 
-            # cell check
+            # gap words per bank, the oldest lead word first
+            lead_first = [None] * BANKS
+            want = [False] * BANKS
+            steal = [False] * BANKS
+            for k in range(self.lead_count):
+                i = (lead_in + k) % self.lead_count
+                if leads[i] is not None:
+                    lead_first[leads[i][0]] = i
+                    break
+            for b in range(BANKS):
+                want[b] = lead_first[b] is not None or bool(issued[b])
+                steal[b] = force[b] and want[b] and not (slot_valid[b] and slot_aged[b])
+
+            # cell check; a steal frees the next lead register for the write
             blocked = False
             hold = None
             check = None
-            lead_busy = leads[lead_in] is not None
+            lead_busy = leads[lead_in] is not None and not steal[leads[lead_in][0]]
             if cell_valid:
                 t = cell.tributary
                 tr = tribs[t]
@@ -326,18 +359,6 @@ class Slice:
                     place[b] = (b - first) % BANKS < count
             read_ask = [self.reads(cycle, b) for b in range(BANKS)]
 
-            # gap words per bank
-            lead_first = [None] * BANKS
-            want = [False] * BANKS
-            steal = [False] * BANKS
-            for b in range(BANKS):
-                for k in range(self.lead_count):
-                    i = (lead_in + k) % self.lead_count
-                    if leads[i] is not None and leads[i][0] == b:
-                        lead_first[b] = i
-                        break
-                want[b] = lead_first[b] is not None or bool(issued[b])
-                steal[b] = force[b] and want[b] and not (slot_valid[b] and slot_aged[b])
             slot_free = [not slot_valid[b] or slot_aged[b] or (not read_ask[b][0] and not steal[b])
                          for b in range(BANKS)]
             if writing:
