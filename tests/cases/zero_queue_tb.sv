@@ -143,6 +143,66 @@ module zero_queue_tb;
       @(negedge clk);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Byte stream of each tributary against its bank writes
+  // ---------------------------------------------------------------------------
+
+  // Each tributary's stream is kept in 8-byte units, lowest byte first, with
+  // 56 zero bytes for each lost cell that a later cell reveals.
+  logic [63:0]  stream [10][$];
+  logic         primed [10];
+  int           pending [10];
+  logic         recentred [10];
+  logic [127:0] written [4][256];
+
+  always @(posedge clk) begin
+    if (dut.u_bank0.ce & dut.u_bank0.we)
+      written[0][dut.u_bank0.addr] <= dut.u_bank0.wdata;
+    if (dut.u_bank1.ce & dut.u_bank1.we)
+      written[1][dut.u_bank1.addr] <= dut.u_bank1.wdata;
+    if (dut.u_bank2.ce & dut.u_bank2.we)
+      written[2][dut.u_bank2.addr] <= dut.u_bank2.wdata;
+    if (dut.u_bank3.ce & dut.u_bank3.we)
+      written[3][dut.u_bank3.addr] <= dut.u_bank3.wdata;
+  end
+
+  task automatic fresh_streams();
+    for (int t = 0; t < 10; t++) begin
+      stream[t].delete();
+      primed[t]    = 1'b0;
+      pending[t]   = 0;
+      recentred[t] = 1'b0;
+    end
+    for (int b = 0; b < 4; b++)
+      for (int row = 0; row < 256; row++)
+        written[b][row] = 'x;
+  endtask
+
+  // Whole words of each tributary's stream, with regions of 24 units at 24 t
+  int compared = 0;
+  int mismatches = 0;
+
+  task automatic check_streams();
+    for (int t = 0; t < 10; t++) begin
+      int words;
+      words = stream[t].size() / 2;
+      if (recentred[t] || words + 4 > 96)
+        continue;
+      for (int address = 0; address < words; address++) begin
+        logic [127:0] expected;
+        logic [127:0] seen;
+        expected = {stream[t][2 * address + 1], stream[t][2 * address]};
+        seen     = written[(address + t) % 4][24 * t + address / 4];
+        compared++;
+        if (seen !== expected) begin
+          if (mismatches < 10)
+            $display("NOTE zero_queue_tb: tributary %0d word %0d is %h, expected %h", t, address, seen, expected);
+          mismatches++;
+        end
+      end
+    end
+  endtask
+
   // One cell into the queue in the cycle after a falling edge
   task automatic send(input int trib);
     push      = 1'b1;
@@ -150,6 +210,14 @@ module zero_queue_tb;
     push_cell[447:0]   = {14{32'(cyc)}};
     push_cell[451:448] = 4'(trib);
     push_cell[458:452] = 7'(seq[trib]);
+    if (pending[trib] > 8)
+      recentred[trib] = 1'b1;
+    repeat (7 * pending[trib])
+      stream[trib].push_back(64'd0);
+    for (int k = 0; k < 7; k++)
+      stream[trib].push_back(push_cell[64 * k +: 64]);
+    primed[trib]  = 1'b1;
+    pending[trib] = 0;
     @(negedge clk);
     push      = 1'b0;
     seq[trib] = seq[trib] + 1;
@@ -158,6 +226,8 @@ module zero_queue_tb;
   // One cell lost in the fabric, which counts in the burst bound
   task automatic lose(input int trib);
     lost = 1'b1;
+    if (primed[trib])
+      pending[trib]++;
     @(negedge clk);
     lost      = 1'b0;
     seq[trib] = seq[trib] + 1;
@@ -166,6 +236,18 @@ module zero_queue_tb;
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
+
+  // An odd count of cells leaves a residue. After k cells from activation the
+  // write offset is (7 k - 1) / 2, and the lead word lies in bank
+  // (offset + t) mod 4, so k = 7, 5, 3 or 1 puts it in the bank asked for.
+  function automatic int odd_cells(input int trib, input int bank);
+    case ((bank - trib + 12) % 4)
+      0:       return 7;
+      1:       return 5;
+      2:       return 3;
+      default: return 1;
+    endcase
+  endfunction
 
   // A read takes every bank in every cycle that no aged slot or forced gap
   // word holds, the case that sizes the zero engine.
@@ -184,21 +266,11 @@ module zero_queue_tb;
     while (dut.trib_enable[0] !== 1'b1)
       @(negedge clk);
 
-    // An odd count of cells leaves a residue. After k cells the write offset
-    // is (7 k - 1) / 2, so k = 7, 1, 3, 5 puts tributary t's lead word in bank 0.
-    for (int t = 0; t < tributaries; t++) begin
-      int cells;
-      case (t % 4)
-        0:       cells = 7;
-        1:       cells = 1;
-        2:       cells = 3;
-        default: cells = 5;
-      endcase
-      for (int k = 0; k < cells; k++) begin
+    for (int t = 0; t < tributaries; t++)
+      repeat (odd_cells(t, 0)) begin
         send(t);
         idle(3);
       end
-    end
     idle(40);
     force_reads();
 
@@ -267,18 +339,108 @@ module zero_queue_tb;
       end
   endtask
 
+  // Regions of 24 units, all ten tributaries enabled or none
+  task automatic configure(input logic enable);
+    for (int t = 0; t < 10; t++)
+      cfg_write(7'h10 + 7'(t), (enable ? 32'h8000_0000 : 32'd0) | (32'd24 << 8) | 32'(24 * t));
+    cfg_write(7'h40, 32'd1);
+    while (dut.trib_enable !== (enable ? 10'h3ff : 10'h000))
+      @(negedge clk);
+  endtask
+
+  // Random episodes of the lead pattern. Each starts from fresh tributaries,
+  // and five to nine of them take an odd count of cells that puts their lead
+  // words mostly in one bank. Each loses 1 to 3 cells before a pause, the gap
+  // cells come back to back, and random cells follow at one per two cycles,
+  // some of them lost.
+  task automatic lead_bursts(input int episodes);
+    int hit = 0;
+    force_reads();
+    for (int episode = 0; episode < episodes; episode++) begin
+      int order [10];
+      int count;
+      int bank;
+      int together;
+      int tail;
+      int loss;
+      int dropped;
+
+      configure(1'b0);
+      configure(1'b1);
+      fresh_streams();
+      for (int t = 0; t < 10; t++) begin
+        seq[t]   = 0;
+        order[t] = t;
+      end
+      order.shuffle();
+      count    = $urandom_range(9, 5);
+      bank     = $urandom_range(3, 0);
+      together = $urandom_range(9, 0) < 7;
+      tail     = $urandom_range(30, 5);
+      loss     = ($urandom_range(2, 0) == 0) ? 20 : 0;
+
+      for (int n = 0; n < count; n++)
+        repeat (odd_cells(order[n], together ? bank : int'($urandom_range(3, 0)))) begin
+          send(order[n]);
+          idle(3);
+        end
+      idle(20);
+      for (int n = 0; n < count; n++)
+        repeat ($urandom_range(3, 1) == 3 ? $urandom_range(3, 2) : 1) begin
+          lose(order[n]);
+          idle(1);
+        end
+      idle(20);
+
+      dropped  = drops;
+      watching = 1'b1;
+      for (int n = 0; n < count; n++)
+        send(order[n]);
+      for (int k = 0; k < tail; k++) begin
+        int t;
+        t = $urandom_range(9, 0);
+        idle(1);
+        if (int'($urandom_range(99, 0)) < loss)
+          lose(t);
+        else
+          send(t);
+      end
+      idle(150);
+      watching = 1'b0;
+
+      // A cell dropped at the queue becomes a gap in the slice, so only an
+      // episode without drops is held to the stream sent
+      if (drops == dropped) begin
+        check_streams();
+      end else begin
+        hit++;
+        $display("NOTE zero_queue_tb: episode %0d, %0d gaps, bank %0s, dropped %0d", episode, count,
+                 together ? $sformatf("%0d", bank) : "any", drops - dropped);
+      end
+    end
+    $display("NOTE zero_queue_tb: %0d of %0d episodes dropped cells", hit, episodes);
+  endtask
+
   initial begin
     int tributaries;
+    int episodes;
+    int seed;
     int others;
     int tail;
     for (int t = 0; t < 10; t++)
       seq[t] = 0;
+    fresh_streams();
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
     // No lane reads the words
-    if ($value$plusargs("others=%d", others)) begin
+    if ($value$plusargs("bursts=%d", episodes)) begin
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      process::self().srandom(seed);
+      lead_bursts(episodes);
+    end else if ($value$plusargs("others=%d", others)) begin
       if (!$value$plusargs("tail=%d", tail))
         tail = 30;
       gaps_ahead(others, tail);
@@ -288,6 +450,9 @@ module zero_queue_tb;
       if (!$value$plusargs("tail=%d", tail))
         tail = 10;
       lead_words(tributaries, tail);
+      idle(200);
+      if (drops == 0)
+        check_streams();
     end
     idle(200);
 
@@ -295,10 +460,13 @@ module zero_queue_tb;
     $display("NOTE zero_queue_tb: queue peak %0d of %0d, %0d cycles of feed_ready low in %0d waits, longest %0d",
              occupancy, QUEUE_CELLS, ready_low, waits, longest);
     $display("NOTE zero_queue_tb: %0d cells dropped at the queue", drops);
+    $display("NOTE zero_queue_tb: %0d words checked against the stream, %0d unlike it", compared, mismatches);
     if (excess > BURST_EXCESS)
       $error("zero_queue_tb: pattern beyond the burst bound (2 n - W = %0d)", excess);
     else if (drops != 0)
       $error("zero_queue_tb: %0d cells dropped within the burst bound", drops);
+    else if (mismatches != 0)
+      $error("zero_queue_tb: %0d words unlike the stream", mismatches);
     $finish;
   end
 
