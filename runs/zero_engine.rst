@@ -288,31 +288,105 @@ The queue's tests were each seen to fail on a cut model. With a queue of
 three cells, 15 tests failed, among them
 ``test_queue_is_full_at_the_bound_without_waits`` and seven counts of
 ``test_queue_holds_random_patterns_without_waits``. With seven entries
-``test_entry_waits_are_short_and_far_apart`` failed, and with three lead
-registers the three cases of
-``test_lead_words_in_one_bank_drop_cells_at_the_bound`` and
-``test_lead_waits_recur_every_third_cycle`` failed. The count's check fails
+``test_entry_waits_are_short_and_far_apart`` failed. The count's check fails
 on a trace with one beat added (``test_count_check_fails_on_an_extra_beat``).
-The rule that a queue of four holds every pattern within the bound is kept as
-an expected failure (``test_queue_of_four_holds_every_pattern_within_the_bound``).
 The bench case's bound check failed on ten gap cells back to back (largest
-2n - W of 10).
+2n - W of 10). The lead register tests of the change are given in section 8.
 
 7. What was not checked
 =======================
 
 * Whether real lane reads can ask in every bank in the cycles that matter.
   The specification's sizing assumes it, and the bench's reads do not.
-* The lead pattern drops cells only with reads asking in every bank. The
-  model drops none with no reads, and 1 cell on nine tributaries with a
-  read asking in one bank per cycle in turn. The bench's own lanes were not
-  run with it.
+* The lead pattern and the lead bursts were run with reads asking in every
+  bank, not with the bench's own lanes.
 * The entry waits were taken by the queue in every pattern, but no count
   shows that they always are. The count at them rests on the sweep.
-* ``make zero-peak`` runs the bench case last and fails on it, a listed
-  miss (design review, K4).
 * The residue and bank alignment of slice 1 at the start of the bench's worst
   pattern were not read out. The model gives eight for no residue at any
   alignment.
 * The model's recentre keeps the write pointer's bank alignment, and regions
   never fill.
+
+8. Lead registers written oldest first
+======================================
+
+The lead words of the lead pattern all go to one bank, and with a read asking
+there in every cycle that bank gives them one cycle in four (a read, an aged
+slot, the forced lead word, an aged slot) while gap cells arrive every second
+cycle. The four registers filled, and the register next in turn was counted busy in the check cycle
+even when a steal wrote its word in that cycle, so each further gap cell
+waited. The trial of section 5 added registers to a store in which every bank
+had its own four-way select of all lead words by age, and those selects cost
+more area than the registers.
+
+The change keeps one select. Six lead registers are allocated in rotation as
+before, and only the oldest lead word is written, to its own bank, ahead of
+the issued words there. The register next in turn counts as free in a cycle
+in which a steal writes its word, because the gap cell under check writes it
+one cycle later. The read bound of three cycles and the force are unchanged.
+The model follows the RTL in all three points. In it the nine gaps of the
+lead pattern hold five registers at the peak and never wait.
+
+The figures before and after the change are given in the following table.
+Synthesis and placement ran with ``make LEVEL=emux_slice THREADS=3 synth``
+and ``place check``, and global route with ``route``, in a clean copy of the
+parent commit and in the working tree.
+
+======================================  ==============  ==============
+Figure                                  Four registers  Six, oldest
+                                                        first
+======================================  ==============  ==============
+synthesized cells                       62,071          61,213
+registers                               14,056          14,211
+synthesis area (um2)                    14,948.9        14,894.4
+plan's utilization with spares          53.3%           53.2%
+setup after placement (ps)              +54.5           +46.4
+setup after global route (ps)           +35.0           +32.3
+hold after global route, SS/FF (ps)     +25.8, +15.0    +29.5, +15.0
+lead pattern, nine tributaries, RTL     2 dropped       none dropped
+lead pattern, eight tributaries, RTL    1 dropped       none dropped
+random lead bursts, seed 1, RTL         8 dropped in 6  none dropped
+                                        of 40 episodes
+random lead bursts, seed 2, RTL         79 dropped in   none dropped
+                                        54 of 200
+sweep of section 1, model               4 dropped       none dropped
+======================================  ==============  ==============
+
+Timing at placement and after global route comes from the flow's own
+report with estimated wires, so it is not the sign-off's figure (+44.7 ps
+of setup at SS in signoff-9). The worst paths of every run are outside the
+lead logic, through the zero engine's pick and, once at placement, a
+counter of ``slice_regs``. The sweep now ends as follows, with no wait for a
+lead register.
+
+.. code-block:: text
+
+   peak entries of one tributary: 10 of 8
+   peak queue occupancy: 4 of 4, 0 cells dropped at 4
+   waits for entries: longest 6 cycles, the next one 12 cycles after the start at the soonest
+
+The random lead bursts are a mode of the bench case (``+bursts=N +seed=S``).
+Each episode reactivates the ten tributaries, gives five to nine of them an
+odd count of cells that puts their lead words mostly in one bank, loses 1 to
+3 cells of each before a pause, and sends the gap cells back to back and
+then random cells at one per two cycles, some of them lost. The bench case
+also keeps every bank write and compares each tributary's whole words with
+its byte stream. After the change it checked 8,590 words at seed 1 and
+43,015 at seed 2 with none unlike the stream, and the check failed on a slice
+that writes its lead words as zeros and on one with three lead registers
+that never wait. With three registers that do wait, 65 of 200 episodes
+dropped cells and the other 135 wrote every word as sent. The worst pattern
+behind gaps of 8 ahead (``+others=1``, ``5``, ``8``, ``9``) and the other
+cases of ``make zero-peak`` give the same figures as before.
+
+In the model, ``lead_bursts`` draws the same kind of pattern. 200 draws
+(``test_lead_bursts_drop_no_cell``) drop no cell and need no wait, and with
+four registers 41 of them drop a cell. In 1,000 further draws six registers
+left no wait, with all six in use at the peak, and five registers left one
+wait of 2 cycles, which is why six are kept. The tests of the lead pattern were each
+seen to fail on the model before the change:
+``test_lead_words_in_one_bank_leave_no_wait``,
+``test_queue_of_four_holds_every_pattern_within_the_bound`` (an ordinary test
+now, over every bank) and ``test_lead_bursts_drop_no_cell``. The change was not
+laid out beyond global route, and the sign-off's own timing was not run on it.
