@@ -408,12 +408,14 @@ gate-self-test:
 
 # The zero engine and the bank arbitration on the RTL, seen by monitors bound
 # into every slice: peak gap entries, each bank's longest read wait for
-# writes (at most 3 cycles) and feed_ready low within the burst bound (never).
+# writes (at most 3 cycles) and feed_ready low within the burst bound (only
+# for a gap cell waiting for its tributary's gap entries, at most 6 cycles).
 # The runs are the bench's workload, bursts as it is and with reads asking in
 # every bank of slice 1, chase_all, whose reads at the write pointer meet gap
 # words in their banks, the worst pattern behind 0, 1 and 5 gaps of 8 of other
 # tributaries on a lone slice, and the ingest's queue of four cells before a
-# slice under the lead-word pattern of nine tributaries. Every run is made and
+# slice under the lead-word pattern of nine tributaries and under 40 random
+# lead bursts, which must drop no cell within the bound. Every run is made and
 # every failed check is named, as a listed miss where it is one. The cycle
 # model's figures come from model/zero_engine.py.
 ZERO_DIR     = $(BUILD_DIR)/zero-peak
@@ -424,10 +426,10 @@ ZERO_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.jso
 ZERO_SIM     = $(GATE_SIM) --threads 3 --timeout 900 $(addprefix --source ,$(ZERO_SOURCES))
 ZERO_BENCH   = $(ZERO_SIM) --top zero_peak_tb --plusarg period_ns=1.0
 
-# Failed checks that stand on this RTL, as run:check (design review, C6 and
-# K4). A check is the word after an ERROR line's place, BENCH for the bench's
-# own failure, or 'run' for a run that failed without either.
-ZERO_MISSES = ahead1:FEED ahead5:FEED queue:FEED queue:zero_queue_tb
+# Failed checks that stand on this RTL, as run:check. A check is the word
+# after an ERROR line's place, BENCH for the bench's own failure, or 'run' for
+# a run that failed without either.
+ZERO_MISSES =
 
 .PHONY: zero-peak
 zero-peak:
@@ -447,6 +449,8 @@ zero-peak:
 	done
 	$(ZERO_SIM) --top zero_queue_tb --work $(ZERO_DIR)/queue --log $(ZERO_DIR)/queue.log \
 	  || touch $(ZERO_DIR)/queue.failed
+	$(ZERO_SIM) --top zero_queue_tb --work $(ZERO_DIR)/bursts --log $(ZERO_DIR)/bursts.log \
+	  --plusarg bursts=40 --plusarg seed=1 || touch $(ZERO_DIR)/bursts.failed
 	-grep -H '^ZERO\|^READ\|^FEED\|^BENCH\|^NOTE zero' $(ZERO_DIR)/*.log
 	@status=0; \
 	found=; \
