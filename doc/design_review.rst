@@ -354,14 +354,12 @@ K3    No level carried a spare cell, so any change    serious   Spare islands at
       after the base layers needed new base layers.             most 50 um (specification, section 9.4),        mix, ties, clocks, reach)
                                                                 created after global placement.                 and its self-test; closing
                                                                                                                 run of release 1.3
-K4    The ingest's queue of four cells drops 2        serious   Open. The cycle model gained the queue at its   ``make zero-peak`` (the
-      cells within the burst bound when nine gaps               RTL depth and gives its peak by cause; no       run ``zero_queue_tb``
-      with residues are revealed back to back with              count bounds it within the depth. Six lead      fails, a listed miss);
-      their lead words in one bank (four lead word              word registers remove the drops in the model    model tests in CI; run
-      registers, every further gap cell waits).                 and the RTL, five do not, and six take the      record of the zero engine
-                                                                slice's utilization to 54.2%, outside its
-                                                                band. The change waits for a re-plan of the
-                                                                partitions inside the die.
+K4    The ingest's queue of four cells drops 2        serious   Six lead word registers, only the oldest        ``make zero-peak``
+      cells within the burst bound when nine gaps               written, through one select shared by the       (``zero_queue_tb`` and its
+      with residues are revealed back to back with              banks, and a register freed in the cycle in     40 random lead bursts);
+      their lead words in one bank (four lead word              which a steal writes its word. No lead wait     model tests in CI; run
+      registers, every further gap cell waits).                 is left in the model or the RTL runs, at a      record of the zero engine
+                                                                plan measure of 53.2% for the slice.
 K5    Ten mutants survived signoff-8, and the         minor     A second draw of the mutant check at every      run record of the mutants
       sign-off's draw put no mutant in the AIS                  level, and every survivor of either draw        of release 1.3
       logic.                                                    killed, proved equivalent or listed with its
@@ -405,16 +403,44 @@ N7    The top's grid over its whole core puts         minor     At the top, a pl
 ====  ==============================================  ========  ==============================================  ===========================
 
 The six lead word registers of K4 were reviewed before their RTL in the same
-way. Two findings (Z1, the width of the held entry count, and Z4, the
-rotation of the lead search over a count that is not a power of two) apply to
-that change alone, which did not go into release 1.3. One finding stays open
-on the released RTL and is listed in the following table.
+way. Finding Z1, the width of the held entry count, applies only to ten
+entries, which were not taken. Finding Z4, the rotation of the lead search
+over a count that is not a power of two, is met by the RTL: the allocation
+wraps from the sixth register to the first and the search for the oldest word
+runs modulo six, and ``zero_queue_tb``'s random lead bursts, which wrap it,
+check every word written against the stream sent. One finding stays open and
+is listed in the following table.
 
 ====  ==============================================  ========  ==============================================  ===========================
 ID    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ===========================
-Z3    A lead word written in the cycle of its         minor     Open. No failing case has been written; the     none yet
-      tributary's flush can outlive the flush in its            flush rule of section 3.4 is to be checked
-      lead register, read by the review from the                against the lead register's write in the next
-      RTL.                                                      base-layer revision.
+Z3    A lead word written in the cycle of its         minor     Open. No failing case has been written, and     none yet
+      tributary's flush can outlive the flush in its            release 1.3 leaves the lead register's write
+      lead register, read by the review from the                in the flush cycle as it was.
+      RTL.
+====  ==============================================  ========  ==============================================  ===========================
+
+Four faults at the ports of release 1.3's RTL were found by simulation of
+inputs that the documents allow. They are given in the following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+P1    A tributary on all 80 slots at Cm 15,200 loses  serious   A tributary's reads are held only during a      ``make cases``:
+      client bytes continuously (``SLIPS`` about 0.7            recentre write. The recentre target is formed   ``fifo_full_tb`` full,
+      a cycle): its reads were held in every cycle              from the read pointer one word on when a read   resync and recentre at
+      in which one of its cells was checked, and its            of the tributary is granted in the check cycle  depths 2 to 4
+      ring of four words has no reserve at that                 (specification, section 3.4).
+      rate.
+P2    Ten tributaries whose FIFOs ran dry refill      serious   A data word whose ring holds or awaits at most  ``make cases``:
+      together after gap cells, every ring empty,               one word with too few bytes is an underrun,     ``fifo_refill_tb`` at
+      and the writer waits up to 17 cycles for                  and the tributary stays dry until its ring has  depths 2 to 4
+      bank reads, past its margin (2 to 62 slips).              claimed four words (specification, section
+                                                                5.1).
+P3    A core reset that cuts an APB write lets the    serious   The core reports its reset by a four-phase      ``make cases``:
+      write land (the APB side raised its request               handshake, and takes no configuration request   ``cfg_cut_tb`` at
+      before it saw the reset), and at ``apb_clk``              until the APB domain has acknowledged it        ``apb_clk`` 100, 71 and
+      below about 71 MHz the ten-cycle status hold              (specification, section 7.2).                   40 MHz
+      could be missed and the access hang.
+P4    The queue drops of K4.                          serious   As K4.                                          as K4
 ====  ==============================================  ========  ==============================================  ===========================

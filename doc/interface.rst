@@ -298,26 +298,18 @@ design relies on the following assumption on the neighbor.
 sent to one slice. Cells lost in the fabric count as sent, in the cycles in
 which they were sent.
 
-Within the bound no cell is dropped at a queue while ``feed_ready`` stays
-high. Beyond it, the excess cells are dropped and each of them is counted in
+Within the bound no cell is dropped at a queue. Beyond it, the excess cells are dropped and each of them is counted in
 ``QUEUE_DROPS``.
 
 ``feed_ready`` is low while the slice is in reset. Outside reset it is low
 only while a cell that reveals a gap waits for room to hold the gap, that is
 while its tributary's eight gap entries, or for a gap that shares the 8-byte
-residue the slice's next lead word register, are in use (section 5.2). The
-cell is taken once a place frees. Within the bound this happens in two cases
-(section 3.4 of the design specification, revision 1.2 of this document;
-earlier revisions said that it cannot happen):
-
-* Gaps of 8 of other tributaries are revealed at link rate just ahead of a
-  tributary's worst pattern. The gap cell waits for up to 6 cycles, and the
-  queue took the wait with no cell dropped in every run of the model and the
-  RTL, which is not proved.
-* Gaps of 1 of eight or nine tributaries that carry a residue are revealed
-  back to back with their lead words in one bank. The gap cells wait one
-  cycle each, every third cycle, while the queue is full, and the queue drops
-  1 or 2 cells within the bound, counted in ``QUEUE_DROPS``.
+residue the next of the slice's six lead word registers, are in use (section
+5.2). The cell is taken once a place frees. Within the bound this happens
+only when gaps of 8 of other tributaries are revealed at link rate just ahead
+of a tributary's worst pattern (design specification, section 3.4). The gap
+cell then waits for up to 6 cycles, and the queue took the wait without a
+drop in every run of the model and the RTL, which is not proved.
 
 Beyond the bound the held link fills the queue, and the cells that the queue
 then drops are counted in ``QUEUE_DROPS``.

@@ -250,8 +250,9 @@ entries is served first, ties in turn after the last one served. The choice
 is registered, and the entries and the issued words change only when a group
 is issued, so a tributary's words are always covered by its entries, its
 issued words or its lead words. Lead words (the residue of the earlier cells
-with the first zero bytes of the gap) are held in four registers and are
-written oldest first, ahead of the issued words in their bank.
+with the first zero bytes of the gap) are held in six registers, allocated in
+rotation, and only the oldest is written, ahead of the issued words in its
+bank.
 
 A bank spends at most two cycles on each zero or lead word (a read can take
 the first one) and one on each cell word. The lead word of a gap lies in a
@@ -293,13 +294,14 @@ cells.
 
 A gap cell waits, with ``feed_ready`` low, while its tributary's eight
 entries are in use or, for a gap that shares the residue, while the next lead
-word register in turn is in use. Both waits occur within the bound, with
-reads asking in every bank. With gaps of 8 ahead of the worst pattern the
-entries fill, and the gap cell waits for up to 6 cycles in the model, the
-next such wait starting 12 cycles after the first at the soonest. Gaps of 1
-of nine tributaries with residues, revealed back to back with their lead
-words in one bank, fill the four lead word registers, and every further gap
-cell waits one cycle, every third cycle.
+word register in turn is in use and no steal writes its word in that cycle.
+Only the entry wait occurs within the bound, with reads asking in every bank.
+With gaps of 8 ahead of the worst pattern the entries fill, and the gap cell
+waits for up to 6 cycles in the model, the next such wait starting 12 cycles
+after the first at the soonest. Gaps of 1 of nine tributaries with residues,
+revealed back to back with their lead words in one bank, hold five of the six
+lead word registers at the peak in the cycle model, and no gap cell waits for
+one.
 
 The ingest's queue takes a wait only as far as the following count allows.
 Counted in beats (two per cell), the queue and the link of a slice hold at
@@ -313,24 +315,21 @@ beat beyond E. Four queued cells and a loaded link are 10 beats, and a cell is
 dropped for every two beats by which the count passes 10. Within the bound
 E - E0 is at most 9, so the queue drops nothing while ``feed_ready`` stays
 high, and nine back-to-back cells followed by one every two cycles keep it
-full. The count at the two waits is given in the following table, at the
+full. The count at the entry wait is given in the following table, at the
 largest value found by the cycle model.
 
 ====================================  ========  ===========  ======  ==  ==  =====  ==========
 Wait                                  Longest   Next wait    E - E0  S   L   Count  Drops
 ====================================  ========  ===========  ======  ==  ==  =====  ==========
 gap entries, gaps of 8 ahead          6 cycles  12 cycles    1       5   1   5      0
-lead registers, nine gaps, one bank   1 cycle   3 cycles     9       3   0   13     2
 ====================================  ========  ===========  ======  ==  ==  =====  ==========
 
 The entry waits come with cells lost in the fabric, and the queue takes them
 in every pattern of the model and in the RTL runs, which rests on those runs.
-The lead register waits need no lost cell, because each gap was lost before
-a pause, and the queue then drops 2 cells within the bound (1 with eight
-tributaries), in the model and in the RTL alike (run record of the zero
-engine). Revision 1.2 therefore drops cells within the burst bound of the
-interface specification (section 4.4). In the cycle model, ten entries with six lead word registers leave no wait
-in any pattern run, and the count then gives at most 10 beats.
+Lead words of gaps revealed back to back cause no wait, so the count stays at
+or below 10 beats and no cell is dropped within the burst bound of the
+interface specification (section 4.4), in the cycle model and in the RTL runs
+(run record of the zero engine).
 
 Each bank serves at most one read per cycle, so up to four reads are made in a
 cycle. A bank grants the asking tributary with the lowest number. A tributary
@@ -1125,21 +1124,25 @@ Revision  RTL              Change and reason
                            outlines re-planned around the slice's size
 1.2       1.1 and a patch  the maintenance signal of section 4.5 as a functional ECO on
                            release 1.1's routed slice and top
-1.3       1347237          revision 1.2's function taken into the source for new base
-                           layers, and spare cells at every level (section 9.4);
-                           outlines, pins and pin order unchanged
+1.3       81f17cb          revision 1.2's function taken into the source for new base
+                           layers, four faults at the ports mended, and spare cells
+                           at every level (section 9.4); outlines, pins and pin
+                           order unchanged
 ========  ===============  ==============================================================
 
-Revision 1.3 moves the RTL freeze to commit 1347237, which holds revision
-1.2's ``MAINT`` register and ODU4-AIS in the RTL, the testbench and the
-reference model. Its synthesis is equal, register by register, to revision
-1.2's patched synthesis at the slice and at the top. Release 1.2 stays
-buildable from its own commit, which also holds its ECO configurations
-(``emux_slice_ais``, ``emux_ais``) and the patch. The queue drops of
-section 3.4 remain in revision 1.3: six lead word registers remove them in
-the model and in the testbench, but they take the slice's utilization to
-54.2% (design review, K4), so the change waits for a re-plan of the partitions
-inside the die.
+Revision 1.3 takes revision 1.2's ``MAINT`` register and ODU4-AIS into the
+RTL, the testbench and the reference model (commit 1347237, whose synthesis
+is equal, register by register, to revision 1.2's patched synthesis at the
+slice and at the top). Its RTL freeze then moved to commit 81f17cb, which
+mends four faults at the ports. A tributary's FIFO reads are held only during
+a recentre write and no longer in every cycle in which one of its cells is
+checked (section 3.4). A prefetch ring that refills after its FIFO ran dry
+sends underruns instead of holding the writer (section 5.1). Six lead word
+registers written oldest first remove the queue drops within the burst bound
+(section 3.4). The core takes no configuration request after a core reset
+until the APB domain has acknowledged the reset (section 7.2). Release 1.2
+stays buildable from its own commit, which also holds its ECO configurations
+(``emux_slice_ais``, ``emux_ais``) and the patch.
 
 11.2 ECO stage
 --------------
