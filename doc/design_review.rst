@@ -359,7 +359,7 @@ K4    The ingest's queue of four cells drops 2        serious   Six lead word re
       with residues are revealed back to back with              banks, and a register freed in the cycle in     40 random lead bursts);
       their lead words in one bank (four lead word              which a steal writes its word. No lead wait     model tests in CI; run
       registers, every further gap cell waits).                 is left in the model or the RTL runs, at a      record of the zero engine
-                                                                plan measure of 53.2% for the slice.
+                                                                plan measure of 53.5% for the slice.
 K5    Ten mutants survived signoff-8, and the         minor     A second draw of the mutant check at every      run record of the mutants
       sign-off's draw put no mutant in the AIS                  level, and every survivor of either draw        of release 1.3
       logic.                                                    killed, proved equivalent or listed with its
