@@ -475,8 +475,10 @@ zero-peak:
 # Cases of the slice FIFO and of the configuration transfer, each a bench of
 # its own on the RTL: a tributary on all 80 slots, a resynchronization, a
 # recentre and a refill at 1.02 times the rate (fifo_full_tb), refills after
-# dry FIFOs (fifo_refill_tb), each at every staging depth, and core resets
-# that cut APB accesses at 100, 71 and 40 MHz (cfg_cut_tb).
+# dry FIFOs (fifo_refill_tb), each at every staging depth, core resets that
+# cut APB accesses at 100, 71 and 40 MHz (cfg_cut_tb), and the core reset
+# status after one reset and two in a row at the same rates
+# (reset_status_tb).
 CASES_DIR     = $(BUILD_DIR)/cases
 CASES_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
                 tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
@@ -490,6 +492,8 @@ cases:
 	rm -f $(CASES_DIR)/*.log $(CASES_DIR)/failed
 	$(CASES_SIM) --source tests/cases/cfg_cut_tb.sv --top cfg_cut_tb \
 	  --work $(CASES_DIR)/cut --log $(CASES_DIR)/cut.log || echo cut >> $(CASES_DIR)/failed
+	$(CASES_SIM) --source tests/cases/reset_status_tb.sv --top reset_status_tb \
+	  --work $(CASES_DIR)/status --log $(CASES_DIR)/status.log || echo status >> $(CASES_DIR)/failed
 	for depth in $(STAGE_DEPTHS); do \
 	  for form in full resync recentre refill; do \
 	    $(FIFO_SIM) --source tests/cases/fifo_full_tb.sv --top fifo_full_tb --define STAGE_GROUPS=$$depth \
@@ -502,7 +506,7 @@ cases:
 	      || echo dry$$depth-$$seed >> $(CASES_DIR)/failed; \
 	  done; \
 	done
-	-grep -H '^CUT.*fail\|^CUT PASS\|^NOTE fifo_.*SLIPS' $(CASES_DIR)/*.log
+	-grep -H '^CUT.*fail\|^CUT PASS\|^STATUS\|^NOTE fifo_.*SLIPS' $(CASES_DIR)/*.log
 	@if [ -e $(CASES_DIR)/failed ]; then echo "cases: failed:" $$(cat $(CASES_DIR)/failed); exit 1; fi
 
 # ----------------------------------------------------------------------------

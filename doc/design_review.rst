@@ -444,3 +444,20 @@ P3    A core reset that cuts an APB write lets the    serious   The core reports
       could be missed and the access hang.
 P4    The queue drops of K4.                          serious   As K4.                                          as K4
 ====  ==============================================  ========  ==============================================  ===========================
+
+The mends of P1 to P4 were reviewed before the closing run by a reviewer who
+had no part in them and had the specification's sections and the change. The
+finding is given in the following table.
+
+====  ==============================================  ========  ==============================================  ===========================
+ID    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ===========================
+V1    At ``apb_clk`` 40 MHz a second core reset of 3  minor     ``STATUS[0]`` reads the pending core reset,     ``make cases``:
+      cycles that starts while the first one's                  which stays up until its handshake ends,        ``reset_status_tb``, second
+      acknowledge is still high raises no status                through a synchronizer of its own, in place     resets 0 to 79 cycles after
+      until that acknowledge falls, and its level               of the reset level.                             the first status fell at
+      is missed by the ``apb_clk`` synchronizer, so                                                             100, 71 and 40 MHz (34
+      ``STATUS[0]`` reads 0 for about 3 ``apb_clk``                                                             failures before, none
+      cycles while the core still takes no                                                                      after)
+      configuration request.
+====  ==============================================  ========  ==============================================  ===========================

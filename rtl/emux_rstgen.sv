@@ -105,11 +105,12 @@ module emux_rstgen (
     .q   (apb_status_seen)
   );
 
-  // The reset level itself shows STATUS[0] a reset whose status waits for
-  // the previous acknowledge
+  // The pending flag shows STATUS[0] a reset whose status waits for the
+  // previous acknowledge. It is a register that lasts until the handshake
+  // ends, so even the shortest reset is seen.
   sync_bit u_sync_core_reset (
     .clk (apb_clk),
-    .d   (core_reset),
+    .d   (core_reset_pending),
     .q   (apb_core_reset_seen)
   );
 

@@ -116,8 +116,8 @@ reason = "reset pins, asserted and released through sync_bit in their own domain
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfgx.core_request", "u_cfgx.core_busy", "u_cfgx.core_ack",
-          "u_rstgen.core_reset_status", "u_rstgen.status_ack", "u_rstgen.core_reset"]
-reason = "four-phase request and acknowledge of the configuration transfer and of the core reset status, and the core reset level for STATUS"
+          "u_rstgen.core_reset_status", "u_rstgen.status_ack", "u_rstgen.core_reset_pending"]
+reason = "four-phase request and acknowledge of the configuration transfer and of the core reset status, and the pending core reset for STATUS"
 
 [[crossing]]
 scheme = "qualified"
