@@ -1124,7 +1124,7 @@ Revision  RTL              Change and reason
                            outlines re-planned around the slice's size
 1.2       1.1 and a patch  the maintenance signal of section 4.5 as a functional ECO on
                            release 1.1's routed slice and top
-1.3       81f17cb          revision 1.2's function taken into the source for new base
+1.3       219e7c0          revision 1.2's function taken into the source for new base
                            layers, four faults at the ports mended, and spare cells
                            at every level (section 9.4); outlines, pins and pin
                            order unchanged
@@ -1133,7 +1133,7 @@ Revision  RTL              Change and reason
 Revision 1.3 takes revision 1.2's ``MAINT`` register and ODU4-AIS into the
 RTL, the testbench and the reference model (commit 1347237, whose synthesis
 is equal, register by register, to revision 1.2's patched synthesis at the
-slice and at the top). Its RTL freeze then moved to commit 81f17cb, which
+slice and at the top). Its RTL freeze then moved to commit 219e7c0, which
 mends four faults at the ports. A tributary's FIFO reads are held only during
 a recentre write and no longer in every cycle in which one of its cells is
 checked (section 3.4). A prefetch ring that refills after its FIFO ran dry
