@@ -101,6 +101,24 @@ if {$level eq "emux_ingest"} {
   set x [snap [expr {($core_x0 + $core_x1 - $row_w) / 2}] $site]
   set y [snap [expr {($core_y0 + $core_y1 - $height) / 2}] 0.27]
   place_pairs $tables $x $y $width $channel $back_gap
+
+  # The router once reached a table pin by a via from the M5 track 32 nm
+  # inside the pin edge, and its M4 landing broke the end-of-line spacing to
+  # the table's own metal (signoff-10). M5 is blocked over the pin edge, so
+  # every pin is reached on M4 from the channel.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set strip [expr {round(0.1 * $dbu)}]
+  foreach inst $tables {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + $strip}]
+    } else {
+      set x0 [expr {[$box xMax] - $strip}]
+      set x1 [$box xMax]
+    }
+    odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+  }
 }
 
 # ----------------------------------------------------------------------------
