@@ -65,11 +65,14 @@ module emux_rstgen (
   // Core reset status for the APB domain
   // ----------------------------------------------------------------------------
 
-  // Four-phase handshake with the APB domain. The status stays up until the
-  // APB side has acknowledged it, so that every core reset is seen there
-  // whatever the apb_clk rate. Until then the configuration transfer takes no
-  // request, because a request raised before the APB side saw the reset would
-  // otherwise run in the freshly reset core.
+  // Four-phase handshake with the APB domain: the status rises with a core
+  // reset, falls once the APB side has acknowledged it, and the handshake ends
+  // when the acknowledge has fallen too. Every core reset is seen there
+  // whatever the apb_clk rate, and until the end the configuration transfer
+  // takes no request, because a request raised before the APB side saw the
+  // reset would otherwise run in the freshly reset core. A reset that comes
+  // before the end joins the handshake under way. The reset sets both
+  // registers, so the handshake also starts from an unknown state.
   logic core_reset_status;
   logic status_ack;
   logic status_ack_core;
@@ -80,20 +83,34 @@ module emux_rstgen (
     .q   (status_ack_core)
   );
 
+  // The status also stays up for STATUS_MIN cycles after the reset, by which
+  // time the acknowledge of an apb_clk of 40 MHz or more has come back. After
+  // an APB reset that ran while the core was not yet reset, the acknowledge is
+  // unknown until it has seen the status, and the count keeps the status from
+  // taking that unknown value.
+  localparam logic [6:0] STATUS_MIN = 7'd127;
+
+  logic [6:0] status_count;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      status_count <= STATUS_MIN;
+    else if (status_count != 7'd0)
+      status_count <= status_count - 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      core_reset_status <= 1'b1;
+    else if (status_ack_core & (status_count == 7'd0))
+      core_reset_status <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset)
       core_reset_pending <= 1'b1;
-    else if (core_reset_status & status_ack_core)
+    else if (!core_reset_status & !status_ack_core)
       core_reset_pending <= 1'b0;
-  end
-
-  // A reset that starts before the previous acknowledge has fallen raises
-  // the status only once it has
-  always_ff @(posedge clk) begin
-    if ((core_reset | core_reset_pending) & !status_ack_core)
-      core_reset_status <= 1'b1;
-    else if (!core_reset & status_ack_core)
-      core_reset_status <= 1'b0;
   end
 
   logic apb_status_seen;
@@ -105,9 +122,8 @@ module emux_rstgen (
     .q   (apb_status_seen)
   );
 
-  // The pending flag shows STATUS[0] a reset whose status waits for the
-  // previous acknowledge. It is a register that lasts until the handshake
-  // ends, so even the shortest reset is seen.
+  // STATUS[0] also shows the pending flag, which lasts until the handshake
+  // has ended
   sync_bit u_sync_core_reset (
     .clk (apb_clk),
     .d   (core_reset_pending),
