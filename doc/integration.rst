@@ -313,9 +313,10 @@ Event                                                    Edge
 internal core reset changes                              after edge 2
 partition reset changes                                  after edge 3
 first cell looked up (``fab_valid`` sampled)             edge 4
-core side of ``STATUS[0]`` falls                         after edge 3, or one edge after the
+core side of ``STATUS[0]`` falls                         after edge 130, or one edge after the
                                                          APB domain's acknowledge arrives
-``STATUS[0]`` reads 0                                    up to 3 ``apb_clk`` cycles later
+``STATUS[0]`` reads 0                                    up to 7 ``apb_clk`` and 4 ``clk``
+                                                         cycles later
 =======================================================  ==================================
 
 Cells sampled at edge 3 or earlier after the release are ignored and not
@@ -464,4 +465,37 @@ timing model                 section 3.3 of release 1.1      section 3.3; the AP
                                                              max 615.4 to 630.4 ps)
 power at the workload        189.4 mW                        189.7 mW
 scan chains of a slice       3513, 3513, 3514, 3514          3513, 3513, 3514, 3516
+===========================  ==============================  ==============================
+
+The changes of release 1.3 since release 1.2 are given in the following
+table. Release 1.3 takes release 1.2's function into the source for new base
+layers and mends four faults at the ports. The outline, the pins and their
+order, the supply pins and the register map are release 1.2's.
+
+===========================  ==============================  ==============================
+Item                         Release 1.2 (signoff-8)         Release 1.3 (signoff-10)
+===========================  ==============================  ==============================
+cells within the burst       up to 2 dropped when gaps with  none dropped (six lead word
+bound                        residues are revealed back to   registers); ``feed_ready``
+                             back                            falls only for a gap waiting
+                                                             for its entries
+underruns                    a ring that refills after its   such a tributary sends
+                             FIFO ran dry could hold the     underruns until its ring has
+                             writer and slip the slice       claimed four words
+                                                             (interface specification,
+                                                             section 5.5)
+``STATUS[0]`` after a core   held 10 ``clk`` cycles after    held until the APB domain
+reset                        the reset                       acknowledges it; falls after
+                                                             edge 130 of the release at
+                                                             the earliest (section 5)
+core reset cutting an APB    the write could land after the  never takes effect; which
+access                       reset, and at slow ``apb_clk``  accesses end with
+                             the access could hang           ``apb_pslverr`` is in the
+                                                             interface specification,
+                                                             section 10
+views of every level         release 1.2's                   new netlists, SPEF, Liberty
+                                                             and GDS; LEF pins unchanged
+spare cells                  none                            17 islands in each slice, 8
+                                                             in the ingest, 54 at the top
+power at the workload        189.7 mW                        POWER mW
 ===========================  ==============================  ==============================

@@ -931,9 +931,11 @@ partition ``rst_n`` changes                              after edge 3
 release: first cell looked up (``fab_valid`` sampled)    edge 4
 release: first ``frame_pulse`` that counts (sampled at   edge 2
 the pin)
-release: core side of ``STATUS[0]`` falls                after edge 3, or one edge after the
+release: core side of ``STATUS[0]`` falls                after edge 130, or one edge after the
                                                          acknowledge of section 9.2 arrives
-release: ``STATUS[0]`` reads 0                           up to 3 ``apb_clk`` cycles later
+release: ``STATUS[0]`` reads 0                           up to 7 ``apb_clk`` and 4 ``clk``
+                                                         cycles later, once the handshake
+                                                         of section 9.2 has ended
 =======================================================  ==================================
 
 A cell sampled at edge 3 or earlier after the release is ignored and not
@@ -958,7 +960,7 @@ internal core reset falls                                after edge 50
 partition ``rst_n`` rises                                after edge 51
 first cell looked up (``fab_valid`` sampled)             edge 52
 first ``frame_pulse`` that counts (sampled at the pin)   edge 50
-core side of ``STATUS[0]`` falls                         after edge 51, or one edge after the
+core side of ``STATUS[0]`` falls                         after edge 178, or one edge after the
                                                          acknowledge of section 9.2 arrives
 =======================================================  ==================================
 
@@ -978,9 +980,11 @@ The APB domain keeps running. ``STATUS[0]`` rises at most 3 ``apb_clk`` cycles
 after the internal core reset is asserted. The core side of the status stays
 at 1 until the APB domain has acknowledged it through a synchronizer, which it
 does in the cycle in which it ends a transfer that the reset cut, and falls
-once the internal reset has ended and the acknowledge has arrived. Every core
-reset is therefore seen at any ``apb_clk``, even one shorter than an
-``apb_clk`` cycle. Until the acknowledge arrives the core takes no
+once the acknowledge has arrived and 128 cycles have passed since the
+internal reset ended. The handshake ends when the acknowledge has fallen again, and a core reset that
+comes before then joins the handshake under way. Every core reset is
+therefore seen at any ``apb_clk``, even one shorter than an ``apb_clk``
+cycle. Until the handshake ends ``STATUS[0]`` reads 1 and the core takes no
 configuration request, so a request raised before the APB domain saw the
 reset never runs after it. While ``STATUS[0]`` is 1, accesses to core
 registers complete with ``apb_pslverr`` = 1.

@@ -680,7 +680,12 @@ A core reset alone clears the core's configuration, counters, flow valid bits
 and state, and the APB domain keeps running and answers core accesses with an
 error. The core reports its reset to the APB domain by a four-phase handshake
 of its own, and the configuration transfer takes no request in the core until
-the APB domain has acknowledged the reset. The APB domain learns of a reset a
+the handshake has ended. The reset sets the core's side of the handshake,
+and the status stays up for at least 128 cycles, by which time the
+acknowledge of an ``apb_clk`` of 40 MHz or more has come back. The handshake
+then starts from a known state even after an APB reset that ran while the
+core was not yet reset, when the acknowledge is unknown until it has seen the
+status. The APB domain learns of a reset a
 few ``apb_clk`` edges late and can raise a request in between, which would
 otherwise run in the freshly reset core, and a status held for a fixed time
 could be missed at a slow ``apb_clk``. An APB reset alone clears the
@@ -1124,7 +1129,7 @@ Revision  RTL              Change and reason
                            outlines re-planned around the slice's size
 1.2       1.1 and a patch  the maintenance signal of section 4.5 as a functional ECO on
                            release 1.1's routed slice and top
-1.3       219e7c0          revision 1.2's function taken into the source for new base
+1.3       93dc57c          revision 1.2's function taken into the source for new base
                            layers, four faults at the ports mended, and spare cells
                            at every level (section 9.4); outlines, pins and pin
                            order unchanged
@@ -1133,7 +1138,7 @@ Revision  RTL              Change and reason
 Revision 1.3 takes revision 1.2's ``MAINT`` register and ODU4-AIS into the
 RTL, the testbench and the reference model (commit 1347237, whose synthesis
 is equal, register by register, to revision 1.2's patched synthesis at the
-slice and at the top). Its RTL freeze then moved to commit 219e7c0, which
+slice and at the top). Its RTL freeze then moved to commit 93dc57c, which
 mends four faults at the ports. A tributary's FIFO reads are held only during
 a recentre write and no longer in every cycle in which one of its cells is
 checked (section 3.4). A prefetch ring that refills after its FIFO ran dry

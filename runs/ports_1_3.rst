@@ -118,12 +118,12 @@ bound are the two entry waits of 4 cycles of ``zero_ahead_tb``.
 ==================
 
 The synthesized netlists of commit 98c85ae and of the mended RTL (commit
-219e7c0) are compared in the following table. The ingest's RTL is
+93dc57c) are compared in the following table. The ingest's RTL is
 unchanged. The slice's plan measure comes from the floorplan check of its
 placement.
 
 ==============================  ==================  ==================
-Figure                          98c85ae             219e7c0
+Figure                          98c85ae             93dc57c
 ==============================  ==================  ==================
 slice cells, registers          62,071, 14,056      62,806, 14,221
 slice plan measure              53.3%               53.5%
