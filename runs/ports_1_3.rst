@@ -54,8 +54,13 @@ and ``make zero-peak`` (P4). The causes were these.
   configuration transfer arms only after that acknowledge has arrived and the
   request line has been seen low (``core_reset_pending``). The core reset and
   the datapath release are unchanged, so a core reset needs no ``apb_clk``.
-  The reset level also reaches ``STATUS[0]`` through a synchronizer of its
-  own, for a reset that starts before the previous acknowledge has fallen.
+  The pending flag also reaches ``STATUS[0]`` through a synchronizer of its
+  own, and it lasts until the acknowledge has fallen again, so a reset that
+  comes before then joins the handshake under way and is shown at once
+  (review finding V1, ``reset_status_tb``). The reset sets the status and the
+  flag outright and the status stays up for at least 128 cycles, so that the
+  handshake starts from a known state after an APB reset that ran while the
+  core was not yet reset (``runs/signoff_10.rst``, section 2).
 * P4. Six lead word registers written oldest first from one select, and a
   register freed in the cycle in which a steal writes its word.
 
