@@ -3090,7 +3090,7 @@ module emux_tb;
   endtask
 
   task automatic held_write_backs();
-    int     delay       [11] = '{39, 38, 37, 36, 35, 33, 0, 0, 0, 0, 0};
+    int     delay       [11] = '{37, 36, 35, 34, 33, 31, 0, 0, 0, 0, 0};
     int     held_cells  [11] = '{240, 240, 240, 240, 240, 240, 240, 37, 38, 39, 41};
     int     after_cells [11] = '{40, 40, 40, 40, 40, 40, 40, 200, 200, 200, 200};
     int     pause       [11] = '{1, 2, 3, 4, 5, 6, 8, 1, 2, 3, 4};
@@ -3112,6 +3112,11 @@ module emux_tb;
     write_raw_flow(FLOW_AFTER, 3, 9, 1'b1);
     queue_unknown[3] = 1'b1;
     for (int round = 0; round < 11; round++) begin
+      // The write's setup comes at the next falling apb_clk edge. Each round
+      // starts one cycle after such an edge, so the write keeps its place
+      // among the held flow's cells whatever came before.
+      @(negedge apb_clk);
+      wait_cycles(1);
       burst_start = cyc + delay[round] + 1;
       idle_cells(delay[round]);
       raw_cells(4, FLOW_HELD, held_cells[round], 1'b0);
