@@ -497,5 +497,5 @@ views of every level         release 1.2's                   new netlists, SPEF,
                                                              and GDS; LEF pins unchanged
 spare cells                  none                            17 islands in each slice, 8
                                                              in the ingest, 54 at the top
-power at the workload        189.7 mW                        POWER mW
+power at the workload        189.7 mW                        193.2 mW
 ===========================  ==============================  ==============================

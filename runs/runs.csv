@@ -76,3 +76,9 @@ release-1.2,emux_ais,release,11069,142557.8,77.5,87.9,0.0,4.2,-,0,0.8,release_1_
 signoff-9,emux_slice,sign-off,76755,-,57.3,44.7,0.0,9.9,-,0,11.3,signoff_9.rst
 signoff-9,emux_ingest,sign-off,48201,-,65.8,17.1,0.0,9.0,-,0,3.4,signoff_9.rst
 signoff-9,emux,sign-off,13564,-,77.7,148.5,0.0,12.8,-,0,0.7,signoff_9.rst
+signoff-10,emux_slice,sign-off first start,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,signoff_10.rst
+signoff-10,emux_ingest,sign-off first start,48139,-,65.8,21.2,0.0,3.6,-,3,3.4,signoff_10.rst
+signoff-10,emux,sign-off first start,12957,-,77.6,124.8,0.0,5.6,-,0,0.8,signoff_10.rst
+signoff-10,emux_slice,sign-off,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,signoff_10.rst
+signoff-10,emux_ingest,sign-off,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,signoff_10.rst
+signoff-10,emux,sign-off,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,signoff_10.rst
