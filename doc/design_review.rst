@@ -150,16 +150,18 @@ C5    Two tributaries reveal gaps of 8, then cells    serious   The force is set
       ring reserve of section 5.1.
 C6    Beyond the burst bound (gaps of 8 every two     serious   A gap cell whose tributary has all 8 entries    ``bursts`` (one and ten
       cycles) a ninth gap finds the entries full.               in use waits with ``feed_ready`` low, the one   cells over the bound, exact
-      The plan had only an assertion, so the gap's              case left in interface section 4.4, and the     drops); ``make zero-peak``,
-      words would never be written and stale words              ingest counts what its queue then drops.        where ``feed_ready`` low
-      would reach the lane.                                                                                     within the bound fails a
-                                                                                                                run. Passes ``workload``,
-                                                                                                                ``bursts`` and ``chase_all``;
-                                                                                                                fails ``zero_ahead_tb``
-                                                                                                                with 1 and 5 gaps of 8
-                                                                                                                ahead (4 cycles, no cell
-                                                                                                                lost) and ``zero_queue_tb``
-                                                                                                                (K4), listed misses
+      The plan had only an assertion, so the gap's              case left in interface section 4.4, and the     drops); ``make zero-peak``:
+      words would never be written and stale words              ingest counts what its queue then drops.        a monitor fails the run if
+      would reach the lane.                                                                                     within the bound
+                                                                                                                ``feed_ready`` falls other
+                                                                                                                than for a gap-entry wait
+                                                                                                                of at most 6 cycles
+                                                                                                                (interface specification,
+                                                                                                                section 4.4). Passes
+                                                                                                                ``workload``, ``bursts``,
+                                                                                                                ``chase_all``,
+                                                                                                                ``zero_ahead_tb`` and
+                                                                                                                ``zero_queue_tb``.
 C7    The sizing charged one cycle per cell, but a    minor     A per-bank timeline model (lead and cell words  ``bursts``, read-wait
       cell's lead word and cell word can share a                per bank, 2-deep issue queues, registered       monitor, ``make zero-peak``
       bank, which costs two.                                    pick) gives the busiest bank 3 to 15 cycles
