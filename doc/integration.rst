@@ -53,7 +53,7 @@ File                                   Contents
 
 The top's sign-off judged the GDS for DRC on a sample of 391 of its 1,953
 windows of 10 um, and for LVS by tracing its metal and vias to every cell's
-pin, since the kit has no LVS deck (run signoff-8).
+pin, since the kit has no LVS deck (run signoff-11).
 The memory macros are empty cells in the GDS, because the kit's
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have an abstract only. Each
 level's SPEF is the sign-off's extraction at that corner, and the timing
@@ -73,7 +73,7 @@ compares the LEF's north edge with the routed DEF and with the pin list.
 ===================
 
 The block is a rectangle of 623.81 x 300.24 um, placed in R0 with its long
-side north, facing the neighbor (run signoff-8). Its pins are on three edges,
+side north, facing the neighbor (run signoff-11). Its pins are on three edges,
 as the following table shows.
 
 =====  =====  ======  ===============================================================
@@ -115,7 +115,7 @@ Clock        ``func``          ``shift``       Registers
 ===========  ================  ==============  ===================================
 
 The block's clock trees start at the clock pins. Their insertion delay and
-skew are given in the following table (run signoff-8). The top's figures are
+skew are given in the following table (run signoff-11). The top's figures are
 those of its own sign-off run, which times the partitions on their models.
 The flat figure is the mean arrival over every register of all levels, from
 flat timing. Skew is the sign-off's figure of each level.
@@ -123,12 +123,12 @@ flat timing. Skew is the sign-off's figure of each level.
 ================================  ==========  ==========  ==========
 Figure                            SS          TT          FF
 ================================  ==========  ==========  ==========
-``clk``, top registers (ps)       435.0       332.0       273.8
-``clk``, all registers flat (ps)  442.2                   279.4
-``apb_clk``, top registers (ps)   203.4       154.1       126.2
-``apb_clk``, flat (ps)            203.4                   126.3
-``clk`` skew, top (ps)            38.8
-``clk`` skew, slice, ingest (ps)  37.5, 43.3
+``clk``, top registers (ps)       445.3       340.0       280.7
+``clk``, all registers flat (ps)  444.5                   282.7
+``apb_clk``, top registers (ps)   202.2       153.7       126.8
+``apb_clk``, flat (ps)            202.2                   126.8
+``clk`` skew, top (ps)            43.3
+``clk`` skew, slice, ingest (ps)  27.7, 50.0
 ================================  ==========  ==========  ==========
 
 3.2 Port budgets
@@ -137,7 +137,7 @@ Figure                            SS          TT          FF
 The block was closed against the port budgets of the following table in both
 modes. Each delay is counted from the mean clock arrival at the block's
 registers, so at the pins a budget lies later than the clock edge by the
-insertion delay of section 3.1 (the fabric's 400 ps is 835 ps after the edge
+insertion delay of section 3.1 (the fabric's 400 ps is 845 ps after the edge
 at ``clk`` at SS). All minimum delays are 0. The block assumes that every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and that every output drives
 5 fF.
@@ -174,26 +174,26 @@ clock pin, with no uncertainty, ideal input transitions and 5 fF on every
 output, in ``func``. Setup and hold are those of the worst port of each
 group, and a negative setup means data may change after the clock edge at
 the pin. The figures are those of flat timing with the sign-off's parasitics
-(run signoff-8, ``model-check``), and the Liberty model agrees with them
+(run signoff-11, ``model-check``), and the Liberty model agrees with them
 within the tolerance of section 3.4.
 
 =================  ===================  ==========  ==========  ==========
 Ports              Figure               SS          TT          FF
 =================  ===================  ==========  ==========  ==========
-``fab_*``          setup (ps)           -6.6        -3.1        3.1
-``fab_*``          hold (ps)            354.9       274.1       231.6
-``frame_pulse``    setup (ps)           -246.1      -202.0      -175.9
-``frame_pulse``    hold (ps)            350.3       277.7       236.6
-``apb_p*``         setup (ps)           523.9       334.0       225.2
-``apb_p*``         hold (ps)            149.6       114.7       97.9
-``odu*``           clock to out (ps)    534.2 to    396.7 to    318.9 to
-                                        704.5       511.8       402.4
-``apb_prdata``     clock to out (ps)    446.8 to    323.5 to    253.0 to
-                                        710.0       487.9       362.7
-``apb_pready``     clock to out (ps)    587.9 to    419.5 to    319.2 to
-                                        692.2       482.7       365.8
-``apb_pslverr``    clock to out (ps)    529.5 to    381.0 to    294.1 to
-                                        630.4       440.8       334.4
+``fab_*``          setup (ps)           -41.2       -44.2       -42.4
+``fab_*``          hold (ps)            335.8       265.2       228.0
+``frame_pulse``    setup (ps)           -84.9       -101.8      -107.2
+``frame_pulse``    hold (ps)            213.1       187.1       174.4
+``apb_p*``         setup (ps)           535.1       349.8       246.2
+``apb_p*``         hold (ps)            153.8       118.1       101.4
+``odu*``           clock to out (ps)    548.2 to    408.9 to    330.1 to
+                                        730.7       532.3       420.2
+``apb_prdata``     clock to out (ps)    431.3 to    321.7 to    255.7 to
+                                        765.7       525.5       391.5
+``apb_pready``     clock to out (ps)    508.8 to    368.0 to    285.8 to
+                                        612.3       430.1       328.7
+``apb_pslverr``    clock to out (ps)    492.4 to    358.9 to    279.8 to
+                                        586.5       415.7       322.5
 =================  ===================  ==========  ==========  ==========
 
 3.4 Model tolerance
@@ -210,13 +210,13 @@ The model is written from the same netlists and SPEF that the check times,
 so the tolerance covers only the model's own approximation. Setup and hold
 are read at the first transition index of both the data pin and the clock
 pin, where the tables are exact, and agree to 0.01 ps. Clock-to-output is
-read at 5 fF plus the pin's own wire capacitance (up to 13.8 fF), between two
+read at 5 fF plus the pin's own wire capacitance (up to 14.3 fF), between two
 load index points. A reading is in error by less than a quarter of the change
-of slope from that step to the next times the step, at most 0.8 ps (SS). The
+of slope from that step to the next times the step, at most 0.7 ps (SS). The
 model also lumps the wire of the output port into a capacitance, which the
 flat side times as a resistive net. The largest difference measured is
-0.9 ps (``apb_prdata[13]``, clock to output at SS, runs signoff-7 and
-signoff-8; 1.2 ps in signoff-4).
+0.8 ps (``odu1_mfs``, clock to output at TT, and ``apb_prdata[19]`` at SS),
+and setup and hold agree within 0.005 ps (run signoff-11).
 
 The tolerance is kept at 5 ps, about 4 ps above these errors. It does not
 cover a difference of parasitics, so the model must be written from the
@@ -235,7 +235,7 @@ The block routes signals on M1 to M7, and its power mesh is on M8 and M9.
 The partitions route on M1 to M6. The LEF obstructs every layer from M1 to
 M9 over the whole outline, so the chip routes nothing across the block. The
 supply pins are the block's M9 stripes, given in the following table (run
-signoff-8). The chip's supply connects onto them from above M9, along their
+signoff-11). The chip's supply connects onto them from above M9, along their
 length. M8 lies under M9 and is not a pin layer.
 
 =====  ======  =======  =========  ===========  ============================
@@ -252,7 +252,7 @@ VSS    M9      60       1.60 um    10.368 um    as VDD, interleaved, x 8.064
 ---------------
 
 The static drop of each rail is limited to 2.5% of the supply, split between
-the levels as in the following table (run signoff-8). The top's own check is
+the levels as in the following table (run signoff-11). The top's own check is
 the sign-off's: it counts each partition with the current of its own run and
 draws that current at the partition's vertical centre line, on each of its
 M6 supply pins. The flat drop of ``make flat-ir`` adds the top grid's drop
@@ -263,35 +263,37 @@ anywhere on the partition's M6 pins (10.368 um over a slice, 2.16 um over the
 ingest), M8 pairs every 5.76 um and M9 pairs every 10.368 um.
 
 =================  ======  ==============================================  =========
-Part               Limit   Measured (run signoff-8)                        Source
+Part               Limit   Measured (run signoff-11)                       Source
 =================  ======  ==============================================  =========
-partition own      0.8%    slice 0.18%, ingest 0.59%                       sign-off
-top grid           1.7%    VDD 7.13 mV (1.02%) at the ingest, VSS 4.27 mV  sign-off
-                           (0.61%) at ``u_slice1``
-top grid, flat     1.7%    VDD 3.00 mV (0.43%), VSS 3.59 mV (0.51%),       flat-ir
+partition own      0.8%    slice 0.21%, ingest 0.51%                       sign-off
+top grid           1.7%    VDD 7.13 mV (1.02%) at the ingest, VSS 4.33 mV  sign-off
+                           (0.62%) at ``u_slice1``
+top grid, flat     1.7%    VDD 4.24 mV (0.61%), VSS 4.40 mV (0.63%),       flat-ir
                            both at the top's cells
-flat               2.5%    VDD 3.37 mV (0.48%), VSS 4.29 mV (0.61%),       flat-ir
-                           both at the ingest
+flat               2.5%    VDD 4.24 mV (0.61%), VSS 4.40 mV (0.63%),       flat-ir
+                           both at the top's cells
 =================  ======  ==============================================  =========
 
-The sign-off's figure for the top grid lies above the flat one because it
+At a partition's supply pins the sign-off's figure for the top grid lies far
+above the flat one (VDD at the ingest: 7.13 mV against 0.12 mV), because it
 draws each partition's whole current at one line; in the chip the current
-enters over all of a partition's M7 connections.
+enters over all of a partition's M7 connections. The worst flat drop lies at
+the top's own cells.
 
 4.3 Power
 ---------
 
 The power at the workload of the testbench is given in the following table
-(run signoff-8). The memories' share is an estimate (section 8), and so is
+(run signoff-11). The memories' share is an estimate (section 8), and so is
 every total that contains it.
 
 =============================  ===========  ==========================
 Part                           Power (mW)   Of which memories (mW)
 =============================  ===========  ==========================
-top cells                      5.70
-each slice                     35.42        23.55
-ingest                         42.35        30.04
-block                          189.7        124.2
+top cells                      6.90
+each slice                     35.98        23.54
+ingest                         42.39        30.04
+block                          193.2        124.2
 =============================  ===========  ==========================
 
 
@@ -350,23 +352,20 @@ level and one clock domain. The block has 23 chains at its pins,
 ``scan_en`` and ``test_mode`` at 1 (mode ``shift``). In ``func`` both pins
 must be 0. The scan pins are timed against a budget of 250 ps outside the
 block in both modes. The chains are given in the following table (run
-signoff-8, ``make scan-flush``). An inverting chain delivers at ``scan_out``
+signoff-11, ``make scan-flush``). An inverting chain delivers at ``scan_out``
 the complement of what was shifted in.
 
 =============  ========  ===========  ==============  ==============
 Chains         Level     Clock        Length (flops)  Out against in
 =============  ========  ===========  ==============  ==============
 0 to 3         ingest    ``clk``      3270            in phase
-4+4n, 5+4n     slice n   ``clk``      3513            inverting
-6+4n           slice n   ``clk``      3514            in phase
-7+4n           slice n   ``clk``      3516            in phase
-20 and 21      top       ``clk``      1000            in phase
-22             top       ``apb_clk``  128             in phase
+4+4n to 6+4n   slice n   ``clk``      3555            inverting
+7+4n           slice n   ``clk``      3556            in phase
+20 and 21      top       ``clk``      1003            inverting
+22             top       ``apb_clk``  131             inverting
 =============  ========  ===========  ==============  ==============
 
-A pattern needs 3516 shift cycles for the longest chain, 35.2 us at 100 MHz.
-Release 1.2's two new flip-flops of each slice lengthened chain 7+4n from
-3514.
+A pattern needs 3556 shift cycles for the longest chain, 35.6 us at 100 MHz.
 
 
 7. Obligations of the neighbor
@@ -396,7 +395,7 @@ all four lanes 8 cycles after the pulse that started it.
 The memories have a typical view only, which serves every corner. The
 following figures rest on it and are estimates: timing through the memories,
 which carries a derate of 10% each way and does not reach the pins; the
-memories' power (23.55 mW in each slice, 30.04 mW in the ingest); the power
+memories' power (23.54 mW in each slice, 30.04 mW in the ingest); the power
 of the partitions and of the block; and the static drops, which are computed
 from that power.
 
@@ -404,14 +403,16 @@ from that power.
 9. Figures
 ==========
 
-The measured figures of sections 2 to 6 come from the closing run
-signoff-8 of release 1.2 (commit aaa4fbe, ``runs/signoff_8.rst``): the
-sign-off runs of the released levels under ``build/signoff/<level>``
-(``emux_ais``, ``emux_slice_ais`` and ``emux_ingest``, ``report.json``), the
-logs of the flat checks, the scan flush and ``model-check``. The release runs
-of release 1.2 judged the same build (``runs/release_1_2.rst``). ``make
-datasheet-figures RUN=<run>`` prints these figures as tables from the build,
-so that they can be renewed from a later run.
+The measured figures of sections 1 to 6 come from run signoff-11 of release
+1.3 (commit a0c5e1b, ``runs/release_1_3.rst``), ``make signoff`` in a clean
+clone, whose source is that of the closing run signoff-10 (commit 63bb1ee)
+and whose every figure recorded in ``runs/signoff.csv`` equals signoff-10's:
+the sign-off runs of the three levels under ``build/signoff/<level>``
+(``emux``, ``emux_slice`` and ``emux_ingest``, ``report.json``), the logs of
+the flat checks, the scan flush and ``model-check``. The release runs of
+release 1.3 judged the same build. ``make datasheet-figures RUN=<run>``
+prints these figures as tables from the build, so that they can be renewed
+from a later run.
 
 
 10. Revisions
@@ -497,5 +498,11 @@ views of every level         release 1.2's                   new netlists, SPEF,
                                                              and GDS; LEF pins unchanged
 spare cells                  none                            17 islands in each slice, 8
                                                              in the ingest, 54 at the top
+scan chains                  slice 3513, 3513, 3514, 3516;   slice 3555 (three, inverting)
+                             top 1000, 1000 and 128, in      and 3556; top 1003, 1003 and
+                             phase                           131, inverting (section 6)
+timing model                 section 3.3 of release 1.2      section 3.3; the fabric's
+                                                             setup at the pins is -41.2 ps
+                                                             at SS (was -6.6 ps)
 power at the workload        189.7 mW                        193.2 mW
 ===========================  ==============================  ==============================
