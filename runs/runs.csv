@@ -82,3 +82,9 @@ signoff-10,emux,sign-off first start,12957,-,77.6,124.8,0.0,5.6,-,0,0.8,signoff_
 signoff-10,emux_slice,sign-off,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,signoff_10.rst
 signoff-10,emux_ingest,sign-off,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,signoff_10.rst
 signoff-10,emux,sign-off,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,signoff_10.rst
+signoff-11,emux_slice,sign-off,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,release_1_3.rst
+signoff-11,emux_ingest,sign-off,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,release_1_3.rst
+signoff-11,emux,sign-off,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,release_1_3.rst
+release-1.3,emux_slice,release,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,release_1_3.rst
+release-1.3,emux_ingest,release,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,release_1_3.rst
+release-1.3,emux,release,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,release_1_3.rst
