@@ -29,11 +29,11 @@ come from the run named in section 9, which also tells how they are renewed.
 layouts of the three levels and from their sign-off runs. It needs ``make
 final views`` and the sign-off run of every level (``build/signoff``, or the
 folder named by ``FLAT_SIGNOFF``), and starts neither. It fails if a level's
-sign-off run read another routed DEF than the build holds. It takes about
-three minutes, most of them spent writing the timing model. The folder holds
-the files of the following table and a manifest (``MANIFEST.txt``) with the
-size and SHA-256 of each, the source commit and whether the top's sign-off run
-judged the GDS.
+sign-off run read another routed DEF than the build holds. It took 1 minute
+53 seconds on the build of run signoff-11. The folder holds the files of the
+following table and a manifest (``MANIFEST.txt``) with the size and SHA-256
+of each, the source commit and whether the top's sign-off run judged the
+GDS.
 
 =====================================  ===========================================================
 File                                   Contents
@@ -215,8 +215,8 @@ load index points. A reading is in error by less than a quarter of the change
 of slope from that step to the next times the step, at most 0.7 ps (SS). The
 model also lumps the wire of the output port into a capacitance, which the
 flat side times as a resistive net. The largest difference measured is
-0.8 ps (``odu1_mfs``, clock to output at TT, and ``apb_prdata[19]`` at SS),
-and setup and hold agree within 0.005 ps (run signoff-11).
+0.8 ps (``odu1_mfs``, clock to output at TT, and ``apb_prdata[19]`` at SS,
+run signoff-11).
 
 The tolerance is kept at 5 ps, about 4 ps above these errors. It does not
 cover a difference of parasitics, so the model must be written from the

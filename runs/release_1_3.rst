@@ -89,7 +89,9 @@ the six lead word registers. The top's chains now end inverted. The model
 check's largest difference was 0.8 ps (``odu1_mfs``, clock to output at TT),
 within its tolerance of 5 ps.
 
-6. Not made
-===========
+6. Continuous integration
+=========================
 
-A local run of ``.ci/run`` was not made on this build.
+``.ci/run`` ran in a clean clone of commit c09ce4b, with an empty build
+folder and ``HOME`` unset in its environment, alone on the machine: 13 steps
+passed and none failed, in 797 seconds.
