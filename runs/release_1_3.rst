@@ -93,5 +93,7 @@ within its tolerance of 5 ps.
 =========================
 
 ``.ci/run`` ran in a clean clone of commit c09ce4b, with an empty build
-folder and ``HOME`` unset in its environment, alone on the machine: 13 steps
-passed and none failed, in 797 seconds.
+folder, alone on the machine, from an environment holding only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and a ``HOME`` that does not
+exist (``.ci/run`` makes its own empty one): 13 steps passed and none failed,
+in 797 seconds.
