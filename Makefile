@@ -637,16 +637,33 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 SIGNOFF_STEP  = $(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv
 LEVEL_MAKE    = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
-.PHONY: signoff layouts signoff-levels own-checks
+.PHONY: signoff layouts signoff-levels own-checks python-env
+
+# The own checks run on a virtual environment under build/ that holds the
+# Python packages of requirements.txt, so that sign-off needs none from the
+# interpreter on PATH. It is made from $(PYTHON) and made again when the
+# list's content changes. SIGNOFF_PYTHON may name another interpreter that
+# has those packages; no environment is made then.
+PYTHON_ENV     := $(BUILD_DIR)/python-env
+SIGNOFF_PYTHON ?= $(PYTHON_ENV)/bin/python3
+
+python-env:
+	@if ! cmp -s requirements.txt $(PYTHON_ENV)/requirements.txt; then \
+	  echo "python-env: $(PYTHON_ENV) from requirements.txt"; \
+	  rm -rf $(PYTHON_ENV) && \
+	  $(PYTHON) -m venv $(PYTHON_ENV) && \
+	  $(PYTHON_ENV)/bin/python3 -m pip install --quiet --disable-pip-version-check -r requirements.txt && \
+	  cp requirements.txt $(PYTHON_ENV)/requirements.txt; \
+	fi
 
 # A missing package or command stops the run here, before any layout starts,
 # because a check that needs it would otherwise fail hours later.
-signoff:
+signoff: $(if $(filter $(PYTHON_ENV)/%,$(SIGNOFF_PYTHON)),python-env)
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/steps.tsv
-	$(PYTHON) scripts/check_prereqs.py --flow-home $(FLOW_HOME)
-	$(MAKE) --no-print-directory layouts signoff-levels own-checks
-	$(PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
+	$(SIGNOFF_PYTHON) scripts/check_prereqs.py --flow-home $(FLOW_HOME)
+	$(MAKE) --no-print-directory PYTHON=$(SIGNOFF_PYTHON) layouts signoff-levels own-checks
+	$(SIGNOFF_PYTHON) scripts/ci_step.py --table $(SIGNOFF_OUT)/steps.tsv --summary
 
 # The partitions side by side, then the top on their views.
 layouts:

@@ -70,6 +70,9 @@ def main():
         print("check_prereqs.py: make signoff needs what is missing here:")
         for item in missing:
             print(f"  {item}")
+        if any(item.endswith(f"for {sys.executable}") for item in missing):
+            print(f"  ({sys.executable} should have the packages of requirements.txt;"
+                  " make signoff installs them into build/python-env unless SIGNOFF_PYTHON is set)")
         return 1
     print(f"check_prereqs.py: packages and commands found ({', '.join(commands)})")
     return 0
