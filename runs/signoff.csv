@@ -15,22 +15,6 @@ emux,setup_slack_ns,0.086674
 emux,synth_cells,5120
 emux,timed_endpoints,13480
 emux,wire_length_um,235003
-emux_ais,bench_cells_accepted_pct,100
-emux_ais,bench_cycles,26520
-emux_ais,bench_lane_valid_pct,81.87
-emux_ais,cell_area_um2,1496.56
-emux_ais,core_area_um2,183958
-emux_ais,die_area_um2,187292
-emux_ais,excepted_endpoints,344
-emux_ais,exceptions,8
-emux_ais,hold_slack_ns,0.004241
-emux_ais,max_delays_ns,1
-emux_ais,period_ns,1
-emux_ais,power_mw,189.731
-emux_ais,setup_slack_ns,0.087919
-emux_ais,synth_cells,5099
-emux_ais,timed_endpoints,13444
-emux_ais,wire_length_um,230142
 emux_ingest,bench_cells_accepted_pct,100
 emux_ingest,bench_cycles,26660
 emux_ingest,bench_lane_valid_pct,81.87
@@ -61,18 +45,3 @@ emux_slice,setup_slack_ns,0.054242
 emux_slice,synth_cells,62802
 emux_slice,timed_endpoints,58522
 emux_slice,wire_length_um,737281
-emux_slice_ais,bench_cells_accepted_pct,100
-emux_slice_ais,bench_cycles,26520
-emux_slice_ais,bench_lane_valid_pct,81.87
-emux_slice_ais,cell_area_um2,11596.2
-emux_slice_ais,core_area_um2,30268.5
-emux_slice_ais,die_area_um2,31352.8
-emux_slice_ais,excepted_endpoints,0
-emux_slice_ais,exceptions,2
-emux_slice_ais,hold_slack_ns,0.009163
-emux_slice_ais,period_ns,1
-emux_slice_ais,power_mw,35.4193
-emux_slice_ais,setup_slack_ns,0.048486
-emux_slice_ais,synth_cells,62067
-emux_slice_ais,timed_endpoints,57862
-emux_slice_ais,wire_length_um,771447
