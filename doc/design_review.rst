@@ -248,11 +248,11 @@ G6    The top's first global route overflowed by      minor     Traced by the ne
                                                                 15.12 um and the channel below the ingest is
                                                                 at least 8 um. The overflow falls to 1 (0 at
                                                                 full capacity).
-G7    ``make signoff`` from a clean clone with the    minor     The README names every package that ``make      prerequisite check, seen
-      virtual environment of the continuous                     signoff`` imports, and ``make signoff`` checks  failing without numpy
-      integration failed ``flat-ir`` and                        them and the commands before its first step.
-      ``flat-self-test`` after hours, on a missing
-      numpy.
+G7    ``make signoff`` from a clean clone with the    minor     ``requirements.txt`` lists every package that   prerequisite check, seen
+      virtual environment of the continuous                     the own checks import. ``make signoff``         failing without numpy;
+      integration failed ``flat-ir`` and                        installs them into a virtual environment of     run signoff-12, ``make
+      ``flat-self-test`` after hours, on a missing              its own and checks them and the commands        signoff`` in that
+      numpy.                                                    before its first step.                          environment
 ====  ==============================================  ========  ==============================================  ===========================
 
 The ODU4-AIS change of release 1.2 (the ``MAINT`` register and AIS insertion

@@ -88,3 +88,6 @@ signoff-11,emux,sign-off,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,release_1_3.rst
 release-1.3,emux_slice,release,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,release_1_3.rst
 release-1.3,emux_ingest,release,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,release_1_3.rst
 release-1.3,emux,release,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,release_1_3.rst
+signoff-12,emux_slice,sign-off,78260,-,57.7,54.2,0.0,10.1,-,0,16.0,signoff_12.rst
+signoff-12,emux_ingest,sign-off,47644,-,65.4,26.1,0.0,7.6,-,0,3.5,signoff_12.rst
+signoff-12,emux,sign-off,13797,-,77.7,86.7,0.0,8.0,-,0,0.9,signoff_12.rst
